@@ -2,8 +2,7 @@
 
 .DEFAULT_GOAL := all
 
--include tools/tools.mk
--include flow/synth.mk
--include flow/pnr.mk
--include tb/bench.mk
--include model/model.mk
+TOP := foraker_ela
+BUILD := build
+
+include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))

@@ -491,10 +491,253 @@ def case_sequencer():
     return case
 
 
+# Capture wrap and trigger overwrite
+
+TRIGGER_WORD = 0x7A7A
+
+
+def case_capture_wrap():
+    case = CaseWriter("capture_wrap",
+                      "Capture wrap and trigger overwrite with port 0 valid "
+                      "every cycle")
+    rng = random.Random(0xCA9)
+    case.reset()
+
+    case.comment("Trigger on word 3 of port 0, capture from the start")
+    word_match(case, 0, 0, 3, TRIGGER_WORD)
+    case.rule(0, 0, 0, rule_word(arm=True, all_mode=True))
+    case.rule(0, 1, event_bit(0, 0), rule_word(trigger=True))
+
+    # Runs as (entries before the trigger, entries after it)
+    runs = [(10, 20), (37, 511), (200, 512), (5, 1000)]
+    for number, (before, after) in enumerate(runs):
+        total = before + 1 + after
+        data = []
+        for index in range(total):
+            value = rng.getrandbits(64)
+            if index == before:
+                value = set_word(value, 3, TRIGGER_WORD)
+            elif (value >> 48) == TRIGGER_WORD:
+                value ^= 1 << 48
+            data.append(value)
+        samples = [(i, 0, rng.getrandbits(8), data[i]) for i in range(total)]
+
+        # Port 1 is valid every seventh cycle but never with the trigger
+        sparse = number == 1
+        if sparse:
+            samples += [(i, 1, 0x11, i) for i in range(0, total, 7)
+                        if i != before]
+
+        case.comment("Run %d: %d entries before the trigger, %d after"
+                     % (number + 1, before, after))
+        case.command(START)
+        case.run_block(total + 8, samples)
+        case.command(STOP)
+        pointer, index, flags = case.capture_status(0)
+        overwritten = after >= ela.ENTRIES
+        wrapped = total > ela.ENTRIES - 1
+        expected = (total % ela.ENTRIES, before % ela.ENTRIES,
+                    (int(overwritten) << 2) | 2 | int(wrapped))
+        if (pointer, index, flags) != expected:
+            raise CaseError("capture_wrap: run %d status %s"
+                            % (number + 1, (pointer, index, flags)))
+        if sparse:
+            case.capture_status(1, (0, 1, 2))
+
+        # Check the trigger entry and entries written after the wrap
+        checks = [before]
+        if wrapped:
+            checks += [0, (total - 1) % ela.ENTRIES]
+        for entry in sorted(set(checks), key=checks.index):
+            written = [i for i in range(total) if i % ela.ENTRIES == entry]
+            value, _, _, tsrel = case.entry(0, entry)
+            if value != data[written[-1]] or tsrel != written[-1]:
+                raise CaseError("capture_wrap: entry %d holds the wrong sample"
+                                % entry)
+            if len(written) > 1 and data[written[-2]] | value == value:
+                raise CaseError("capture_wrap: entry %d cannot tell an OR of "
+                                "old and new" % entry)
+    return case
+
+
+# Register map
+
+def case_registers():
+    case = CaseWriter("registers",
+                      "Register map: read-back, address errors, read-only "
+                      "words, buffer busy while running")
+    rng = random.Random(0x4E6)
+    case.reset()
+
+    case.comment("Read the values after reset")
+    for address in (SEQ_CTRL, SEQ_STATUS, count_address(3, 1),
+                    capture_address(7, 3), capture_address(4, 2),
+                    comparator_address(0, 0, 9), rule_address(0, 0, 5)):
+        case.rd(address)
+
+    def write_and_read(addresses, values=None):
+        values = values or [rng.getrandbits(16) | 0x8001 for _ in addresses]
+        for address, value in zip(addresses, values):
+            case.wr(address, value)
+        for address in addresses:
+            case.rd(address)
+
+    case.comment("Read back every word of comparator 5 of port 2")
+    words = [comparator_address(2, 5, w) for w in range(10)]
+    write_and_read(words, [rng.getrandbits(16) for _ in range(9)] + [0xFFFE])
+
+    case.comment("Read back the first and last comparators")
+    write_and_read([comparator_address(0, 0, 8), comparator_address(7, 7, 0),
+                    comparator_address(7, 7, 7)])
+    write_and_read([comparator_address(7, 7, 9)], [0xFFFA])
+
+    case.comment("Read back every mask word of channel 15 and one of channel 0")
+    write_and_read([matrix_address(15, w) for w in range(5)]
+                   + [matrix_address(0, 4)])
+
+    case.comment("Read back the counter limits")
+    write_and_read([limit_address(i, h) for i in range(ela.COUNTERS)
+                    for h in range(2)])
+
+    case.comment("Read back every word of rule 1 of state 3 and one of rule 0 of state 0")
+    write_and_read([rule_address(3, 1, w) for w in range(5)]
+                   + [rule_address(0, 0, 4)])
+    write_and_read([rule_address(3, 1, 5)], [0xFFFF])
+
+    case.comment("Read back the capture enable")
+    write_and_read([capture_address(6, 3)], [0xFFFE])
+    write_and_read([capture_address(1, 3)], [0x0000])
+    write_and_read([capture_address(1, 3)], [0x0001])
+
+    case.comment("Access unmapped words")
+    unmapped = [comparator_address(0, 0, 10), comparator_address(7, 7, 15),
+                matrix_address(0, 5), matrix_address(15, 7), 0x0482, 0x0498,
+                rule_address(0, 0, 6), 0x04E0, capture_address(0, 4),
+                capture_address(7, 7), 0x0540, 0x7FFF]
+    for number, address in enumerate(unmapped):
+        case.rd(address, DONE | ADDRESS_ERROR)
+        if number % 2:
+            case.wr(address, 0xFFFF, DONE | ADDRESS_ERROR)
+    case.rd(rule_address(3, 1, 5))
+    case.rd(matrix_address(15, 4))
+    case.rd(comparator_address(7, 7, 9))
+
+    case.comment("Write read-only words")
+    read_only = [SEQ_STATUS, count_address(0, 0), count_address(3, 1),
+                 capture_address(0, 0), capture_address(1, 1),
+                 capture_address(2, 2), buffer_address(0, 0, 0),
+                 buffer_address(7, 511, 7)]
+    for address in read_only:
+        case.wr(address, 0x0155, DONE | ADDRESS_ERROR)
+    for address in read_only[:6]:
+        case.rd(address)
+
+    case.comment("Read a buffer while running, then continue the capture")
+    case.rule(0, 1, 0, rule_word(arm=True, all_mode=True))
+    case.command(START)
+    first = [(2 * i, port, 0x30 + i, rng.getrandbits(64))
+             for i in range(5) for port in (3, 6)]
+    case.run_block(20, first)
+    case.rd(buffer_address(3, 0, 4), DONE | BUFFER_BUSY)
+    case.rd(buffer_address(0, 511, 0), DONE | BUFFER_BUSY)
+    case.rd(SEQ_STATUS)
+    case.rd(capture_address(3, 0))
+    second = [(3 * i, 3, 0x40 + i, rng.getrandbits(64)) for i in range(4)]
+    case.run_block(20, second)
+    case.command(STOP)
+    case.rd(SEQ_STATUS)
+    case.capture_status(3, (0, 2))
+    case.rd(capture_address(6, 0))
+    case.entry(3, 5)
+    case.entry(3, 8)
+    case.rd(buffer_address(3, 6, 4))
+    case.rd(buffer_address(3, 6, 7))
+    return case
+
+
+# Reset in the middle of a run
+
+def case_reset():
+    case = CaseWriter("reset",
+                      "clk_la reset in the middle of a run clears the "
+                      "configuration, the status and the requests")
+    rng = random.Random(0x4E5E7)
+    case.reset()
+    case.ack(2, "none")
+    case.ack(3, "auto")
+
+    event = event_bit(1, 4)
+    configuration = [
+        (comparator_address(1, 4, 8), 0xFF77),
+        (comparator_address(1, 4, 9), 0x0001),
+        (limit_address(1, 0), 0x5678),
+        (limit_address(1, 1), 0x1234),
+        (capture_address(5, 3), 0x0000),
+    ]
+
+    def configure():
+        for address, value in configuration:
+            case.wr(address, value)
+        case.route(2, event)
+        case.route(3, event)
+        case.rule(0, 0, 0, rule_word(arm=True, all_mode=True))
+        case.rule(0, 1, event, rule_word(trigger=True, increment=1))
+
+    def traffic(cycles):
+        samples = [(i, 1, 0x77 if i in (6, 81) else 0x70, rng.getrandbits(64))
+                   for i in range(0, cycles - 20, 3)]
+        samples += [(i, 5, 0x77, rng.getrandbits(64))
+                    for i in range(1, cycles - 20, 9)]
+        return samples
+
+    case.comment("Configure, run, and leave channel 2 waiting with an event pending")
+    configure()
+    case.command(START)
+    case.run_block(150, traffic(150))
+    case.rd(SEQ_STATUS)
+    case.rd(count_address(1, 0))
+    case.capture_status(1)
+    case.rd(capture_address(5, 0))
+    if not (case.model.outbound[2].req and case.model.outbound[2].pending):
+        raise CaseError("reset: channel 2 is not waiting")
+
+    case.comment("Reset while running")
+    case.reset()
+    for address, _ in configuration:
+        case.rd(address)
+    case.rd(matrix_address(2, 0))
+    case.rd(matrix_address(3, 0))
+    case.rd(rule_address(0, 0, 5))
+    case.rd(rule_address(0, 1, 0))
+    case.rd(rule_address(0, 1, 5))
+    case.rd(SEQ_STATUS)
+    case.rd(count_address(1, 0))
+    case.capture_status(1)
+
+    case.comment("The same traffic raises nothing without configuration")
+    case.run_block(150, traffic(150))
+
+    case.comment("Channel 2 starts from idle with no pending event")
+    case.ack(2, "auto")
+    configure()
+    case.command(START)
+    rises = case.run_block(150, traffic(150))
+    if rises.get(2) != [11, 86]:
+        raise CaseError("reset: channel 2 rises %s" % rises.get(2))
+    case.command(STOP)
+    case.capture_status(1)
+    case.entry(1, 0)
+    case.entry(1, 2)
+    return case
+
+
 CASES = [
     case_comparators,
     case_channels,
     case_sequencer,
+    case_capture_wrap,
+    case_registers,
+    case_reset,
 ]
 
 

@@ -1,0 +1,258 @@
+// Capture writer and buffer reader
+
+module ela_capture #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         cap_valid,
+  input  logic [63:0]  cap_data,
+  input  logic [7:0]   cap_tag,
+  input  logic [7:0]   cap_hits,
+
+  input  logic         seq_write,
+  input  logic         seq_trigger,
+  input  logic         seq_start,
+  input  logic         seq_running,
+  input  logic [47:0]  ts,
+
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic [15:0]  req_addr,
+  input  logic [15:0]  req_wdata,
+  output logic         rsp_valid,
+  output logic [15:0]  rsp_rdata,
+  output logic         rsp_addr_error,
+  output logic         rsp_busy,
+
+  output logic [1:0]   sram_ce,
+  output logic         sram_we,
+  output logic [7:0]   sram_addr,
+  output logic [127:0] sram_wd,
+  input  logic [127:0] sram_rd0,
+  input  logic [127:0] sram_rd1
+);
+
+  localparam int STAGES = 4;
+  localparam logic [12:0] STATUS_BLOCK = 13'(32'h0500 / 8 + PORT);
+  localparam logic [3:0]  BUFFER_BLOCK = 4'(8 + PORT);
+
+  logic [STAGES-1:0] line_valid;
+  logic [STAGES-1:0] line_valid_in;
+  logic [79:0]       line_sample;
+
+  logic        decision_write;
+  logic        decision_trigger;
+  logic        decision_start;
+  logic        decision_running;
+  logic [47:0] ts_local;
+
+  logic [8:0]  wr_ptr;
+  logic        wrapped;
+  logic        trigger_valid;
+  logic [8:0]  trigger_index;
+  logic        trigger_written;
+  logic        trigger_overwritten;
+  logic        capture_enable;
+
+  logic        write;
+  logic [8:0]  ptr_base;
+  logic        trigger_valid_base;
+  logic        trigger_written_base;
+  logic        trigger_take;
+  logic        trigger_entry_hit;
+
+  logic        status_hit;
+  logic        buffer_hit;
+  logic [2:0]  status_word;
+  logic [15:0] status_data;
+  logic        read_pending;
+  logic [8:0]  read_entry;
+  logic [2:0]  read_word;
+  logic        read_issue;
+  logic        read_launched;
+  logic [127:0] read_row;
+
+  // Sample delay line
+  assign line_valid_in = {line_valid[STAGES-2:0], cap_valid};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= line_valid_in;
+    end
+  end
+
+  // Clock each data stage only behind a valid sample
+  for (genvar s = 0; s < STAGES; s++) begin : g_line
+    logic [79:0] sample_in;
+    logic [79:0] sample;
+    logic        stage_clk;
+
+    if (s == 0) begin : g_head
+      assign sample_in = {cap_data, cap_tag, cap_hits};
+    end else begin : g_tail
+      assign sample_in = g_line[s-1].sample;
+    end
+
+    ela_clock_gate u_gate (
+      .clk     (clk),
+      .en      (line_valid_in[s] | rst),
+      .test_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      sample <= sample_in;
+    end
+  end
+
+  assign line_sample = g_line[STAGES-1].sample;
+
+  // Take the sequencer decisions and the timestamp copy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_write   <= 1'b0;
+      decision_trigger <= 1'b0;
+      decision_start   <= 1'b0;
+      decision_running <= 1'b0;
+    end else begin
+      decision_write   <= seq_write;
+      decision_trigger <= seq_trigger;
+      decision_start   <= seq_start;
+      decision_running <= seq_running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ts_local <= ts;
+  end
+
+  // Decide the write of the aligned sample
+  assign write              = line_valid[STAGES-1] & decision_write & capture_enable;
+  assign ptr_base           = decision_start ? 9'd0 : wr_ptr;
+  assign trigger_valid_base = decision_start ? 1'b0 : trigger_valid;
+  assign trigger_written_base = decision_start ? 1'b0 : trigger_written;
+  assign trigger_take       = decision_trigger & ~trigger_valid_base;
+  assign trigger_entry_hit  = write & trigger_valid_base & (ptr_base == trigger_index);
+
+  // Update pointer, wrap and trigger status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr              <= 9'd0;
+      wrapped             <= 1'b0;
+      trigger_valid       <= 1'b0;
+      trigger_index       <= 9'd0;
+      trigger_written     <= 1'b0;
+      trigger_overwritten <= 1'b0;
+    end else begin
+      wr_ptr              <= ptr_base + {8'd0, write};
+      wrapped             <= (wrapped & ~decision_start) | (write & (ptr_base == 9'd511));
+      trigger_valid       <= trigger_valid_base | trigger_take;
+      trigger_written     <= trigger_written_base | (trigger_take & write) | trigger_entry_hit;
+      trigger_overwritten <= (trigger_overwritten & ~decision_start) | (trigger_entry_hit & trigger_written_base);
+      if (trigger_take) begin
+        trigger_index <= ptr_base;
+      end else if (decision_start) begin
+        trigger_index <= 9'd0;
+      end
+    end
+  end
+
+  // Launch macro inputs on the falling edge
+  assign read_issue = read_pending & ~write;
+
+  always_ff @(negedge clk) begin
+    sram_wd   <= {line_sample, ts_local};
+    sram_we   <= write;
+    sram_addr <= write ? ptr_base[8:1] : read_entry[8:1];
+    sram_ce   <= write ? {ptr_base[0], ~ptr_base[0]} : {2{read_issue}} & {read_entry[0], ~read_entry[0]};
+  end
+
+  // Decode register requests
+  assign status_hit  = req_addr[15:3] == STATUS_BLOCK;
+  assign buffer_hit  = req_addr[15:12] == BUFFER_BLOCK;
+  assign status_word = req_addr[2:0];
+
+  always_comb begin
+    case (status_word)
+      3'd0:    status_data = {7'd0, wr_ptr};
+      3'd1:    status_data = {7'd0, trigger_index};
+      3'd2:    status_data = {13'd0, trigger_overwritten, trigger_valid, wrapped};
+      3'd3:    status_data = {15'd0, capture_enable};
+      default: status_data = 16'd0;
+    endcase
+  end
+
+  // Capture enable register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_enable <= 1'b1;
+    end else if (req_valid && status_hit && req_write && status_word == 3'd3) begin
+      capture_enable <= req_wdata[0];
+    end
+  end
+
+  // Hold a buffer read until the macros are free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else if (req_valid && buffer_hit && !req_write && !decision_running) begin
+      read_pending <= 1'b1;
+    end else if (read_issue) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid && buffer_hit) begin
+      read_entry <= req_addr[11:3];
+      read_word  <= req_addr[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_launched <= 1'b0;
+    end else begin
+      read_launched <= read_issue;
+    end
+  end
+
+  // Narrow the macro output to the requested word
+  assign read_row = read_entry[0] ? sram_rd1 : sram_rd0;
+
+  // Answer the request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid      <= 1'b0;
+      rsp_rdata      <= 16'd0;
+      rsp_addr_error <= 1'b0;
+      rsp_busy       <= 1'b0;
+    end else if (read_launched) begin
+      rsp_valid      <= 1'b1;
+      rsp_rdata      <= read_row[16*read_word +: 16];
+      rsp_addr_error <= 1'b0;
+      rsp_busy       <= 1'b0;
+    end else if (req_valid && status_hit) begin
+      rsp_valid      <= 1'b1;
+      rsp_rdata      <= req_write ? 16'd0 : status_data;
+      rsp_addr_error <= req_write ? (status_word != 3'd3) : status_word[2];
+      rsp_busy       <= 1'b0;
+    end else if (req_valid && buffer_hit) begin
+      rsp_valid      <= req_write | decision_running;
+      rsp_rdata      <= 16'd0;
+      rsp_addr_error <= req_write;
+      rsp_busy       <= ~req_write & decision_running;
+    end else begin
+      rsp_valid      <= 1'b0;
+      rsp_rdata      <= 16'd0;
+      rsp_addr_error <= 1'b0;
+      rsp_busy       <= 1'b0;
+    end
+  end
+
+endmodule

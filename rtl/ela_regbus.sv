@@ -1,0 +1,158 @@
+// Register hub
+
+module ela_regbus #(
+  parameter int UNITS = 18
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   cmd_valid,
+  input  logic                   cmd_write,
+  input  logic [15:0]            cmd_addr,
+  input  logic [15:0]            cmd_wdata,
+  output logic                   reply_valid,
+  output logic [15:0]            reply_rdata,
+  output logic                   reply_addr_error,
+  output logic                   reply_busy,
+
+  output logic [UNITS-1:0]       req_valid,
+  output logic [UNITS-1:0]       req_write,
+  output logic [UNITS-1:0][15:0] req_addr,
+  output logic [UNITS-1:0][15:0] req_wdata,
+  input  logic [UNITS-1:0]       rsp_valid,
+  input  logic [UNITS-1:0][15:0] rsp_rdata,
+  input  logic [UNITS-1:0]       rsp_addr_error,
+  input  logic [UNITS-1:0]       rsp_busy
+);
+
+  // Units 0 to 7 are the port front-ends, 8 to 15 the capture units, 16 the
+  // matrix and 17 the sequencer. Each group serves one region of the floorplan.
+  localparam int GROUPS = 4;
+  localparam int GROUP_OF [18] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 3, 3, 3, 3, 2, 2, 3, 3};
+
+  logic              root_valid;
+  logic              root_miss;
+  logic              root_write;
+  logic [15:0]       root_addr;
+  logic [15:0]       root_wdata;
+  logic              claimed;
+
+  logic [GROUPS-1:0]       group_valid;
+  logic [GROUPS-1:0]       group_write;
+  logic [GROUPS-1:0][15:0] group_addr;
+  logic [GROUPS-1:0][15:0] group_wdata;
+
+  logic [GROUPS-1:0]       gather_valid;
+  logic [GROUPS-1:0][15:0] gather_rdata;
+  logic [GROUPS-1:0]       gather_addr_error;
+  logic [GROUPS-1:0]       gather_busy;
+  logic [GROUPS-1:0]       group_rsp_valid;
+  logic [GROUPS-1:0][15:0] group_rsp_rdata;
+  logic [GROUPS-1:0]       group_rsp_addr_error;
+  logic [GROUPS-1:0]       group_rsp_busy;
+  logic [15:0]             merge_rdata;
+
+  // Find addresses that no unit owns
+  assign claimed = cmd_addr[15] | (cmd_addr < 16'h0540);
+
+  // Take the command
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_valid <= 1'b0;
+      root_miss  <= 1'b0;
+    end else begin
+      root_valid <= cmd_valid & claimed;
+      root_miss  <= cmd_valid & ~claimed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      root_write <= cmd_write;
+      root_addr  <= cmd_addr;
+      root_wdata <= cmd_wdata;
+    end
+  end
+
+  // Fan the request out to the groups
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= {GROUPS{root_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_write <= {GROUPS{root_write}};
+    group_addr  <= {GROUPS{root_addr}};
+    group_wdata <= {GROUPS{root_wdata}};
+  end
+
+  // Fan each group out to its units
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      if (rst) begin
+        req_valid[u] <= 1'b0;
+      end else begin
+        req_valid[u] <= group_valid[GROUP_OF[u]];
+      end
+      req_write[u] <= group_write[GROUP_OF[u]];
+      req_addr[u]  <= group_addr[GROUP_OF[u]];
+      req_wdata[u] <= group_wdata[GROUP_OF[u]];
+    end
+  end
+
+  // Gather the responses of each group
+  always_comb begin
+    gather_valid      = '0;
+    gather_rdata      = '0;
+    gather_addr_error = '0;
+    gather_busy       = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (rsp_valid[u]) begin
+        gather_valid[GROUP_OF[u]]      = 1'b1;
+        gather_rdata[GROUP_OF[u]]      = gather_rdata[GROUP_OF[u]] | rsp_rdata[u];
+        gather_addr_error[GROUP_OF[u]] = gather_addr_error[GROUP_OF[u]] | rsp_addr_error[u];
+        gather_busy[GROUP_OF[u]]       = gather_busy[GROUP_OF[u]] | rsp_busy[u];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_rsp_valid <= '0;
+    end else begin
+      group_rsp_valid <= gather_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_rsp_rdata      <= gather_rdata;
+    group_rsp_addr_error <= gather_addr_error;
+    group_rsp_busy       <= gather_busy;
+  end
+
+  // Merge the groups and the unowned-address answer
+  always_comb begin
+    merge_rdata = 16'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      merge_rdata = merge_rdata | group_rsp_rdata[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reply_valid      <= 1'b0;
+      reply_rdata      <= 16'd0;
+      reply_addr_error <= 1'b0;
+      reply_busy       <= 1'b0;
+    end else begin
+      reply_valid      <= (|group_rsp_valid) | root_miss;
+      reply_rdata      <= merge_rdata;
+      reply_addr_error <= (|(group_rsp_valid & group_rsp_addr_error)) | root_miss;
+      reply_busy       <= |(group_rsp_valid & group_rsp_busy);
+    end
+  end
+
+endmodule

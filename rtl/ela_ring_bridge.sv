@@ -1,0 +1,236 @@
+// Ring to register hub bridge
+
+module ela_ring_bridge (
+  input  logic        clk_ring,
+  input  logic        rst_ring,
+  input  logic        rst_la_in_ring,
+
+  input  logic        cmd_push,
+  input  logic        cmd_push_write,
+  input  logic [15:0] cmd_push_addr,
+  input  logic [15:0] cmd_push_wdata,
+  input  logic [1:0]  cmd_push_tag,
+  input  logic        cmd_commit,
+  input  logic        cmd_cancel,
+  output logic        cmd_room,
+
+  output logic        resp_valid,
+  output logic [15:0] resp_rdata,
+  output logic        resp_addr_error,
+  output logic        resp_busy,
+  output logic [1:0]  resp_tag,
+  input  logic        resp_pop,
+
+  input  logic        clk_la,
+  input  logic        rst_la,
+  input  logic        rst_ring_in_la,
+
+  output logic        bus_cmd_valid,
+  output logic        bus_cmd_write,
+  output logic [15:0] bus_cmd_addr,
+  output logic [15:0] bus_cmd_wdata,
+  input  logic        bus_reply_valid,
+  input  logic [15:0] bus_reply_rdata,
+  input  logic        bus_reply_addr_error,
+  input  logic        bus_reply_busy
+);
+
+  localparam int CMD_DEPTH  = 16;
+  localparam int CMD_BITS   = 35;
+  localparam int RESP_DEPTH = 8;
+  localparam int RESP_BITS  = 20;
+
+  function automatic logic [4:0] to_gray(input logic [4:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [4:0] from_gray(input logic [4:0] value);
+    logic [4:0] result;
+    result[4] = value[4];
+    for (int i = 3; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic ring_side_rst;
+  logic la_side_rst;
+  logic [5:0] clear_wait;
+  logic la_pointer_clear;
+
+  logic [CMD_BITS-1:0]  cmd_mem [CMD_DEPTH];
+  logic [4:0]           cmd_wptr_shadow;
+  logic [4:0]           cmd_wptr_shadow_next;
+  logic [4:0]           cmd_wptr;
+  logic [4:0]           cmd_wptr_gray;
+  logic [4:0]           cmd_wptr_gray_la;
+  logic [4:0]           cmd_rptr;
+  logic [4:0]           cmd_rptr_gray;
+  logic [4:0]           cmd_rptr_gray_ring;
+  logic [4:0]           cmd_used;
+  logic                 cmd_ready_la;
+
+  logic [RESP_BITS-1:0] resp_mem [RESP_DEPTH];
+  logic [3:0]           resp_wptr;
+  logic [3:0]           resp_wptr_gray;
+  logic [3:0]           resp_wptr_gray_ring;
+  logic [3:0]           resp_rptr;
+  logic [3:0]           resp_rptr_gray;
+  logic [3:0]           resp_rptr_gray_la;
+  logic [3:0]           resp_used;
+  logic [RESP_BITS-1:0] resp_head;
+
+  logic                 outstanding;
+  logic [1:0]           outstanding_tag;
+  logic                 launch;
+  logic [CMD_BITS-1:0]  cmd_head;
+
+  // Either reset clears both sides so the pointers always agree
+  assign ring_side_rst = rst_ring | rst_la_in_ring;
+  assign la_side_rst   = rst_la | rst_ring_in_la;
+
+  // Clear the clk_la pointers only after the ring side is surely in reset
+  // too, about four clk_ring periods later. An earlier clear would show the
+  // running ring side a pointer that moved backwards.
+  always_ff @(posedge clk_la) begin
+    if (!la_side_rst) begin
+      clear_wait <= 6'd0;
+    end else if (!la_pointer_clear) begin
+      clear_wait <= clear_wait + 6'd1;
+    end
+  end
+
+  assign la_pointer_clear = clear_wait == 6'd63;
+
+  // Store commands ahead of the published pointer
+  assign cmd_wptr_shadow_next = cmd_wptr_shadow + {4'd0, cmd_push};
+
+  always_ff @(posedge clk_ring) begin
+    if (cmd_push) begin
+      cmd_mem[cmd_wptr_shadow[3:0]] <= {cmd_push_tag, cmd_push_write, cmd_push_addr, cmd_push_wdata};
+    end
+  end
+
+  // Publish on commit, rewind on cancel
+  always_ff @(posedge clk_ring) begin
+    if (ring_side_rst) begin
+      cmd_wptr_shadow <= 5'd0;
+      cmd_wptr        <= 5'd0;
+      cmd_wptr_gray   <= 5'd0;
+    end else if (cmd_cancel) begin
+      cmd_wptr_shadow <= cmd_wptr;
+    end else begin
+      cmd_wptr_shadow <= cmd_wptr_shadow_next;
+      if (cmd_commit) begin
+        cmd_wptr      <= cmd_wptr_shadow_next;
+        cmd_wptr_gray <= to_gray(cmd_wptr_shadow_next);
+      end
+    end
+  end
+
+  ela_sync #(.WIDTH(5)) u_cmd_rptr_sync (
+    .clk (clk_ring),
+    .d   (cmd_rptr_gray),
+    .q   (cmd_rptr_gray_ring)
+  );
+
+  assign cmd_used = cmd_wptr_shadow - from_gray(cmd_rptr_gray_ring);
+  assign cmd_room = ~ring_side_rst & (cmd_used != 5'(CMD_DEPTH));
+
+  // Hand one command at a time to the hub
+  ela_sync #(.WIDTH(5)) u_cmd_wptr_sync (
+    .clk (clk_la),
+    .d   (cmd_wptr_gray),
+    .q   (cmd_wptr_gray_la)
+  );
+
+  ela_sync #(.WIDTH(4)) u_resp_rptr_sync (
+    .clk (clk_la),
+    .d   (resp_rptr_gray),
+    .q   (resp_rptr_gray_la)
+  );
+
+  assign resp_used    = resp_wptr - 4'(from_gray({1'b0, resp_rptr_gray_la}));
+  assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
+  assign launch       = ~la_side_rst & cmd_ready_la & ~outstanding & (resp_used != 4'(RESP_DEPTH));
+  assign cmd_head     = cmd_mem[cmd_rptr[3:0]];
+
+  always_ff @(posedge clk_la) begin
+    if (la_side_rst) begin
+      bus_cmd_valid <= 1'b0;
+    end else begin
+      bus_cmd_valid <= launch;
+    end
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (la_pointer_clear) begin
+      cmd_rptr      <= 5'd0;
+      cmd_rptr_gray <= 5'd0;
+    end else if (launch) begin
+      cmd_rptr      <= cmd_rptr + 5'd1;
+      cmd_rptr_gray <= to_gray(cmd_rptr + 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (launch) begin
+      outstanding_tag <= cmd_head[34:33];
+      bus_cmd_write   <= cmd_head[32];
+      bus_cmd_addr    <= cmd_head[31:16];
+      bus_cmd_wdata   <= cmd_head[15:0];
+    end
+  end
+
+  // Queue the reply for the ring
+  always_ff @(posedge clk_la) begin
+    if (la_side_rst) begin
+      outstanding <= 1'b0;
+    end else if (launch) begin
+      outstanding <= 1'b1;
+    end else if (bus_reply_valid) begin
+      outstanding <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (la_pointer_clear) begin
+      resp_wptr      <= 4'd0;
+      resp_wptr_gray <= 4'd0;
+    end else if (outstanding && bus_reply_valid) begin
+      resp_wptr      <= resp_wptr + 4'd1;
+      resp_wptr_gray <= 4'(to_gray({1'b0, resp_wptr + 4'd1}));
+    end
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (outstanding && bus_reply_valid) begin
+      resp_mem[resp_wptr[2:0]] <= {outstanding_tag, bus_reply_busy, bus_reply_addr_error, bus_reply_rdata};
+    end
+  end
+
+  // Present the oldest reply on the ring side
+  ela_sync #(.WIDTH(4)) u_resp_wptr_sync (
+    .clk (clk_ring),
+    .d   (resp_wptr_gray),
+    .q   (resp_wptr_gray_ring)
+  );
+
+  assign resp_head       = resp_mem[resp_rptr[2:0]];
+  assign resp_valid      = ~ring_side_rst & (resp_wptr_gray_ring != resp_rptr_gray);
+  assign resp_tag        = resp_head[19:18];
+  assign resp_busy       = resp_head[17];
+  assign resp_addr_error = resp_head[16];
+  assign resp_rdata      = resp_head[15:0];
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_side_rst) begin
+      resp_rptr      <= 4'd0;
+      resp_rptr_gray <= 4'd0;
+    end else if (resp_pop && resp_valid) begin
+      resp_rptr      <= resp_rptr + 4'd1;
+      resp_rptr_gray <= 4'(to_gray({1'b0, resp_rptr + 4'd1}));
+    end
+  end
+
+endmodule

@@ -1,0 +1,670 @@
+=======================
+Foraker-ELA interface
+=======================
+
+``foraker_ela`` watches eight observation ports, raises requests on sixteen
+outbound channels, takes events from sixteen inbound channels, and is
+configured and read over a register ring. This document gives everything
+that you can see at its ports and registers, fully enough to verify the block
+from it. The design behind it is described in *Foraker-ELA specification*.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 8 12 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing and use
+   * - ``clk_la``
+     - in
+     - 1
+     -
+     - 740.7 ps in ``func``, 10 ns in ``shift``
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - 10 ns, asynchronous to ``clk_la``
+   * - ``rst_la_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - async
+     - active low, asserted asynchronously, see Resets
+   * - ``obs0_valid`` .. ``obs7_valid``
+     - in
+     - 1
+     - ``clk_la``
+     - 330 ps input delay
+   * - ``obs0_tag`` .. ``obs7_tag``
+     - in
+     - 8
+     - ``clk_la``
+     - 330 ps input delay
+   * - ``obs0_data`` .. ``obs7_data``
+     - in
+     - 64
+     - ``clk_la``
+     - 330 ps input delay
+   * - ``chan_out_req``
+     - out
+     - 16
+     - ``clk_la``
+     - 370 ps output delay, driven from a register
+   * - ``chan_out_ack``
+     - in
+     - 16
+     - async
+     - synchronized by two flops
+   * - ``chan_in_req``
+     - in
+     - 16
+     - async
+     - synchronized by two flops
+   * - ``chan_in_ack``
+     - out
+     - 16
+     - async
+     - driven from a register, delay to the pin bounded by one ``clk_la``
+       period
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``clk_ring``
+     - 4 ns input delay
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``clk_ring``
+     - 4 ns output delay
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in ``func``, held at 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     -
+     - chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to
+       19 on ``clk_la`` and 20 on ``clk_ring``
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as
+loaded with 5 fF, in both modes. Observation port ``p`` owns the pins
+``obs<p>_*``, and channel ``c`` owns bit ``c`` of each ``chan_*`` bus. The
+top parameters are ``CMP_PER_PORT`` (comparators per port, 2 to 8, default 8)
+and ``NODE_ID`` (the 4-bit ring node ID, default 0).
+
+Observation ports and comparators
+=================================
+
+A port delivers one sample at every ``clk_la`` edge at which its ``valid`` is
+high. The tag and data of a cycle with ``valid`` low are ignored. Comparator
+``c`` of port ``p`` evaluates each sample as follows, where ``match_raw`` is
+the masked compare of data and tag:
+
+.. code-block:: text
+
+   match_raw = ((data & mask) == (value & mask))
+             & ((tag & tag_mask) == (tag_value & tag_mask))
+   level     = valid & (invert ? !match_raw : match_raw)
+   hit       = enable & (rise ? (level & !level_prev) : level)
+
+``level_prev`` is the level of the previous valid sample of that port. A cycle
+with ``valid`` low does not update it, and it is 0 after a ``clk_la`` reset.
+A START does not clear it. A comparator with ``mask`` and ``tag_mask`` both 0
+matches every valid sample.
+
+Several comparators of one port can hit on the same sample. Every hit is
+reported, in the event bits and in the entry's hit bits, and none has
+priority. Comparator ``c`` of port ``p`` drives event bit ``8p + c``. The
+event bits and hit bits of comparators at or above ``CMP_PER_PORT`` are 0.
+
+Cross-trigger matrix and channels
+=================================
+
+Events
+------
+
+Every ``clk_la`` cycle has an 80-bit event vector: bits 0 to 63 are the
+comparator hits of that cycle's samples, and bits 64 to 79 are the events of
+inbound channels 0 to 15. Outbound channel ``k`` fires in a cycle when the
+event vector and its 80-bit mask share a set bit.
+
+Outbound channels
+-----------------
+
+Each outbound channel runs a four-phase handshake. The channel is idle,
+requesting (``chan_out_req`` high, waiting for ``chan_out_ack`` high), or
+releasing (``chan_out_req`` low, waiting for ``chan_out_ack`` low). It sees
+the acknowledge through its two-flop synchronizer.
+
+- An idle channel whose synchronized acknowledge is low raises
+  ``chan_out_req`` when it fires, or when it holds a pending event.
+- A channel that fires while it cannot start a request (requesting,
+  releasing, or idle with the acknowledge still high) holds one pending
+  event. Further events merge into it, so a busy channel raises at most one
+  more request, however many events arrive.
+- A requesting channel lowers ``chan_out_req`` once its synchronized
+  acknowledge is high, and then releases.
+- A releasing channel becomes idle once its synchronized acknowledge is low.
+- After reset a channel raises no request until its acknowledge is low.
+
+The partner raises ``chan_out_ack`` only after ``chan_out_req`` has risen and
+lowers it only after ``chan_out_req`` has fallen, each within 100 ns.
+
+Inbound channels
+----------------
+
+The partner raises ``chan_in_req`` only while ``chan_in_ack`` is low, holds it
+until ``chan_in_ack`` is high, and then lowers it within 100 ns. Outside
+reset, ``chan_in_ack`` follows the synchronized request. A rising edge of the
+synchronized request is one event on bit ``64 + c`` of the event vector for
+one cycle. During a ``clk_la`` reset ``chan_in_ack`` is 0, and a request that
+is still high when the reset ends counts as a new event.
+
+Sequencer
+=========
+
+The sequencer has a run status (idle, running, stopped), a state from 0 to 3,
+and the flags armed and triggered. The status is idle after a ``clk_la``
+reset. Rules are evaluated every ``clk_la`` cycle while the status is
+running, whether or not any port has a valid sample.
+
+Commands
+--------
+
+You write the commands to ``SEQ_CTRL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Command
+     - Effect
+   * - START (bit 0)
+     - Status running, state 0, armed and triggered cleared, counters and
+       their flags cleared, and every capture unit's pointer and status
+       cleared. Configuration and capture enables are kept. A START while
+       running restarts the run.
+   * - STOP (bit 1)
+     - Status stopped, from any status.
+   * - both bits
+     - START.
+
+Rules
+-----
+
+Each state ``s`` has two rules ``r`` (0 and 1), each with an 80-bit event mask
+and a 16-bit rule word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - next state
+   * - [2]
+     - goto
+   * - [3]
+     - arm
+   * - [4]
+     - trigger
+   * - [5]
+     - stop
+   * - [6]
+     - all-mode
+   * - [7]
+     - counter condition enable
+   * - [9:8]
+     - counter condition select
+   * - [10]
+     - counter increment
+   * - [11]
+     - counter clear
+   * - [13:12]
+     - counter action select
+   * - [14]
+     - reads 0, writes ignored
+   * - [15]
+     - rule enable
+
+.. code-block:: text
+
+   term  = all_mode ? &(events | ~mask) : |(events & mask)
+   fires = running & rule_enable & term
+         & (!condition_enable | counter_flag[condition_select])
+
+In all-mode a mask of 0 is always true. Only the two rules of the current
+state are evaluated. Their actions combine as follows.
+
+- Goto moves to the next state for the following cycle. When both rules fire
+  with goto, rule 0 wins.
+- Arm sets armed. Trigger sets armed, and the first trigger of a run sets
+  triggered and marks that cycle as the trigger cycle. Later triggers of the
+  run have no effect beyond arming.
+- Stop sets the status to stopped after this cycle.
+- Increment and clear act on the counter that the action select names. When
+  a clear and an increment meet on one counter, from one rule or both, the
+  clear wins.
+
+Counters
+--------
+
+The four counters are 32 bits wide and wrap at 2^32. Each has a 32-bit limit.
+``counter_flag[i]`` is a register that takes ``count[i] >= limit[i]`` every
+cycle, so an increment made for the cycle of sample ``n`` is first seen by a
+counter condition in the cycle of sample ``n + 2``. START clears the counts
+and the flags.
+
+Write decision
+--------------
+
+A sample is written to its port's buffer when it is valid, its port's capture
+enable is set, the status was running before that cycle's rules, and armed is
+set after them. The sample whose rule arms or triggers is therefore written,
+and so is the sample whose rule stops the run.
+
+Capture
+=======
+
+Each port has a circular buffer of 512 entries of 128 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [127:64]
+     - sample data
+   * - [63:56]
+     - tag
+   * - [55:48]
+     - hits, bit ``48 + c`` for comparator ``c``
+   * - [47:0]
+     - timestamp
+
+The timestamp counts ``clk_la`` cycles and wraps at 2^48. An entry carries the
+count at the edge that captured its sample at the port, the same reference
+for every port. The count restarts from a fixed value after a ``clk_la``
+reset, so compare timestamps with each other, not with the reset.
+
+Each written sample takes the entry at the port's write pointer, and the
+pointer advances modulo 512. The wrapped flag is set when the pointer wraps
+from 511 to 0. In the trigger cycle, every port sets trigger valid and takes
+as its trigger index the entry that its sample of that cycle takes, or, if
+that sample is not written, the entry that its next written sample will take.
+Trigger overwritten is set once 512 or more entries of that port have been
+written after the trigger entry, so the trigger entry itself has been
+overwritten. After a wrap the oldest entry is the one at the write pointer.
+
+The buffers can be read over the ring only while the status is not running.
+Their contents survive a ``clk_la`` reset, and an entry that has never been
+written reads as unknown.
+
+Register map
+============
+
+Registers are 16-bit words at 16-bit word addresses. A field wider than 16
+bits is split over consecutive addresses, lowest bits at the lowest address.
+An address that the map does not list answers with the address-error status,
+reads return 0, and writes change nothing. A write to a read-only address
+also answers with address error. Every writable register can be read back.
+All registers reset to 0 on a ``clk_la`` reset, except the capture enables,
+which reset to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Address
+     - Content
+     - Access
+   * - ``0x0000 + (8p + c) * 16 + w``
+     - comparator ``c`` of port ``p`` (see below), address error for ``c``
+       at or above ``CMP_PER_PORT``
+     - RW
+   * - ``0x0400 + 8k + w``
+     - mask of outbound channel ``k``, ``w`` 0 to 4 for bits ``16w + 15`` to
+       ``16w``, address error for ``w`` 5 to 7
+     - RW
+   * - ``0x0480``
+     - ``SEQ_CTRL``, bit 0 START, bit 1 STOP, other bits ignored, reads 0
+     - W
+   * - ``0x0481``
+     - ``SEQ_STATUS``
+     - R
+   * - ``0x0488 + 2i + h``
+     - limit of counter ``i``, ``h`` 0 for the low half, 1 for the high half
+     - RW
+   * - ``0x0490 + 2i + h``
+     - value of counter ``i``, halves as for the limit
+     - R
+   * - ``0x04A0 + (2s + r) * 8 + w``
+     - rule ``r`` of state ``s``, ``w`` 0 to 4 the event mask, ``w`` 5 the
+       rule word, address error for ``w`` 6 and 7
+     - RW
+   * - ``0x0500 + 8p + w``
+     - capture status of port ``p``, see below
+     - R, RW
+   * - ``0x8000 + 4096p + 8e + w``
+     - word ``w`` (bits ``16w + 15`` to ``16w``) of entry ``e`` of port ``p``
+     - R
+
+Comparator words
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``w``
+     - Content
+   * - 0 to 3
+     - ``value``, bits ``16w + 15`` to ``16w``
+   * - 4 to 7
+     - ``mask``, bits ``16(w - 4) + 15`` to ``16(w - 4)``
+   * - 8
+     - ``tag_mask`` in [15:8], ``tag_value`` in [7:0]
+   * - 9
+     - ``rise`` in [2], ``invert`` in [1], ``enable`` in [0], other bits 0
+   * - 10 to 15
+     - address error
+
+Sequencer status
+----------------
+
+``SEQ_STATUS`` holds the run status in [1:0] (0 idle, 1 running, 2 stopped),
+the state in [3:2], armed in [4] and triggered in [5]. Bits 15 to 6 are 0.
+
+Capture status
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - ``w``
+     - Content
+     - Access
+   * - 0
+     - write pointer in [8:0]
+     - R
+   * - 1
+     - trigger index in [8:0]
+     - R
+   * - 2
+     - trigger overwritten in [2], trigger valid in [1], wrapped in [0]
+     - R
+   * - 3
+     - capture enable in [0]
+     - RW
+   * - 4 to 7
+     - address error
+     -
+
+Ring packets
+============
+
+The ring carries 16-bit words with a valid bit, one word per ``clk_ring``
+cycle. A packet is a run of consecutive valid words, followed by at least one
+cycle with ``ring_in_valid`` low. The data of a cycle with valid low is
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Content
+   * - 0
+     - header: command in [15:12] (1 write, 2 read), node ID in [11:8], ``N``
+       in [7:0] (1 to 255)
+   * - 1
+     - word address ``A`` of the first access
+   * - 2 to ``N + 1``
+     - write data for ``A`` to ``A + N - 1``, or read slots
+   * - ``N + 2``
+     - status slot
+
+A packet is therefore ``N + 3`` words long. The sender fills the read slots
+and the status slot with any value, usually 0. Access ``i`` of a packet goes
+to address ``A + i`` modulo 2^16.
+
+Node behaviour
+--------------
+
+The node passes every word through a fixed path. A word that it samples at
+``clk_ring`` edge ``n`` is driven onto ``ring_out`` from edge ``n + 7``, so the
+next node samples it at edge ``n + 8``. The node never inserts or removes a
+word, so packets keep their order and spacing. The one exception is the time
+after its own reset (see Resets).
+
+The node acts on a packet only when the command is 1 or 2, the node ID equals
+``NODE_ID``, ``N`` is at least 1, and the run of valid words is exactly
+``N + 3`` long. Any other packet passes unchanged. A read slot of a packet
+that turns out to be too short or too long may already have been filled, and
+no status is written into it.
+
+- A write with ``N`` up to 8 commits its words in address order once the run
+  has ended. A write with ``N`` above 8 writes nothing and answers with address
+  error.
+- A read issues its accesses as the packet arrives, and fills each slot with
+  the data of its address as it passes. A slot whose access failed, or whose
+  data is not back in time, is filled with 0. Data that comes back late is
+  discarded and never fills another packet's slot.
+- The status slot of every packet that the node acts on is overwritten with
+  the status word. Each error bit is the OR over all accesses of the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - done
+     - always, in every status word the node writes
+   * - 1
+     - address error
+     - an address is not in the map, is written but read-only, or a write
+       has ``N`` above 8
+   * - 2
+     - buffer busy
+     - a buffer word is read while the status is running
+   * - 3
+     - not ready in time
+     - a read's data, or a write's response, was not back when its slot
+       left the node (a late write still completes)
+   * - 4
+     - ``clk_la`` in reset
+     - the ``clk_la`` domain was in reset, and the packet had no effect
+
+Bits 15 to 5 are 0. A successful access answers 0x0001. A packet with
+``N = 1`` that the node receives while none of its earlier accesses is
+pending always gets its status without bit 3. A packet sent before the status
+of an earlier packet to the same node has returned can find its accesses
+queued behind the earlier ones, and can get bit 3.
+
+Latencies
+=========
+
+Edges are ``clk_la`` edges unless noted. A sample driven onto the pins after
+edge 0 is captured at edge 1. For an asynchronous input, edge ``a`` is the
+first edge at which the first synchronizer stage samples the new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - From
+     - To
+     - Edge
+   * - Sample captured at edge 1, firing channel ``k``
+     - ``chan_out_req[k]`` of an idle channel rises
+     - 5
+   * - Sample captured at edge 1
+     - sequencer state and decisions for that sample
+     - 5
+   * - ``chan_in_req[c]`` rises, sampled at ``a``
+     - ``chan_in_ack[c]`` rises
+     - ``a + 2``
+   * - ``chan_in_req[c]`` rises, sampled at ``a``
+     - ``chan_out_req`` of an idle channel that selects bit ``64 + c`` rises
+     - ``a + 4``
+   * - ``chan_in_req[c]`` falls, sampled at ``a``
+     - ``chan_in_ack[c]`` falls
+     - ``a + 2``
+   * - ``chan_out_ack[k]`` rises, sampled at ``a``
+     - ``chan_out_req[k]`` falls
+     - ``a + 2``
+   * - ``chan_out_ack[k]`` falls, sampled at ``a``
+     - channel ``k`` idle, and a pending event raises ``chan_out_req[k]``
+       at the next edge
+     - ``a + 2``, ``a + 3``
+   * - ``ring_in`` word sampled at ``clk_ring`` edge ``n``
+     - same word sampled by the next node
+     - ``n + 8``
+
+The trigger latency that the testbench reports (``FIGURE
+trigger_latency_cycles``) is the edge at which ``chan_out_req`` loads, counted
+this way, and its limit is 6.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin and released synchronously
+inside the block. The logic sees its reset two destination-clock edges after
+the pin falls, clears at the third edge, and leaves reset four or five
+destination-clock edges after the pin rises (five when the release falls
+within the recovery window of the first stage). Each reset must be held low
+for at least 32 ``clk_ring`` periods (320 ns), with both clocks running. You
+can assert the two resets together or apart, and release them in either
+order.
+
+Outputs in reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Output
+     - ``rst_la_n`` low
+     - ``rst_ring_n`` low
+   * - ``chan_out_req``
+     - 0 from the third ``clk_la`` edge
+     - unchanged
+   * - ``chan_in_ack``
+     - 0 from the third ``clk_la`` edge
+     - unchanged
+   * - ``ring_out_valid``
+     - keeps passing packets, and answers packets for this node with bit 4
+     - 0 from the third ``clk_ring`` edge
+   * - ``ring_out_data``
+     - as above
+     - no meaning while ``ring_out_valid`` is low
+
+No control output (``chan_out_req``, ``chan_in_ack``, ``ring_out_valid``) is
+unknown after either reset, from any start state.
+
+After ``rst_ring_n``
+--------------------
+
+When it leaves reset, the node discards incoming words and holds
+``ring_out_valid`` low until it has sampled ``ring_in_valid`` low. It then
+takes the next packet whole. A packet whose header reaches ``ring_in`` within
+6 ``clk_ring`` cycles after ``rst_ring_n`` rises can therefore be dropped
+whole. A packet that starts later is served. No packet is ever taken or
+forwarded in part. The ``clk_la`` domain keeps its configuration, run and
+captured entries through a ``clk_ring`` reset.
+
+After ``rst_la_n``
+------------------
+
+The configuration, sequencer, counters, pointers and capture status read as
+their reset values, the capture enables read 1, and the buffers keep their
+contents. A packet for this node whose header reaches ``ring_in`` within 6
+``clk_ring`` cycles after ``rst_la_n`` rises can be answered with the
+in-reset status (0x0011), and then has no effect and returns 0 in its read
+slots. A later packet is served normally. ``chan_out_req`` rises for the
+first event only after ``chan_out_ack`` has been seen low.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Buffer read while the status is running
+     - Status 0x0005, data 0. Capture is not disturbed.
+   * - Buffer read in a packet after a STOP packet
+     - Accesses run in packet order, so the read follows the STOP and sees
+       every entry of the run.
+   * - START, STOP or a configuration write while the sequencer runs
+     - Each 16-bit word takes effect in one ``clk_la`` cycle, somewhere
+       between the end of its packet at ``ring_in`` and the status word at
+       ``ring_out``. Samples whose decisions fall in that window may follow
+       the old or the new setting, so the order is free there. A field of several
+       words is part-written between its words, so configure while the
+       status is idle or stopped.
+   * - Capture enable written during a run
+     - As for a configuration write. The trigger index is still taken for a
+       disabled port.
+   * - Counter value read during a run
+     - The two halves are read in different cycles and can disagree. Read
+       counters while the status is not running.
+   * - Events on several comparators of one port in one cycle
+     - All are reported in the entry's hit bits and the event vector. A
+       channel or rule that selects any of them sees one event.
+   * - Event on a busy outbound channel
+     - Held as one pending event, and further events merge into it. One more
+       request follows the current handshake.
+   * - Two rules of a state fire with goto in one cycle
+     - Rule 0's next state is taken. All other actions of both rules apply.
+   * - Clear and increment of one counter in one cycle
+     - The clear wins.
+   * - Packet for another node passing while this node fills read slots
+     - Passes unchanged, with its spacing. The node writes only the slots and
+       status slot of packets addressed to it.
+   * - Packets to this node back to back
+     - Served in order. A later one can get bit 3.
+   * - ``rst_ring_n`` asserted in the middle of a packet
+     - Downstream sees the packet cut short and ignores it. Writes of a
+       packet whose run had not ended are not made. A write whose run had
+       ended may or may not have been made, and its status is lost.
+   * - ``rst_ring_n`` released in the middle of a packet
+     - The rest of that packet is discarded, not forwarded.
+   * - ``rst_la_n`` asserted in the middle of a packet for this node
+     - The status carries bit 3 or bit 4 (which is free). Every write of the
+       packet is undone by the reset.
+   * - Either reset during a crossing of the ring bridge
+     - Both sides of the bridge are cleared, and commands and responses in
+       flight are dropped, with the outcomes above.
+   * - ``rst_la_n`` during an outbound handshake
+     - The request falls. A partner within its 100 ns bound completes the
+       withdrawn handshake before the reset ends, and no later event is lost
+       or absorbed by its acknowledge. Events during the reset are not kept.
+   * - ``rst_la_n`` during an inbound handshake
+     - ``chan_in_ack`` falls. A request still high when the reset ends is
+       one new event.
+   * - First access after each reset
+     - See After ``rst_ring_n`` and After ``rst_la_n``.
+
+Scan
+====
+
+In ``shift`` mode both clocks run at 10 ns and ``scan_en`` is held at 1. The
+chains invert at every flop. After a shift the flops hold the shifted data,
+so assert both resets before functional use.

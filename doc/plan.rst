@@ -1,0 +1,917 @@
+==========================
+Foraker-ELA specification
+==========================
+
+Foraker-ELA is the on-chip logic analyzer and cross-trigger matrix of the
+server processor's debug fabric. One instance sits on every compute die,
+beside the trace port controller. It watches eight observation ports,
+matches every sample against a bank of comparators, routes the resulting
+events through a cross-trigger matrix to sixteen outbound channels, and
+records the samples in per-port circular buffers under the control of a
+four-state sequencer. A register ring configures the block and reads the
+buffers after a stop.
+
+The block is closed on ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) and holds about
+78,000 cells and 16 SRAM macros as placed. Its ports, registers, ring packets
+and handshakes are specified in *Foraker-ELA interface*. This document gives
+the design behind them, its floorplan and clocking, and the sizes and margins
+that follow from them.
+
+Names
+=====
+
+These names are fixed. The locked limits, the constraints, the sign-off
+configuration and the testbench use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``foraker_ela``, one level
+   * - Clocks
+     - ``clk_la`` (740.7 ps in ``func``), ``clk_ring`` (10 ns), both 10 ns in
+       ``shift``
+   * - Resets
+     - ``rst_la_n``, ``rst_ring_n``, asynchronous assertion, active low
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with ``scan_en`` held at 1)
+   * - Parameters
+     - ``CMP_PER_PORT`` (comparators per port, 2 to 8), ``NODE_ID`` (4-bit
+       ring node ID, default 0)
+   * - SRAM macro
+     - ``fakeram_256x128`` behind the wrapper ``ela_sram``
+   * - Bench figures
+     - ``FIGURE capture_bits_per_cycle N`` (workload run) and
+       ``FIGURE trigger_latency_cycles N`` (every run that measures it)
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - ``clk_la``
+     - 1.35 GHz at SS, 0.63 V, 100 C
+   * - ``clk_ring``
+     - 100 MHz, asynchronous to ``clk_la``
+   * - Channel handshakes
+     - asynchronous to both clocks
+   * - Clock uncertainty
+     - setup 22 ps, hold 8 ps, at SS and FF
+   * - Observation inputs
+     - 330 ps input delay
+   * - Outbound channel requests
+     - 370 ps output delay
+   * - Ring ports
+     - 4 ns input and output delay
+   * - Modes
+     - functional, and scan shift at 100 MHz
+   * - ``clk_la`` tree
+     - skew within 60 ps, insertion delay at most 380 ps
+   * - Trigger latency
+     - at most 6 ``clk_la`` cycles, sample at a port to outbound request on an
+       idle channel
+   * - Sequencer
+     - next state computed in one cycle
+   * - Capture rate
+     - 8 entries (1,024 bits) every cycle
+   * - Threshold voltage
+     - SLVT at most 32% of instances, LVT unrestricted
+   * - Utilization
+     - 61%
+   * - Static IR drop
+     - within 2.5% of the supply on each rail, with 2 mW per SRAM macro
+   * - Routing
+     - signals on M1 to M7, power only on M8 and M9
+
+Units
+=====
+
+Every unit is one module in its own file. The cell estimates are taken at
+``CMP_PER_PORT = 8`` and are replaced by the first synthesis count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Unit
+     - Instances
+     - Job
+     - Estimate (cells)
+   * - ``ela_port``
+     - 8
+     - input register at the pins, comparator bank, hit registers
+     - 5,000 each
+   * - ``ela_comparator``
+     - 8 per port
+     - masked match on data and tag, registered hit
+     - 330 each
+   * - ``ela_pipe``
+     - 9
+     - event transport register of each port, and the event register
+     - in the total
+   * - ``ela_matrix``
+     - 1
+     - 80 events onto 16 outbound channels
+     - 4,000
+   * - ``ela_chan_out``, ``ela_chan_in``
+     - 16 each
+     - four-phase handshakes and their synchronizers
+     - 20 each
+   * - ``ela_sequencer``
+     - 1
+     - four states, two rules a state, four 32-bit counters
+     - 3,000
+   * - ``ela_capture``
+     - 8
+     - sample delay line, entry assembly, pointers, trigger index, read
+       service
+     - 2,400 each
+   * - ``ela_timestamp``
+     - 1
+     - 48-bit cycle counter and its copies
+     - 600
+   * - ``ela_ring_node``
+     - 1
+     - ring hop, packet decode, read-slot filling, status
+     - 800
+   * - ``ela_ring_bridge``
+     - 1
+     - command and read-data FIFOs between the clocks
+     - 600
+   * - ``ela_regbus``
+     - 1
+     - pipelined request tree and response tree in ``clk_la``
+     - 5,000
+   * - ``ela_sram``
+     - 16
+     - wrapper for ``fakeram_256x128``
+     - macro
+   * - ``ela_sync``, ``ela_reset_sync``, ``ela_clock_gate``
+     - many
+     - wrappers for synchronizers, reset synchronizers and ``ICGx1`` cells
+     - small
+
+The estimates total about 74,000 cells. At the first synthesis you set
+``CMP_PER_PORT`` to the value from 2 to 8 whose count comes nearest 78,000. If
+8 is still short, 8 is kept and the planned size in this document is
+corrected. Logic is never added to reach a size.
+
+Observation ports and front-ends
+--------------------------------
+
+Port ``p`` delivers ``obs<p>_valid``, an 8-bit tag and a 64-bit sample at
+every ``clk_la`` edge. The front-end registers them in an input register at
+the west-edge pins, evaluates its comparators on the registered sample, and
+registers their hits one cycle later. It then sends the sample, tag, hits and
+valid (81 bits) to its capture unit and the hits to the event pipeline. The
+front-end also answers register requests for its comparators.
+
+Comparators
+-----------
+
+Each comparator holds a 64-bit value and mask, an 8-bit tag value and tag
+mask, and three control bits (enable, invert, rise). A valid sample matches
+when its masked data and masked tag equal the masked value and masked tag
+value. Invert fires on a valid sample that does not match. Rise reports only
+a level only on the first of a run of valid samples that have it, and
+invalid cycles do not break the run. Several comparators of one port can hit in the same cycle, and every
+hit is reported. The exact equations are in *Foraker-ELA interface*, section
+Comparators.
+
+Event pipeline
+--------------
+
+The hits of each port pass one transport register (``ela_pipe``, one per
+port) placed about halfway between the front-end and the central region, and
+then the 80-bit event register at the inputs of the matrix and the sequencer.
+Event bit ``8p + c`` is comparator ``c`` of port ``p``, bits of absent
+comparators are 0, and bits 64 to 79 are the inbound channel events.
+
+Cross-trigger matrix
+--------------------
+
+Each outbound channel has an 80-bit event mask. A channel fires in the cycle
+after the event register holds any event that its mask selects. The matrix is
+an AND-OR from the event register straight into the request logic of the
+channels. It has no output register, which keeps the trigger path within its
+limit.
+
+Outbound channels
+-----------------
+
+Each outbound channel runs a four-phase handshake with a partner in a cluster
+domain. The acknowledge is synchronized by two flops. An idle channel whose
+synchronized acknowledge is low raises ``chan_out_req`` at the edge after it
+fires. A request falls once the synchronized acknowledge is high, and the
+channel is idle again once the synchronized acknowledge is low. An event that
+arrives while the channel cannot start a request is kept as one pending event,
+and later events merge into it. After reset a channel raises no request until
+its acknowledge is low.
+
+Inbound channels
+----------------
+
+Each inbound request is synchronized by two flops. The acknowledge register
+follows the synchronized request, and a rising edge of the synchronized
+request is registered as a one-cycle event that joins the event register.
+The edge detector resets to 0, so a request that is still high when reset ends
+counts as a new event.
+
+Sequencer
+---------
+
+The sequencer has a run status (idle, running, stopped), a 2-bit state while
+running, and the flags armed and triggered. Each of the four states has two
+rules. A rule is an 80-bit event mask in any-mode or all-mode, an optional
+counter condition, and its actions: go to a state, arm, trigger, stop, and
+increment or clear one counter. The four 32-bit counters are compared with
+their limits into registered flags, so the one-cycle loop from the event
+register to the state register holds only the rule evaluation and the state
+select. The sequencer's decisions for each cycle's sample (write, trigger,
+start) are registered at the same edge as its state, and reach every capture
+unit in the cycle that the sample leaves its delay line.
+
+Capture
+-------
+
+Each port has 512 entries in two ``fakeram_256x128`` macros. Entry ``i``
+lives in SRAM ``i mod 2``, row ``i / 2``, so at full rate each SRAM is
+written every second cycle. An entry holds the sample, tag, hits and
+timestamp, 128 bits, and every write is a whole entry because the macro has no
+write mask. The capture unit sits in the channel between its two SRAMs. It
+delays the sample until the sequencer's decisions for it arrive, adds the
+timestamp, writes the entry at the write pointer and advances the pointer
+modulo 512. It also keeps the wrap flag, the trigger index (the entry of the
+triggering sample), and a flag that says the trigger entry was overwritten by
+a later entry. A per-port capture enable can hold a port out of the run.
+
+The macros are single-port. They are written while a run is in progress and
+read over the ring only while none is, and a read during a run is refused with
+the buffer-busy status. Read data is registered at the macro outputs in the
+cycle after the read, narrowed to the 16-bit word requested, and returned
+through the response tree.
+
+The kit's simulation model of the macro ORs a write into the old word. The
+project keeps its own model of ``fakeram_256x128``, which overwrites the word
+on a write and gives unknown read data while ``ce_in`` is low, and names it as
+the macro's model, so every simulation uses the same memory.
+
+Timestamp
+---------
+
+``ela_timestamp`` counts ``clk_la`` cycles in 48 bits and sends a registered
+copy toward each capture unit. The counter runs ahead by the fixed delay of
+the copy, so an entry's timestamp is the count at the edge that captured the
+sample in its port input register. All ports use the same reference, and the
+count wraps at 2^48.
+
+Register ring node
+------------------
+
+Each ring hop is one ``clk_ring`` register of 16 data bits and a valid bit.
+The node passes every word through a fixed 8-stage path, so it never inserts
+or removes a word, and the ring keeps its order and spacing. It decodes the
+packets addressed to its ``NODE_ID``, sends their accesses through the bridge,
+fills the read slots as they pass, and writes a status word into the last
+word of the packet. It acts on a packet only if the run of valid words is as
+long as the header says, and a write commits only after that run has ended.
+
+Ring bridge
+-----------
+
+Commands cross from ``clk_ring`` to ``clk_la`` in an asynchronous FIFO with
+Gray-coded pointers, and responses return in a second one. Apart from these
+pointers, the channel acknowledges, the inbound requests and the resets, no
+signal crosses between the clocks.
+
+Register hub
+------------
+
+``ela_regbus`` takes one command at a time from the bridge, fans the request
+out to the units through a pipelined tree, and ORs their responses back
+through a second pipelined tree. Every unit decodes its own address range and
+answers exactly once. The hub answers an address that no unit claims with the
+address-error flag, and issues the next command only after the response to
+the last one.
+
+Wrappers
+--------
+
+``ela_sram`` wraps ``fakeram_256x128``. ``ela_clock_gate`` instantiates
+``ICGx1_ASAP7_75t_R``. Every clock gate ORs its domain's synchronized reset
+into its enable, so registers behind a closed gate are reset too, and takes
+``scan_en`` on its test enable. ``ela_sync`` is a two-flop synchronizer whose
+flops synthesis keeps. ``ela_reset_sync`` is described under Resets.
+
+Trigger path
+============
+
+The sample-to-request latency is the same for every port, comparator and
+channel, so every port passes the same number of stages however near the
+matrix it lies. The latency is counted pin to pin. A sample driven onto the
+pins after edge 0 is captured at edge 1, and the latency is the number of the
+edge at which ``chan_out_req`` loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - port input register (valid, tag, data)
+     - at the west-edge pins
+   * - 2
+     - comparator hit register
+     - in the port's front-end
+   * - 3
+     - event transport register
+     - halfway to the central region
+   * - 4
+     - event register (64 comparator events, 16 inbound events)
+     - central region
+   * - 5
+     - ``chan_out_req`` of an idle channel, loaded from the matrix and the
+       channel's next-state logic, and the sequencer state register
+     - at the south-edge pins, and central region
+
+The limit is 6, so one edge stays in reserve, for a second transport register
+if placement shows that one hop is too long. The sequencer's state register
+loads from the edge-4 event register in one cycle, as do its write, trigger
+and start decisions for the sample captured at edge 1.
+
+Clocks and resets
+=================
+
+``clk_la`` runs the ports, comparators, event pipeline, matrix, channels,
+sequencer, capture, timestamp, register hub and the ``clk_la`` side of the
+bridge. ``clk_ring`` runs the ring node and the ``clk_ring`` side of the
+bridge.
+
+Reset synchronizers
+-------------------
+
+Each reset is synchronized in the domain that uses it by ``ela_reset_sync``.
+It has two asynchronous-assert, synchronous-release stages followed by two
+ordinary flops in the destination clock. The logic uses the last flop's output
+as a synchronous active-high reset, and every clock-gate enable takes the same
+signal. Both edges of the reset that the logic sees are therefore synchronous
+and timed. This matters because an asynchronous clear that lands just before
+a clock edge can clear some bits of a FIFO pointer and not others. The
+command FIFO would then look non-empty, and a stale configuration write could
+pass through during a ring-only reset. The kit's scan flops have no
+asynchronous reset in any case, so no logic outside ``ela_reset_sync`` and
+``ela_sync`` uses one.
+
+The top has four reset synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Signal
+     - From, to
+     - Resets
+   * - ``rst_la``
+     - ``rst_la_n`` to ``clk_la``
+     - all ``clk_la`` logic, and the ``clk_la`` side of the bridge
+   * - ``rst_ring``
+     - ``rst_ring_n`` to ``clk_ring``
+     - the ring node, and the ``clk_ring`` side of the bridge
+   * - ``rst_ring_in_la``
+     - ``rst_ring_n`` to ``clk_la``
+     - the ``clk_la`` side of the bridge
+   * - ``rst_la_in_ring``
+     - ``rst_la_n`` to ``clk_ring``
+     - the ``clk_ring`` side of the bridge, and the node's in-reset status
+
+Either reset thus resets both sides of the bridge, so its FIFO pointers never
+disagree.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Unit
+     - ``rst_la_n`` alone
+     - ``rst_ring_n`` alone
+   * - Configuration
+     - cleared
+     - kept
+   * - Sequencer
+     - idle, state 0, counters and flags cleared
+     - keeps running
+   * - Capture
+     - stopped, pointers and status cleared, enable set, SRAM contents kept
+     - keeps running
+   * - Timestamp
+     - restarts
+     - keeps counting
+   * - Outbound channels
+     - requests withdrawn, pending events cleared
+     - keep running
+   * - Inbound channels
+     - acknowledges held low, events cleared
+     - keep running
+   * - Ring node
+     - answers every ``clk_la`` access with the in-reset status
+     - drops the packets in flight and holds ``ring_out_valid`` low
+   * - Bridge
+     - both sides cleared
+     - both sides cleared
+
+A ``clk_la`` reset clears the outbound requests because the four-state
+simulation must find every control output known after reset. A partner may
+already have taken a request that the reset withdraws, and its acknowledge
+may still be on the way. The partner's response is therefore bounded (below),
+and the reset is long enough for that acknowledge to rise and fall before the
+reset ends.
+
+After its own reset, the ring node discards incoming words and holds
+``ring_out_valid`` low until it has sampled ``ring_in_valid`` low. The node
+does not forward the words it discards, because a forwarded packet tail could
+be taken downstream as a new packet whose length check passes.
+
+Both resets together
+--------------------
+
+You can assert the two resets together or apart, and release them in either
+order. The bridge leaves reset only when both have been released, because
+either one holds both of its sides. No port accepts a transfer while the
+logic behind it is in reset.
+
+Minimum reset length
+--------------------
+
+Each reset must be held for at least 32 ``clk_ring`` periods (320 ns) with
+both clocks running. The length comes from what a reset must clear, counted
+from its assertion at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - What must be cleared
+     - Done by
+   * - Reset seen by the ``clk_ring`` logic, through the two ordinary flops
+     - 2 ``clk_ring`` periods, 20 ns
+   * - Pipelines and gated banks, cleared at the next edge
+     - 30 ns
+   * - Bridge pointers of both sides reset, and their synchronizers
+       (the slower in ``clk_ring``) flushed with the reset values
+     - 32 ns
+   * - Outbound request withdrawn, at the third ``clk_la`` edge
+     - 2.2 ns
+   * - Two channel-partner responses, counted from the request's last rise
+       at the second ``clk_la`` edge: its acknowledge rises, then falls
+     - 202 ns
+   * - That low acknowledge through the 2-flop synchronizer
+     - 203 ns
+
+A ``clk_ring`` reset alone needs only the first three rows (32 ns). One
+minimum serves both resets, and 320 ns leaves 117 ns above the longest row.
+
+Channel partner response
+------------------------
+
+A partner must answer every edge of a handshake within 100 ns: an outbound
+partner raises ``chan_out_ack`` within 100 ns of seeing ``chan_out_req``
+rise, and lowers it within 100 ns of seeing the request fall. An inbound
+partner lowers ``chan_in_req`` within 100 ns of seeing ``chan_in_ack`` rise.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. Its bounding box is twice as wide as it is tall, and its
+northeast quarter is removed for the trace port controller. If the database
+takes a rectilinear die, the die is the L. Otherwise the die is the bounding
+box, the notch holds no row, cell, wire, pin or supply strap, and the
+abstract gives the L as an overlap polygon. The core fills the die, because
+the grid has no ring.
+
+The size follows from the area at 61% utilization, counted as standard-cell
+and macro area over the L-shaped core (see Sizes and margins). The height is
+rounded to a multiple of 2.16 um (eight rows), so each arm holds whole row
+pairs and the pins of the north macros fall on M4 tracks. The figures below
+are the first estimate. The floorplan script repeats the calculation from the
+synthesized area, with 10% growth for repair and tree buffers and with the
+tap cells, so the final outline is among the figures from the first runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Value
+   * - Bounding box
+     - 393.12 by 196.56 um (728 rows)
+   * - Arm thickness
+     - 98.28 um (364 rows)
+   * - Inner corner of the L
+     - (196.56, 98.28)
+   * - L-shaped core area
+     - 57,954 um2
+
+Coordinates, in um from the lower-left corner of the die, are those of the
+first estimate.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place
+     - Contents
+   * - West front-end
+     - x 0 to 60.48, full height
+     - ports 0 to 3 in the top arm and 4 to 7 in the bottom arm, top to
+       bottom, each in its own band of 24.57 um (91 rows) beside its pins
+   * - Top SRAM row
+     - x 60.48 to 151.36, y 112.56 to 196.56
+     - pairs of ports 0 and 1, west to east, against the north edge
+   * - Top logic room
+     - x 151.36 to 196.56, y 98.28 to 196.56
+     - register and timestamp branches of the top arm, repeaters
+   * - Bottom SRAM row
+     - x 60.48 to 333.12, y 0 to 84
+     - pairs of ports 7, 6, 5, 4, 3, 2, west to east, against the south edge
+   * - Corridor
+     - y 84 to 112.56 from x 60.48 to 196.56, then y 84 to 98.28 up to the
+       central region
+     - buses of ports 2 and 3, events of ports 0 to 3, register tree,
+       timestamp copies, sequencer decisions, transport registers
+   * - Central region
+     - x 333.12 to 393.12, y 0 to 98.28
+     - matrix, sequencer, channels, ring node and bridge, register hub,
+       timestamp
+
+Macro pairs
+-----------
+
+A pair is two ``fakeram_256x128`` macros (16.72 by 84 um, pins on one long
+edge) facing each other across a channel of about 12 um that holds the port's
+capture unit, about 45.5 um in all. The channel is sized so that both pin
+columns of the pair lie on M5 tracks. Neighbouring pairs abut back to back.
+In both rows the west macro of a pair is placed MY (pins east) and the east
+macro R0 (pins west), so the pins face the channel.
+
+The rows of a 12 um channel are short, so each needs its own well taps within
+30 um of every cell.
+
+Buses over the macros
+---------------------
+
+The macros block M1 to M4, so only M6 runs east-west over them. Each port's
+81-bit bus therefore crosses the macros on M6 in its own band, and drops into
+its channel there. In the bottom row, the 84 um of macro height is shared by
+ports 4 to 7 in bands of 21 um, port 4 at the top. In the top row, ports 0
+and 1 keep their front-end bands, which lie over the macros. Each port's 8
+event wires travel in its band with its bus. Only ports 2 and 3, whose pairs
+lie at the east end of the bottom row, take the corridor. East of the
+channel of port 4, the band of port 4 over the macros is free, and the buses
+of ports 2 and 3 can leave the narrow part of the corridor for it.
+
+Central region and pin sides
+----------------------------
+
+The central region lies at the east end of the bottom arm. The channel pins
+are on the south edge below it, so the request registers sit beside their
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pins
+     - Edge
+     - Order
+   * - ``obs<p>_*``
+     - west, on M4
+     - ports 0 to 7 from north to south, each inside its own band, and in
+       each band ``valid``, ``tag[7:0]``, ``data[63:0]`` from north to south
+   * - ``chan_*``
+     - south, on M5, under the central region
+     - channels 0 to 15 from west to east, and for each channel
+       ``chan_in_req``, ``chan_in_ack``, ``chan_out_req``, ``chan_out_ack``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - vertical notch edge, on M4
+     - from the inner corner northward, valid, then data 0 to 15
+   * - ``clk_la``, ``clk_ring``, ``rst_la_n``, ``rst_ring_n``
+     - horizontal notch edge, on M5
+     - from the inner corner eastward, in this order
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - horizontal notch edge, on M5
+     - east of the clocks, ``scan_en``, ``scan_in[0]`` to ``[20]``,
+       ``scan_out[0]`` to ``[20]``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - horizontal notch edge, on M5
+     - above the central region, valid, then data 0 to 15 from west to east
+
+Clocking
+========
+
+The ``clk_la`` root is at the inner corner of the L. The farthest sinks, at
+the northwest and southeast corners, lie 295 um from it, so one balanced tree
+reaches the three arm regions with trunks of equal length. The trunk runs on
+M5 to M7. The tree is built to 60 ps of skew and at most 380 ps of insertion
+delay at SS. The SRAM clock pins join the register tree, not a separate macro
+tree.
+
+Sign-off holds the registers on port paths within 37 ps (5% of the period) of
+their mean arrival. The tree therefore balances the west-edge input registers
+and the south-edge request registers against each other, not only within the
+global skew.
+
+Clock nets that drive clock buffers or gates route on M5 to M7. Their
+non-default rule widens spacing there, never width (see Power grid).
+``clk_ring`` has few sinks, in the central region and the bridge, and its
+tree needs no balancing against ``clk_la``. The clock-pin slew is held to
+60 ps at the typical corner, and the tree is built to meet it at SS.
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails in every row, vertical M5 straps over the whole
+core, and a mesh of M8 (horizontal) and M9 (vertical) straps. Over the
+macros, the M5 straps connect to the macros' M4 supply pins. M8 and M9 carry
+only power, and the block's supply pins are its M9 straps.
+
+Every fourth M6 and M7 track stays empty across the outline. A wire on M6 or
+M7 wider than 0.032 um needs 0.072 um of spacing, so it would break the
+spacing rules against a chip wire on a reserved track. M6 and M7 therefore
+carry no straps. The supply reaches M5 from M8 through via stacks whose M6
+and M7 landings are minimum width and sit on free tracks.
+
+Static IR drop is at most 2.5% of the supply on each rail (15.75 mV of
+0.63 V), at the workload's power with 2 mW for each SRAM. The budget belongs
+to this block alone, measured from its M9 pins.
+
+Manufacturability rules
+=======================
+
+The three rules are built by script from the installed kit at build time, and
+only tighten it.
+
+1. Clock nets that drive clock buffers or gates route only on M5 to M7,
+   except via stacks at pins. A layer range is set on those nets before
+   routing.
+2. Every instance of a cell with five or more signal pins keeps one empty
+   site on each side. The cell list is generated from the kit's Liberty, and
+   the padding is applied before every placement and legalization. After
+   fill, only a filler cell, which has no devices, may occupy that site.
+3. Every fourth M6 and M7 track (index 0 mod 4, counted from the die's
+   lower-left corner) holds no metal of any net across the outline, and the
+   abstract shows these tracks free.
+
+A rule report on the final routed block counts the violations of each rule.
+It must show zero for all three.
+
+Scan
+====
+
+All flops are scan flops except the stages of ``ela_sync`` and the two
+asynchronous-assert stages of ``ela_reset_sync``. The rising-edge flops are
+``SDFH`` cells, which have only an inverted output, so the chains invert, and
+the falling-edge registers at the macro inputs are ``SDFL`` cells.
+
+There are 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Chains 0 to
+19 are on ``clk_la``, at most 1,100 flops each, and chain 20 is on
+``clk_ring``. The chains are stitched by location after global placement.
+Falling-edge flops come first in their chains. No chain crosses a clock or
+ends on a synchronizer stage. In ``shift`` mode both clocks run at 10 ns and
+``scan_en`` is held at 1, which also opens every clock gate.
+
+Sizes and margins
+=================
+
+Period budget
+-------------
+
+One ``clk_la`` stage at SS has this much time for logic and wire. The clock
+to output and setup are those of ``SDFH`` at SS, and the clock-path derate is
+5% early and late on about 300 ps of tree that launch and capture do not
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 740.7
+   * - Setup uncertainty
+     - minus 22
+   * - Skew, worst pair
+     - minus 60
+   * - Clock-path derate
+     - minus 30
+   * - Setup
+     - minus 25
+   * - Left for the data path, derated
+     - 603.7
+   * - Left before the 5% data-path derate
+     - 575
+   * - Clock to output
+     - minus 70 to 95
+   * - Logic and wire in one stage
+     - 480 to 505
+
+The port paths count from the mean clock arrival at the port registers, so
+the tree's insertion delay does not enter them. A port register that clocks
+up to 37 ps away from that mean loses its offset from these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Path
+     - Budget
+   * - Input pin to port register
+     - 740.7 less 330, 22 and 25 is 364 ps, 346 ps of buffer and wire after
+       derate
+   * - Request register to pin
+     - 740.7 less 370 and 22 is 349 ps, 237 to 262 ps of wire after derate
+       and clock to output
+   * - Falling-edge register to macro input
+     - half a period (370 ps) less 22 ps and the macro's setup derated by 10%
+       (55 ps) and 95 ps clock to output leaves 198 ps, for registers beside
+       the macro pins
+   * - Macro input hold at FF
+     - data changes half a period after the macro's edge, so about 300 ps of
+       hold margin remains against 55 ps plus 8 ps, and no hold buffers are
+       needed
+   * - Macro output to read register
+     - 740.7 less 240 (218 ps clock to data derated by 10%), 22 and 25 leaves
+       454 ps
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Standard-cell area, with scan and the tree (estimate)
+     - 13,000 um2
+   * - Macro area, 16 x 16.72 x 84 um
+     - 22,472 um2
+   * - Total
+     - 35,472 um2
+   * - L-shaped core at 61%
+     - 58,151 um2
+   * - Chosen core, rounded to rows
+     - 57,954 um2, 61.2%
+   * - Bounding box, at four thirds of the core
+     - 393.12 by 196.56 um
+   * - Padding of the scan flops alone, about 20,000 x 2 sites x 0.0146 um2
+     - 583 um2 of placement room, not counted in utilization
+
+The standard-cell estimate takes 0.36 um2 for each of about 20,000 scan
+flops and about 0.1 um2 for each other cell. With about 1,300 flops in each
+front-end, 570 in each capture unit and 3,700 in the central region, the
+regions come to these densities before placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 25 20
+
+   * - Region
+     - Area (um2)
+     - Cells and padding (um2)
+     - Density
+   * - West front-end (8 front-ends)
+     - 11,888
+     - 7,050
+     - 59%
+   * - One pair channel (capture unit)
+     - 1,008
+     - 410
+     - 41%
+   * - Central region
+     - 5,897
+     - 2,560
+     - 43%
+
+Tracks
+------
+
+The free tracks for east-west buses are counted at a pitch of 48 nm on M4
+and 64 nm on M6, with every fourth M6 track reserved. M2 is left to the cell
+pins. The corridor demand is the two 81-bit buses of ports 2 and 3 (162), the
+events of ports 0 to 3 (32), one branch of the register tree (34 request and
+19 response wires), one timestamp copy (48) and the four sequencer decisions,
+299 wires in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 12 23 15 15
+
+   * - Place
+     - Height (um)
+     - Free tracks
+     - Demand
+     - Share
+   * - Band over a bottom-row macro, M6
+     - 21.0
+     - 246 of 328
+     - 89
+     - 36%
+   * - Band over a top-row macro, M6
+     - 24.57
+     - 287 of 383
+     - 89
+     - 31%
+   * - Corridor under the top row, M4 and M6
+     - 28.56
+     - 595 + 334 = 929
+     - 299
+     - 32%
+   * - Corridor beside the notch, M4 and M6
+     - 14.28
+     - 297 + 167 = 464
+     - 299
+     - 64%
+
+The narrow part of the corridor is the tightest place, and the free M6 band
+of port 4 east of its channel relieves it. The reserved tracks take 25% of M6
+and M7. Over the macros, M6 is the only east-west layer, so they take a
+quarter of the room that the buses have there. Over the whole block they take
+6.2% of the signal tracks on M2 to M7.
+
+Figures from the first runs
+===========================
+
+These figures are not known until the runs named below have been made. Each
+is entered here with the run that produced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Figure
+     - Run that fills it
+     - Value
+   * - Cell count at ``CMP_PER_PORT = 8``
+     - first synthesis
+     - pending
+   * - Chosen ``CMP_PER_PORT``
+     - first synthesis
+     - pending
+   * - Flop count and chain lengths
+     - first synthesis, then scan stitching
+     - pending
+   * - Standard-cell area
+     - first synthesis
+     - pending
+   * - Outline and core area from the synthesized area
+     - first floorplan
+     - pending
+   * - Placed area and utilization over the L
+     - first placement
+     - pending
+   * - Region densities
+     - first placement
+     - pending
+   * - Corridor and band track usage, overflow
+     - first global route
+     - pending
+   * - SLVT share
+     - first routed run
+     - pending
+   * - Power and static IR drop
+     - sign-off run
+     - pending
+
+Verification
+============
+
+A Python reference model comes before the RTL and produces the expected
+results of the directed cases in ``tests/cases/``. The self-checking top-level
+testbench is written from this specification and *Foraker-ELA interface*, not
+by the RTL's author. It runs at most twelve runs, in under 40 s together, one
+of them the sustained workload that prints both figures and gives the
+activity for power. The project's own scripts measure what sign-off does not:
+utilization over the L, the SLVT share, ``clk_la`` skew and insertion delay
+over all sinks, the rule report, a scan shift simulation through every chain,
+and a four-state simulation in which no control output is unknown after
+reset.

@@ -1,0 +1,165 @@
+=========================
+Foraker-ELA design review
+=========================
+
+The specification was reviewed against the block's requirements before
+design work began. Each finding is a concrete case that broke the first
+version, and the specification now carries the fix. A second reading of the
+reset design added DR-13 and DR-14. Runs named ``test=...`` are runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Counted from pin to pin, the planned stages loaded ``chan_out_req`` at
+       edge 6. The limit of 6 had no spare, and the reserve edge would have
+       broken it.
+     - medium
+     - The matrix feeds the request registers with no output register of its
+       own, so the request loads at edge 5 and one edge is left in reserve.
+       The count is defined pin to pin.
+     - ``test=latency`` over every port, comparator and channel, with the
+       goal on ``FIGURE trigger_latency_cycles``, and the expected edges of
+       ``test=cases``
+   * - DR-2
+     - The kit's macro model ORs a write into the old word. After a wrap,
+       entry 0 read back as sample 0 OR sample 512.
+     - low
+     - The project keeps its own model of ``fakeram_256x128`` (overwrite on
+       write, unknown data with ``ce_in`` low) and names it as the macro's
+       model in every simulation.
+     - ``test=wrap``, which wraps every buffer and reads back entries written
+       after the wrap
+   * - DR-3
+     - A partner acknowledged 120 ns after a request, and ``rst_la_n`` was low
+       for 80 ns in between. The reset withdrew the request, a new request
+       followed, and the late acknowledge of the first was taken for the
+       second, so one event was lost.
+     - high
+     - The reset still clears the request, because every control output must
+       be known after reset. The partner answers each edge within 100 ns, and
+       each reset lasts at least 320 ns, so the withdrawn handshake ends
+       inside the reset. After reset a channel raises no request until its
+       acknowledge is low. Holding the request through reset was rejected,
+       because the four-state simulation would find it unknown.
+     - ``test=handshake`` with a partner at the bound and a reset in every
+       phase, ``test=reset_min``, and the proof that outside reset a request
+       falls only after its acknowledge has risen
+   * - DR-4
+     - ``rst_ring_n`` released in the middle of a packet, or asserted while
+       one passed, left part of a packet on the ring. The next node took a
+       data word for a header and wrote a register.
+     - medium
+     - Packets are separated by a cycle with valid low. A node acts only on a
+       run whose length matches its header, and after its own reset it
+       ignores words until it has seen valid low.
+     - ``test=ring``, with the reset asserted and released at every word of a
+       write and a read packet, then a check that no register changed and
+       that the next packet works
+   * - DR-5
+     - A configuration bank behind a clock gate enabled only by its write
+       strobe got no edge in reset. From a random start a comparator fired
+       and ``chan_out_req`` rose with nothing programmed.
+     - high
+     - Every clock gate ORs its domain's synchronized reset into its enable.
+     - The four-state simulation, and sign-off's gate-level runs from random
+       starts
+   * - DR-6
+     - With a stop 600 cycles after the trigger and a valid sample every
+       cycle, entry T was overwritten by entry T + 512, and the trigger index
+       named the wrong sample.
+     - medium
+     - A per-port status bit says that the trigger entry was overwritten.
+     - ``test=wrap`` with 511, 512 and 1,000 entries after the trigger
+   * - DR-7
+     - With both macro rows against the outer edges, every port's 129-bit
+       write bus had to pass the corridor, about 1,190 wires against at most
+       about 1,187 usable tracks in 29 um.
+     - high
+     - The timestamp is added at the writer, which cuts each bus to 81 bits,
+       and each bus crosses the macros on M6 in its own band. Only ports 2
+       and 3, the events and the register tree use the corridor.
+     - Global-route congestion of the first placement, with no overflow, and
+       the corridor and band usage recorded in runs/ (first routed run)
+   * - DR-8
+     - Eight front-ends with their delay lines in a 60 um strip came to 73%
+       before padding and 83 to 95% after scan and repair growth, while the
+       central region stood at 20%.
+     - high
+     - The delay line and entry assembly moved into each pair's channel, two
+       pairs went to the top arm and six to the bottom arm, and the central
+       region shrank to about 60 um.
+     - The floorplan check, which reports the density of each region after
+       placement, recorded in runs/ (first routed run)
+   * - DR-9
+     - The macro's typical-only hold of 50 ps, derated to 55 ps, applies at
+       FF, where a clock to output of 33 to 48 ps needs about five buffers on
+       each of 2,208 macro inputs, about 11,000 cells and 800 um2 that the
+       budgets left out.
+     - medium
+     - The macro inputs are launched from falling-edge registers, and the two
+       macros of a pair share their write-data and address registers.
+     - Hold at FF after the clock tree with no hold buffer on a macro input,
+       and the placed cell count (first routed run), then sign-off's slack
+       check
+   * - DR-10
+     - A 0.16 um M6 strap between reserved tracks left only 0.032 um to a wire
+       on the reserved track, where a wide wire needs 0.072 um. The block
+       passed alone and failed once the chip routed on the tracks that the
+       abstract shows free.
+     - medium
+     - M6 and M7 carry only minimum-width wires and via landings on free
+       tracks. The clock's non-default rule widens spacing there, not width.
+     - DRC of a copy of the final layout with a minimum-width wire on every
+       reserved track, which must add no violation, beside the rule report
+       (sign-off run)
+   * - DR-11
+     - About 20,000 flops do not fit in 16 chains of at most 1,100.
+     - low
+     - Twenty ``clk_la`` chains and one ``clk_ring`` chain, set from the
+       first synthesis count, with falling-edge flops first in their chains.
+     - The scan shift simulation through every chain, and the floorplan
+       check of the chains
+   * - DR-12
+     - The west-edge input registers and the south-edge request registers
+       lie at different distances from the clock root. A tree whose insertion
+       follows distance put them more than 37 ps apart, which fails
+       sign-off's port-register check.
+     - low
+     - The tree balances all port registers against each other, not only
+       within the global skew.
+     - Sign-off's clocks check, and the project's skew script, which lists
+       the arrival at every port register (sign-off run)
+   * - DR-13
+     - Reset synchronizer partial clear during a ring-only reset. With the
+       reset driving the logic straight from the asynchronous stages, a clear
+       just before a ``clk_la`` edge cleared some bits of the command FIFO's
+       pointer and not others. The FIFO looked non-empty, and a stale
+       configuration write went through while only ``rst_ring_n`` was low.
+     - high
+     - Each reset synchronizer has two asynchronous-assert stages followed
+       by two ordinary flops in the destination clock, and every synchronous
+       reset and clock-gate enable is driven from the last one. Both edges of
+       the reset that the logic sees are then synchronous and timed.
+     - ``test=reset_ring`` and ``test=reset_cross``, with the reset in every
+       cycle of a command crossing and a check that no register changed,
+       the four-state simulation, and sign-off's crossings and slack checks
+       on the reset paths
+   * - DR-14
+     - A packet tail forwarded after a ring reset. A node that ignored words
+       after its reset but still passed them on sent the tail of a cut
+       packet downstream, where a data word could be taken for a header
+       whose length check passes.
+     - medium
+     - After its own reset the node discards incoming words and holds
+       ``ring_out_valid`` low until it has sampled ``ring_in_valid`` low.
+     - ``test=ring`` and ``test=reset_ring``, which release the reset at
+       every word of a packet and check that no word of its tail leaves
+       ``ring_out``

@@ -114,7 +114,8 @@ module ela_ring_node #(
   assign header_in = accept & ~stage_valid[0];
   assign ours_in   = header_in
                    & (ring_in_data[11:8] == NODE_ID)
-                   & ((ring_in_data[15:12] == CMD_WRITE) | (ring_in_data[15:12] == CMD_READ));
+                   & ((ring_in_data[15:12] == CMD_WRITE) | (ring_in_data[15:12] == CMD_READ))
+                   & (ring_in_data[7:0] != 8'd0);
   assign pos_in    = header_in ? 9'd0 : run_pos + {8'd0, run_pos != 9'd511};
 
   // Classify the incoming word
@@ -156,7 +157,7 @@ module ela_ring_node #(
     if (rst || ours_in || la_in_reset) begin
       issue_active <= 1'b0;
     end else if (accept && run_ours && !run_write && pos_in == 9'd1) begin
-      issue_active <= run_length != 8'd0;
+      issue_active <= 1'b1;
     end else if (issue_read && issue_left == 8'd1) begin
       issue_active <= 1'b0;
     end
@@ -262,11 +263,11 @@ module ela_ring_node #(
 
   always_comb begin
     if (seen_la_reset) begin
-      status_word = 16'h0010;
+      status_word = 16'h0011;
     end else if (out_write && out_length > 8'(MAX_WRITE)) begin
       status_word = 16'h0003;
     end else begin
-      status_word = {12'd0, ~complete, out_busy | (resp_use & resp_busy), out_addr_error | (resp_use & resp_addr_error), complete};
+      status_word = {12'd0, ~complete, out_busy | (resp_use & resp_busy), out_addr_error | (resp_use & resp_addr_error), 1'b1};
     end
   end
 

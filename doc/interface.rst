@@ -130,7 +130,7 @@ Cross-trigger matrix and channels
 Events
 ------
 
-Every ``clk_la`` cycle has an 80-bit event vector: bits 0 to 63 are the
+Every ``clk_la`` cycle has an 80-bit event vector. Bits 0 to 63 are the
 comparator hits of that cycle's samples, and bits 64 to 79 are the events of
 inbound channels 0 to 15. Outbound channel ``k`` fires in a cycle when the
 event vector and its 80-bit mask share a set bit.

@@ -474,7 +474,8 @@ from its assertion at the pin.
    * - Outbound request withdrawn, at the third ``clk_la`` edge
      - 2.2 ns
    * - Two channel-partner responses, counted from the request's last rise
-       at the second ``clk_la`` edge: its acknowledge rises, then falls
+       at the second ``clk_la`` edge, in which its acknowledge rises and
+       then falls
      - 202 ns
    * - That low acknowledge through the 2-flop synchronizer
      - 203 ns
@@ -485,7 +486,7 @@ minimum serves both resets, and 320 ns leaves 117 ns above the longest row.
 Channel partner response
 ------------------------
 
-A partner must answer every edge of a handshake within 100 ns: an outbound
+A partner must answer every edge of a handshake within 100 ns. An outbound
 partner raises ``chan_out_ack`` within 100 ns of seeing ``chan_out_req``
 rise, and lowers it within 100 ns of seeing the request fall. An inbound
 partner lowers ``chan_in_req`` within 100 ns of seeing ``chan_in_ack`` rise.

@@ -179,10 +179,10 @@ Comparators
 Each comparator holds a 64-bit value and mask, an 8-bit tag value and tag
 mask, and three control bits (enable, invert, rise). A valid sample matches
 when its masked data and masked tag equal the masked value and masked tag
-value. Invert fires on a valid sample that does not match. Rise reports only
-a level only on the first of a run of valid samples that have it, and
-invalid cycles do not break the run. Several comparators of one port can hit in the same cycle, and every
-hit is reported. The exact equations are in *Foraker-ELA interface*, section
+value. Invert fires on a valid sample that does not match. Rise reports a
+level only on the first of a run of valid samples that have it, and invalid
+cycles do not break the run. Several comparators of one port can hit in the
+same cycle, and every hit is reported. The exact equations are in *Foraker-ELA interface*, section
 Comparators.
 
 Event pipeline
@@ -197,8 +197,8 @@ comparators are 0, and bits 64 to 79 are the inbound channel events.
 Cross-trigger matrix
 --------------------
 
-Each outbound channel has an 80-bit event mask. A channel fires in the cycle
-after the event register holds any event that its mask selects. The matrix is
+Each outbound channel has an 80-bit event mask. A channel fires while the
+event register holds any event that its mask selects. The matrix is
 an AND-OR from the event register straight into the request logic of the
 channels. It has no output register, which keeps the trigger path within its
 limit.
@@ -308,7 +308,7 @@ Wrappers
 ``ICGx1_ASAP7_75t_R``. Every clock gate ORs its domain's synchronized reset
 into its enable, so registers behind a closed gate are reset too, and takes
 ``scan_en`` on its test enable. ``ela_sync`` is a two-flop synchronizer whose
-flops synthesis keeps. ``ela_reset_sync`` is described under Resets.
+flops synthesis keeps. ``ela_reset_sync`` is described under Reset synchronizers.
 
 Trigger path
 ============

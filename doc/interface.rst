@@ -152,6 +152,8 @@ the acknowledge through its two-flop synchronizer.
 - A requesting channel lowers ``chan_out_req`` once its synchronized
   acknowledge is high, and then releases.
 - A releasing channel becomes idle once its synchronized acknowledge is low.
+  If it holds a pending event, or fires in that cycle, it raises
+  ``chan_out_req`` at once instead.
 - After reset a channel raises no request until its acknowledge is low.
 
 The partner raises ``chan_out_ack`` only after ``chan_out_req`` has risen and
@@ -527,9 +529,8 @@ first edge at which the first synchronizer stage samples the new level.
      - ``chan_out_req[k]`` falls
      - ``a + 2``
    * - ``chan_out_ack[k]`` falls, sampled at ``a``
-     - channel ``k`` idle, and a pending event raises ``chan_out_req[k]``
-       at the next edge
-     - ``a + 2``, ``a + 3``
+     - channel ``k`` idle, or a pending event raises ``chan_out_req[k]``
+     - ``a + 2``
    * - ``ring_in`` word sampled at ``clk_ring`` edge ``n``
      - same word sampled by the next node
      - ``n + 8``

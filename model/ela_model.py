@@ -222,9 +222,15 @@ class OutboundChannel:
             if fire:
                 self.pending = 1
         else:
-            if not self.ack_sync:
+            # Leave release straight into a new request when one is waiting
+            if not self.ack_sync and (fire or self.pending):
+                self.req = 1
+                self.state = CHAN_REQ
+                self.pending = 0
+                rose = 1
+            elif not self.ack_sync:
                 self.state = CHAN_IDLE
-            if fire:
+            elif fire:
                 self.pending = 1
         self.ack_sync = self.ack_meta
         self.ack_meta = ack
@@ -590,12 +596,12 @@ class ElaModel:
             shift = 16 * word
             channel.mask = (channel.mask & ~(0xFFFF << shift)) | (data << shift)
         elif unit == "control":
-            if data & 2:
-                self.sequencer.stop()
-            elif data & 1:
+            if data & 1:
                 self.sequencer.start()
                 for capture in self.captures:
                     capture.clear()
+            elif data & 2:
+                self.sequencer.stop()
         elif unit == "limit":
             shift = 16 * word
             limits = self.sequencer.limits

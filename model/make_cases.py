@@ -377,7 +377,7 @@ def case_channels():
     rises = case.run_block(300, samples, inbound)
     if rises.get(5) != [7]:
         raise CaseError("channels: channel 5 rises %s" % rises.get(5))
-    if rises.get(0) != [7, 54, 205]:
+    if rises.get(0) != [7, 53, 205]:
         raise CaseError("channels: channel 0 rises %s" % rises.get(0))
 
     case.comment("Channel 5 is still waiting, so its events stay pending")

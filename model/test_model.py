@@ -45,9 +45,9 @@ def test_pending_event():
     match_all(model, 0, 0)
     model.write(matrix_address(0, 0), 1)
 
-    # Request at 5, falls at 28 after the acknowledge, idle at 51, again at 52
+    # Request at 5, falls at 28 after the acknowledge, again at 51 once it is low
     rises = run(model, 120, {0: {0: (0, 1)}, 10: {0: (0, 2)}, 11: {0: (0, 3)}})
-    assert rises == {0: [5, 52]}, rises
+    assert rises == {0: [5, 51]}, rises
     print("  busy channel keeps one pending event, next request at edge %d"
           % rises[0][1])
 

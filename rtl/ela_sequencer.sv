@@ -76,7 +76,8 @@ module ela_sequencer (
     logic [COUNTERS-1:0]       counter_flag;
 
     logic [RULES-1:0] rule_ready;
-    logic [RULES-1:0] rule_term;
+    logic [RULES-1:0] rule_any;
+    logic [RULES-1:0] rule_all;
     logic [RULES-1:0] rule_fire;
 
     logic [1:0]       active_fire;
@@ -130,10 +131,18 @@ module ela_sequencer (
         access_offset <= offset;
     end
 
-    // Decode commands
-    // START wins when both command bits are set.
-    assign start_command = access_write & (access_offset == 7'h00) & write_data[0];
-    assign stop_command = access_write & (access_offset == 7'h00) & write_data[1] & ~write_data[0];
+    // Register the commands
+    // STOP wins when both command bits are set.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            start_command <= 1'b0;
+            stop_command <= 1'b0;
+        end else begin
+            start_command <= request_here & req_write & offset_control & req_wdata[0] & ~req_wdata[1];
+            stop_command <= request_here & req_write & offset_control & req_wdata[1];
+        end
+    end
+
     assign command = start_command | stop_command;
 
     // Rule banks, one gated word each
@@ -194,18 +203,17 @@ module ela_sequencer (
     end
 
     // Evaluate every rule against the events
-    // All-mode inverts the events and the result, so one OR tree serves both modes.
+    // Both event terms are built and the mode bit selects at the end, to keep it off the wide trees.
     assign running = run_status == STATUS_RUNNING;
 
     for (genvar r = 0; r < RULES; r++) begin : g_evaluate
-        logic all_mode;
         logic condition_met;
 
-        assign all_mode = rule_word[r][ALL_MODE];
         assign condition_met = ~rule_word[r][CONDITION] | counter_flag[rule_word[r][CONDITION_LSB +: 2]];
         assign rule_ready[r] = running & ~command & rule_word[r][ENABLE] & condition_met;
-        assign rule_term[r] = |(rule_mask[r] & (events ^ {80{all_mode}})) ^ all_mode;
-        assign rule_fire[r] = rule_ready[r] & rule_term[r];
+        assign rule_any[r] = |(events & rule_mask[r]);
+        assign rule_all[r] = ~|(~events & rule_mask[r]);
+        assign rule_fire[r] = rule_ready[r] & (rule_word[r][ALL_MODE] ? rule_all[r] : rule_any[r]);
     end
 
     // Select the two rules of the current state

@@ -7,6 +7,8 @@ set db [ord::get_db]
 set chain_file [file normalize [file join [file dirname [info script]] .. build pnr scan_chains.txt]]
 if {[info exists ::env(SCAN_CHAIN_FILE)]} {
   set chain_file $::env(SCAN_CHAIN_FILE)
+} elseif {[info exists ::env(PNR_DIR)]} {
+  set chain_file [file join $::env(PNR_DIR) scan_chains.txt]
 }
 set chain_plan {clk_la {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} clk_ring {20}}
 set max_chain_length 1100
@@ -165,13 +167,26 @@ dict for {domain chains} $chain_plan {
       incr position
     }
 
-    # Drive scan_out from the last QN
+    # Drive scan_out from the last QN, keeping a port buffer if there is one
+    set endpoint $scan_out
     set tie_net [$scan_out getNet]
+    while {$tie_net ne "NULL"} {
+      lassign [scan_net_driver $tie_net] kind driver
+      if {$kind ne "pin"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set endpoint [scan_input_iterm $inst {A}]
+      set tie_net [$endpoint getNet]
+    }
     if {$tie_net ne "NULL"} {
-      $scan_out disconnect
+      $endpoint disconnect
       scan_drop_dead_driver $tie_net
     }
-    if {[llength [$net getBTerms]] > 0} {
+    if {$endpoint eq $scan_out && [llength [$net getBTerms]] > 0} {
       set buffer [odb::dbInst_create $block $repeater "scan_out_buffer_$chain"]
       set last_box [[lindex $members end 0] getBBox]
       $buffer setLocation [$last_box xMin] [$last_box yMin]
@@ -180,7 +195,7 @@ dict for {domain chains} $chain_plan {
       set net [odb::dbNet_create $block "scan_out_net_$chain"]
       [$buffer findITerm Y] connect $net
     }
-    $scan_out connect $net
+    $endpoint connect $net
     lappend lengths $chain [llength $members]
     puts [format "scan_stitch: chain %2d %-8s %5d flops, %4d falling-edge" $chain $domain \
       [llength $members] [llength [lsearch -all -index 1 $members 1]]]

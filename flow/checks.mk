@@ -1,0 +1,40 @@
+# Floorplan, scan and rule checks
+
+PNR_DIR ?= $(BUILD)/pnr
+CHECK_DIR ?= $(BUILD)/checks
+
+.PHONY: check-floorplan check-floorplan-bad rule-report rule-report-planted
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def \
+	    --chains $(PNR_DIR)/scan_chains.txt --plan $(PNR_DIR)/floorplan.json
+
+# Show that a layout with one fault of each kind fails every check
+check-floorplan-bad:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-floorplan-bad: a layout that breaks every floorplan and scan target"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	    --chains tests/cases/floorplan_bad_chains.txt --plan tests/cases/floorplan_bad.json \
+	    > $(CHECK_DIR)/floorplan_bad.log; then \
+	    cat $(CHECK_DIR)/floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad layout"; exit 1; fi
+	@cat $(CHECK_DIR)/floorplan_bad.log
+	@grep -q "FAIL in outline, utilization, notch, padding, pins, macros, chains, layers" \
+	    $(CHECK_DIR)/floorplan_bad.log || { echo "check-floorplan-bad: a fault went unreported"; exit 1; }
+	@echo "check-floorplan-bad: every planted fault was reported"
+
+# Count the violations of the three manufacturability rules on the routed block
+rule-report:
+	python3 scripts/rule_report.py --def $(PNR_DIR)/final.def --out $(PNR_DIR)/rule_report.md
+
+# Plant one violation of each rule in a copy and show that the report fails it
+rule-report-planted:
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/plant_rule_faults.py $(PNR_DIR)/final.def $(CHECK_DIR)/planted.def
+	@if python3 scripts/rule_report.py --def $(CHECK_DIR)/planted.def > $(CHECK_DIR)/planted.log; then \
+	    cat $(CHECK_DIR)/planted.log; echo "rule-report-planted: the report passed a planted layout"; exit 1; fi
+	@cat $(CHECK_DIR)/planted.log
+	@for rule in 1 2 3; do \
+	    grep -q "rule $$rule: [1-9][0-9]* violations" $(CHECK_DIR)/planted.log || \
+	    { echo "rule-report-planted: rule $$rule missed its planted violation"; exit 1; }; done
+	@echo "rule-report-planted: each planted violation was counted"

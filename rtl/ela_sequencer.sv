@@ -132,14 +132,14 @@ module ela_sequencer (
     end
 
     // Register the commands
-    // STOP wins when both command bits are set.
+    // START wins when both command bits are set.
     always_ff @(posedge clk) begin
         if (rst) begin
             start_command <= 1'b0;
             stop_command <= 1'b0;
         end else begin
-            start_command <= request_here & req_write & offset_control & req_wdata[0] & ~req_wdata[1];
-            stop_command <= request_here & req_write & offset_control & req_wdata[1];
+            start_command <= request_here & req_write & offset_control & req_wdata[0];
+            stop_command <= request_here & req_write & offset_control & req_wdata[1] & ~req_wdata[0];
         end
     end
 

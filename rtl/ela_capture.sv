@@ -228,27 +228,27 @@ module ela_capture #(
   // Answer the request
   always_ff @(posedge clk) begin
     if (rst) begin
-      rsp_valid      <= 1'b0;
-      rsp_rdata      <= 16'd0;
-      rsp_addr_error <= 1'b0;
-      rsp_busy       <= 1'b0;
-    end else if (read_launched) begin
-      rsp_valid      <= 1'b1;
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= read_launched | (req_valid & (status_hit | (buffer_hit & (req_write | decision_running))));
+    end
+  end
+
+  // Hold the answer at zero between responses because the hub ORs all units
+  always_ff @(posedge clk) begin
+    if (read_launched) begin
       rsp_rdata      <= read_row[16*read_word +: 16];
       rsp_addr_error <= 1'b0;
       rsp_busy       <= 1'b0;
     end else if (req_valid && status_hit) begin
-      rsp_valid      <= 1'b1;
       rsp_rdata      <= req_write ? 16'd0 : status_data;
       rsp_addr_error <= req_write ? (status_word != 3'd3) : status_word[2];
       rsp_busy       <= 1'b0;
     end else if (req_valid && buffer_hit) begin
-      rsp_valid      <= req_write | decision_running;
       rsp_rdata      <= 16'd0;
       rsp_addr_error <= req_write;
       rsp_busy       <= ~req_write & decision_running;
     end else begin
-      rsp_valid      <= 1'b0;
       rsp_rdata      <= 16'd0;
       rsp_addr_error <= 1'b0;
       rsp_busy       <= 1'b0;

@@ -51,6 +51,8 @@ module ela_regbus #(
   logic [GROUPS-1:0]       group_rsp_addr_error;
   logic [GROUPS-1:0]       group_rsp_busy;
   logic [15:0]             merge_rdata;
+  logic                    merge_addr_error;
+  logic                    merge_busy;
 
   // Find addresses that no unit owns
   assign claimed = cmd_addr[15] | (cmd_addr < 16'h0540);
@@ -104,18 +106,17 @@ module ela_regbus #(
   end
 
   // Gather the responses of each group
+  // Units hold their response at zero between answers, so a plain OR merges them.
   always_comb begin
     gather_valid      = '0;
     gather_rdata      = '0;
     gather_addr_error = '0;
     gather_busy       = '0;
     for (int u = 0; u < UNITS; u++) begin
-      if (rsp_valid[u]) begin
-        gather_valid[GROUP_OF[u]]      = 1'b1;
-        gather_rdata[GROUP_OF[u]]      = gather_rdata[GROUP_OF[u]] | rsp_rdata[u];
-        gather_addr_error[GROUP_OF[u]] = gather_addr_error[GROUP_OF[u]] | rsp_addr_error[u];
-        gather_busy[GROUP_OF[u]]       = gather_busy[GROUP_OF[u]] | rsp_busy[u];
-      end
+      gather_valid[GROUP_OF[u]]      = gather_valid[GROUP_OF[u]] | rsp_valid[u];
+      gather_rdata[GROUP_OF[u]]      = gather_rdata[GROUP_OF[u]] | rsp_rdata[u];
+      gather_addr_error[GROUP_OF[u]] = gather_addr_error[GROUP_OF[u]] | rsp_addr_error[u];
+      gather_busy[GROUP_OF[u]]       = gather_busy[GROUP_OF[u]] | rsp_busy[u];
     end
   end
 
@@ -135,9 +136,13 @@ module ela_regbus #(
 
   // Merge the groups and the unowned-address answer
   always_comb begin
-    merge_rdata = 16'd0;
+    merge_rdata      = 16'd0;
+    merge_addr_error = 1'b0;
+    merge_busy       = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      merge_rdata = merge_rdata | group_rsp_rdata[g];
+      merge_rdata      = merge_rdata | group_rsp_rdata[g];
+      merge_addr_error = merge_addr_error | group_rsp_addr_error[g];
+      merge_busy       = merge_busy | group_rsp_busy[g];
     end
   end
 
@@ -150,8 +155,8 @@ module ela_regbus #(
     end else begin
       reply_valid      <= (|group_rsp_valid) | root_miss;
       reply_rdata      <= merge_rdata;
-      reply_addr_error <= (|(group_rsp_valid & group_rsp_addr_error)) | root_miss;
-      reply_busy       <= |(group_rsp_valid & group_rsp_busy);
+      reply_addr_error <= merge_addr_error | root_miss;
+      reply_busy       <= merge_busy;
     end
   end
 

@@ -35,19 +35,19 @@ module ela_ring_bridge (
   input  logic        bus_reply_busy
 );
 
-  localparam int CMD_DEPTH  = 16;
+  localparam int CMD_DEPTH  = 8;
   localparam int CMD_BITS   = 35;
   localparam int RESP_DEPTH = 8;
   localparam int RESP_BITS  = 20;
 
-  function automatic logic [4:0] to_gray(input logic [4:0] value);
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [4:0] from_gray(input logic [4:0] value);
-    logic [4:0] result;
-    result[4] = value[4];
-    for (int i = 3; i >= 0; i--) begin
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
       result[i] = result[i+1] ^ value[i];
     end
     return result;
@@ -59,15 +59,15 @@ module ela_ring_bridge (
   logic la_pointer_clear;
 
   logic [CMD_BITS-1:0]  cmd_mem [CMD_DEPTH];
-  logic [4:0]           cmd_wptr_shadow;
-  logic [4:0]           cmd_wptr_shadow_next;
-  logic [4:0]           cmd_wptr;
-  logic [4:0]           cmd_wptr_gray;
-  logic [4:0]           cmd_wptr_gray_la;
-  logic [4:0]           cmd_rptr;
-  logic [4:0]           cmd_rptr_gray;
-  logic [4:0]           cmd_rptr_gray_ring;
-  logic [4:0]           cmd_used;
+  logic [3:0]           cmd_wptr_shadow;
+  logic [3:0]           cmd_wptr_shadow_next;
+  logic [3:0]           cmd_wptr;
+  logic [3:0]           cmd_wptr_gray;
+  logic [3:0]           cmd_wptr_gray_la;
+  logic [3:0]           cmd_rptr;
+  logic [3:0]           cmd_rptr_gray;
+  logic [3:0]           cmd_rptr_gray_ring;
+  logic [3:0]           cmd_used;
   logic                 cmd_ready_la;
 
   logic [RESP_BITS-1:0] resp_mem [RESP_DEPTH];
@@ -103,20 +103,20 @@ module ela_ring_bridge (
   assign la_pointer_clear = clear_wait == 6'd63;
 
   // Store commands ahead of the published pointer
-  assign cmd_wptr_shadow_next = cmd_wptr_shadow + {4'd0, cmd_push};
+  assign cmd_wptr_shadow_next = cmd_wptr_shadow + {3'd0, cmd_push};
 
   always_ff @(posedge clk_ring) begin
     if (cmd_push) begin
-      cmd_mem[cmd_wptr_shadow[3:0]] <= {cmd_push_tag, cmd_push_write, cmd_push_addr, cmd_push_wdata};
+      cmd_mem[cmd_wptr_shadow[2:0]] <= {cmd_push_tag, cmd_push_write, cmd_push_addr, cmd_push_wdata};
     end
   end
 
   // Publish on commit, rewind on cancel
   always_ff @(posedge clk_ring) begin
     if (ring_side_rst) begin
-      cmd_wptr_shadow <= 5'd0;
-      cmd_wptr        <= 5'd0;
-      cmd_wptr_gray   <= 5'd0;
+      cmd_wptr_shadow <= 4'd0;
+      cmd_wptr        <= 4'd0;
+      cmd_wptr_gray   <= 4'd0;
     end else if (cmd_cancel) begin
       cmd_wptr_shadow <= cmd_wptr;
     end else begin
@@ -128,17 +128,17 @@ module ela_ring_bridge (
     end
   end
 
-  ela_sync #(.WIDTH(5)) u_cmd_rptr_sync (
+  ela_sync #(.WIDTH(4)) u_cmd_rptr_sync (
     .clk (clk_ring),
     .d   (cmd_rptr_gray),
     .q   (cmd_rptr_gray_ring)
   );
 
   assign cmd_used = cmd_wptr_shadow - from_gray(cmd_rptr_gray_ring);
-  assign cmd_room = ~ring_side_rst & (cmd_used != 5'(CMD_DEPTH));
+  assign cmd_room = ~ring_side_rst & (cmd_used != 4'(CMD_DEPTH));
 
   // Hand one command at a time to the hub
-  ela_sync #(.WIDTH(5)) u_cmd_wptr_sync (
+  ela_sync #(.WIDTH(4)) u_cmd_wptr_sync (
     .clk (clk_la),
     .d   (cmd_wptr_gray),
     .q   (cmd_wptr_gray_la)
@@ -150,10 +150,10 @@ module ela_ring_bridge (
     .q   (resp_rptr_gray_la)
   );
 
-  assign resp_used    = resp_wptr - 4'(from_gray({1'b0, resp_rptr_gray_la}));
+  assign resp_used    = resp_wptr - from_gray(resp_rptr_gray_la);
   assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
   assign launch       = ~la_side_rst & cmd_ready_la & ~outstanding & (resp_used != 4'(RESP_DEPTH));
-  assign cmd_head     = cmd_mem[cmd_rptr[3:0]];
+  assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
 
   always_ff @(posedge clk_la) begin
     if (la_side_rst) begin
@@ -165,11 +165,11 @@ module ela_ring_bridge (
 
   always_ff @(posedge clk_la) begin
     if (la_pointer_clear) begin
-      cmd_rptr      <= 5'd0;
-      cmd_rptr_gray <= 5'd0;
+      cmd_rptr      <= 4'd0;
+      cmd_rptr_gray <= 4'd0;
     end else if (launch) begin
-      cmd_rptr      <= cmd_rptr + 5'd1;
-      cmd_rptr_gray <= to_gray(cmd_rptr + 5'd1);
+      cmd_rptr      <= cmd_rptr + 4'd1;
+      cmd_rptr_gray <= to_gray(cmd_rptr + 4'd1);
     end
   end
 
@@ -199,7 +199,7 @@ module ela_ring_bridge (
       resp_wptr_gray <= 4'd0;
     end else if (outstanding && bus_reply_valid) begin
       resp_wptr      <= resp_wptr + 4'd1;
-      resp_wptr_gray <= 4'(to_gray({1'b0, resp_wptr + 4'd1}));
+      resp_wptr_gray <= to_gray(resp_wptr + 4'd1);
     end
   end
 
@@ -229,7 +229,7 @@ module ela_ring_bridge (
       resp_rptr_gray <= 4'd0;
     end else if (resp_pop && resp_valid) begin
       resp_rptr      <= resp_rptr + 4'd1;
-      resp_rptr_gray <= 4'(to_gray({1'b0, resp_rptr + 4'd1}));
+      resp_rptr_gray <= to_gray(resp_rptr + 4'd1);
     end
   end
 

@@ -54,8 +54,8 @@ module ela_ring_bridge (
   endfunction
 
   logic ring_side_rst;
+  logic ring_side_ready;
   logic la_side_rst;
-  logic [5:0] clear_wait;
   logic la_pointer_clear;
 
   logic [CMD_BITS-1:0]  cmd_mem [CMD_DEPTH];
@@ -89,18 +89,18 @@ module ela_ring_bridge (
   assign ring_side_rst = rst_ring | rst_la_in_ring;
   assign la_side_rst   = rst_la | rst_ring_in_la;
 
-  // Clear the clk_la pointers only after the ring side is surely in reset
-  // too, about four clk_ring periods later. An earlier clear would show the
-  // running ring side a pointer that moved backwards.
-  always_ff @(posedge clk_la) begin
-    if (!la_side_rst) begin
-      clear_wait <= 6'd0;
-    end else if (!la_pointer_clear) begin
-      clear_wait <= clear_wait + 6'd1;
-    end
+  // Clear the clk_la pointers only once the ring side is in reset. The clk_la
+  // side enters reset up to three clk_ring periods earlier, and a clear then
+  // would show the running ring side pointers that moved backwards.
+  always_ff @(posedge clk_ring) begin
+    ring_side_ready <= ~ring_side_rst;
   end
 
-  assign la_pointer_clear = clear_wait == 6'd63;
+  ela_reset_sync u_pointer_clear (
+    .clk      (clk_la),
+    .rst_n_in (ring_side_ready),
+    .rst      (la_pointer_clear)
+  );
 
   // Store commands ahead of the published pointer
   assign cmd_wptr_shadow_next = cmd_wptr_shadow + {3'd0, cmd_push};
@@ -152,7 +152,7 @@ module ela_ring_bridge (
 
   assign resp_used    = resp_wptr - from_gray(resp_rptr_gray_la);
   assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
-  assign launch       = ~la_side_rst & cmd_ready_la & ~outstanding & (resp_used != 4'(RESP_DEPTH));
+  assign launch       = ~la_side_rst & ~la_pointer_clear & cmd_ready_la & ~outstanding & (resp_used != 4'(RESP_DEPTH));
   assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
 
   always_ff @(posedge clk_la) begin

@@ -35,7 +35,7 @@ module ela_capture #(
   input  logic [127:0] sram_rd1
 );
 
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
   localparam logic [12:0] STATUS_BLOCK = 13'(32'h0500 / 8 + PORT);
   localparam logic [3:0]  BUFFER_BLOCK = 4'(8 + PORT);
 
@@ -43,6 +43,7 @@ module ela_capture #(
   logic [STAGES-1:0] line_valid_in;
   logic [79:0]       line_sample;
 
+  logic [3:0]  decision_transport;
   logic        decision_write;
   logic        decision_trigger;
   logic        decision_start;
@@ -112,21 +113,24 @@ module ela_capture #(
 
   assign line_sample = g_line[STAGES-1].sample;
 
-  // Take the sequencer decisions and the timestamp copy
+  // Bring the sequencer decisions over in two hops
   always_ff @(posedge clk) begin
     if (rst) begin
-      decision_write   <= 1'b0;
-      decision_trigger <= 1'b0;
-      decision_start   <= 1'b0;
-      decision_running <= 1'b0;
+      decision_transport <= 4'd0;
+      decision_write     <= 1'b0;
+      decision_trigger   <= 1'b0;
+      decision_start     <= 1'b0;
+      decision_running   <= 1'b0;
     end else begin
-      decision_write   <= seq_write;
-      decision_trigger <= seq_trigger;
-      decision_start   <= seq_start;
-      decision_running <= seq_running;
+      decision_transport <= {seq_write, seq_trigger, seq_start, seq_running};
+      decision_write     <= decision_transport[3];
+      decision_trigger   <= decision_transport[2];
+      decision_start     <= decision_transport[1];
+      decision_running   <= decision_transport[0];
     end
   end
 
+  // Keep a local timestamp copy
   always_ff @(posedge clk) begin
     ts_local <= ts;
   end

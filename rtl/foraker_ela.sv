@@ -55,9 +55,9 @@ module foraker_ela #(
   localparam int MATRIX   = 16;
   localparam int SEQUENCER = 17;
 
-  // A capture unit writes the count that the counter held three cycles after
-  // the sample's port edge, so the counter starts three counts below zero.
-  localparam int TS_LEAD = 3;
+  // A capture unit writes the count that the counter held four cycles after
+  // the sample's port edge, so the counter starts four counts below zero.
+  localparam int TS_LEAD = 4;
 
   logic rst_la;
   logic rst_ring;

@@ -45,7 +45,6 @@ module ela_port #(
     logic [3:0]  access_word;
     logic [15:0] write_data;
 
-    logic [COMPARATORS-1:0] comparator_write;
     logic [COMPARATORS-1:0] comparator_hit;
     logic [15:0]            comparator_rdata [COMPARATORS];
 
@@ -98,13 +97,15 @@ module ela_port #(
     // Comparator bank
     for (genvar c = 0; c < COMPARATORS; c++) begin : g_comparator
         if (c < CMP_PER_PORT) begin : g_present
-            assign comparator_write[c] = access_write & (access_comparator == 3'(c));
+            logic comparator_write;
+
+            assign comparator_write = access_write & (access_comparator == 3'(c));
 
             ela_comparator u_comparator (
                 .clk(clk),
                 .rst(rst),
                 .scan_en(scan_en),
-                .wr_en(comparator_write[c]),
+                .wr_en(comparator_write),
                 .wr_word(access_word),
                 .wr_data(write_data),
                 .rd_word(access_word),
@@ -115,7 +116,6 @@ module ela_port #(
                 .hit(comparator_hit[c])
             );
         end else begin : g_absent
-            assign comparator_write[c] = 1'b0;
             assign comparator_hit[c] = 1'b0;
             assign comparator_rdata[c] = '0;
         end

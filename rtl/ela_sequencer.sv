@@ -285,7 +285,7 @@ module ela_sequencer (
         assign counter_clear[i] = |(selects & {active_word[1][CLEAR], active_word[0][CLEAR]});
     end
 
-    // Count, clear wins over increment
+    // Clear or advance the counters
     always_ff @(posedge clk) begin
         for (int i = 0; i < COUNTERS; i++) begin
             if (rst | start_command | counter_clear[i]) begin

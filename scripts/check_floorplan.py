@@ -356,18 +356,20 @@ def flow_layer_settings(root):
     """Top routing layers named in the flow's scripts and make files."""
     found = []
     patterns = [
-        re.compile(r"set_routing_layers\b[^\n]*?-(signal|clock)\s+\S+-(\S+)"),
+        re.compile(r"-(?:signal|clock)\s+\{?\w+-(\w+)"),
         re.compile(r"-top_routing_layer\s+(\S+)"),
-        re.compile(r"(MAX_ROUTING_LAYER|MAX_CLK_ROUTING_LAYER)\s*\??[:+]?=\s*(\S+)"),
+        re.compile(r"(?:MAX_ROUTING_LAYER|MAX_CLK_ROUTING_LAYER)\s*\??[:+]?=\s*(\S+)"),
     ]
     for path in sorted(glob.glob(os.path.join(root, "flow", "*.tcl")) + glob.glob(os.path.join(root, "flow", "*.mk"))):
         with open(path) as text:
             for number, line in enumerate(text, 1):
                 if line.lstrip().startswith("#"):
                     continue
-                for pattern in patterns:
+                for index, pattern in enumerate(patterns):
+                    if index == 0 and "set_routing_layers" not in line:
+                        continue
                     for match in pattern.finditer(line):
-                        layer = match.groups()[-1].strip("{}\"")
+                        layer = match.group(1).strip("{}\"")
                         found.append((os.path.relpath(path, root), number, layer))
     return found
 

@@ -1,6 +1,7 @@
 # Layout file readers
 
 import glob
+import math
 import gzip
 import os
 import re
@@ -13,7 +14,7 @@ ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 def kit_lefs():
     lef = os.path.join(PLATFORM, "lef")
     files = [os.path.join(lef, "asap7_tech_1x_201209.lef")]
-    files += sorted(glob.glob(os.path.join(lef, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    files += [os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     files.append(os.path.join(lef, "fakeram_256x128.lef"))
     return files
 
@@ -103,7 +104,7 @@ class Lef:
 
     def read(self, path):
         with open(path) as text:
-            lines = text.read().split("\n")
+            lines = [line.split("#")[0] for line in text.read().split("\n")]
         index = 0
         while index < len(lines):
             words = lines[index].split()
@@ -112,6 +113,10 @@ class Lef:
                 continue
             if words[0] == "PROPERTYDEFINITIONS":
                 while index < len(lines) and lines[index].split()[:2] != ["END", "PROPERTYDEFINITIONS"]:
+                    index += 1
+                index += 1
+            elif words[0] in ("VIARULE", "NONDEFAULTRULE") and len(words) > 1:
+                while index < len(lines) and lines[index].split()[:2] != ["END", words[1]]:
                     index += 1
                 index += 1
             elif words[0] == "DATABASE" and len(words) > 2:
@@ -126,7 +131,7 @@ class Lef:
                 index = self._macro(lines, index, words[1])
 
     def _layer(self, lines, index, name):
-        layer = {"type": None, "direction": None, "pitch": None, "width": None, "offset": None}
+        layer = {"type": None, "direction": None, "pitch": None, "width": None, "spacing": None, "offset": None}
         while index < len(lines):
             words = lines[index].replace(";", " ").split()
             index += 1
@@ -143,6 +148,8 @@ class Lef:
                 layer["pitch"] = float(words[1])
             elif key == "WIDTH" and layer["width"] is None:
                 layer["width"] = float(words[1])
+            elif key == "SPACING" and layer["spacing"] is None and len(words) == 2:
+                layer["spacing"] = float(words[1])
             elif key == "OFFSET":
                 layer["offset"] = float(words[1])
         self.layers[name] = layer
@@ -698,19 +705,6 @@ def inset(points, margin):
     return moved
 
 
-def point_in_polygon(x, y, points):
-    inside = False
-    count = len(points)
-    for index in range(count):
-        x1, y1 = points[index]
-        x2, y2 = points[(index + 1) % count]
-        if (y1 > y) != (y2 > y):
-            cross = x1 + (y - y1) * (x2 - x1) / (y2 - y1)
-            if x < cross:
-                inside = not inside
-    return inside
-
-
 class Outline:
     """The L: a bounding box with its northeast corner cut away."""
 
@@ -787,3 +781,28 @@ def padding_faults(design, lef, padded, site_width):
                     break
                 after += 1
     return checked, faults
+
+
+# Reserved tracks
+
+def reserved_grid(design, layer_name, lef, every=4):
+    """Origin and spacing of the reserved tracks of one layer, in database units."""
+    direction = lef.layers[layer_name]["direction"]
+    axis = "Y" if direction == "HORIZONTAL" else "X"
+    for track in design.tracks:
+        if track["axis"] == axis and layer_name in track["layers"]:
+            low = min(p[1] if axis == "Y" else p[0] for p in design.die)
+            start, step = track["start"], track["step"]
+            # Count from the first track inside the die
+            skipped = max(0, math.ceil((low - start) / step))
+            first = start + skipped * step
+            last = start + (track["count"] - 1) * step
+            return axis, first, step * every, last
+    raise RuntimeError(f"the DEF has no {axis} tracks for {layer_name}")
+
+
+def covers_track(low, high, first, pitch, last, half):
+    """Whether the span (low, high) reaches the footprint of a reserved track."""
+    index = math.floor((low - half - first) / pitch) + 1
+    track = first + index * pitch
+    return track <= last and track - half < high and track + half > low

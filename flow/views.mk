@@ -1,0 +1,68 @@
+# Hand-off views
+
+PNR_DIR ?= $(BUILD)/pnr
+VIEW_DIR ?= $(BUILD)/views
+CHECK_DIR ?= $(BUILD)/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+VIEW_DEF ?= $(PNR_DIR)/final.def
+VIEW_THREADS ?= 3
+VIEW_RUN = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF)
+
+.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc pictures
+
+views: gds lef liberty netlist spef sdc
+
+gds: $(PNR_DIR)/final.gds
+lef: $(VIEW_DIR)/$(TOP).lef
+liberty: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib
+spef: $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_fast.spef
+netlist: $(VIEW_DIR)/$(TOP).v
+sdc: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+
+# Merge the routed DEF with the cell layouts
+$(PNR_DIR)/final.gds: $(VIEW_DEF) flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(VIEW_DEF) $@
+
+# Write the abstract with the notch and the reserved tracks free
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DEF) flow/write_abstract.py scripts/layout_reader.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/write_abstract.py $(VIEW_DEF) $@
+
+# Leave out the port drivers, which the timing model would count into every arc
+$(VIEW_DIR)/$(TOP)_views.sdc: constraints/$(TOP).sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# Extract and model each corner in a session of its own
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DEF) $(VIEW_DIR)/$(TOP)_views.sdc flow/views.tcl
+	$(VIEW_ENV) VIEW_SDC=$(VIEW_DIR)/$(TOP)_views.sdc VIEW_CORNER=$* VIEW_STEP=timing MODE=func \
+	    $(VIEW_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
+
+# Write the netlist and each mode's constraints at the slow corner
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DEF) constraints/$(TOP).sdc flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=func \
+	    $(VIEW_RUN) -log $(VIEW_DIR)/views_func.log flow/views.tcl
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DEF) constraints/$(TOP).sdc flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=shift \
+	    $(VIEW_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl
+
+# Check that wires on the reserved tracks add no violation
+reserved-track-drc: $(VIEW_DEF) flow/reserved_track_drc.tcl
+	@mkdir -p $(CHECK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR) DRC_DEF=$(VIEW_DEF) \
+	    $(VIEW_RUN) -log $(CHECK_DIR)/reserved_track_drc.log flow/reserved_track_drc.tcl
+
+# Draw the routed block and the congestion after global route
+pictures: $(VIEW_DIR)/$(TOP).png $(VIEW_DIR)/$(TOP)_congestion.png
+$(VIEW_DIR)/$(TOP).png: $(VIEW_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VIEW_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/picture.tcl
+$(VIEW_DIR)/$(TOP)_congestion.png: $(PNR_DIR)/4_groute.def flow/congestion_map.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/congestion_map.tcl

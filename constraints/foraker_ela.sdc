@@ -103,11 +103,12 @@ set_max_delay -ignore_clock_latency $async_bound -to [get_ports chan_in_ack*]
 set_false_path -hold -to [get_ports chan_in_ack*]
 
 # Ring bridge crossings
-# The command FIFO is written in clk_ring and read in clk_la, and the reply FIFO the other way. Only the Gray
-# pointers, which pass two-flop synchronizers, and the FIFO words, which the synchronized pointers qualify,
-# cross between the clocks. Each is bounded to one clk_la cycle so that a pointer's bits reach the far side
-# within one cycle of each other and a word has settled before the pointer that covers it is seen.
-set ring_to_la [get_cells {*cmd_wptr_gray* *resp_rptr_gray* *cmd_mem*}]
+# The command FIFO is written in clk_ring and read in clk_la, and the reply FIFO the other way. The Gray
+# pointers pass two-flop synchronizers, the FIFO words are qualified by the synchronized pointers, and the
+# ring side's ready flag clears the clk_la pointers through a reset synchronizer. Nothing else crosses
+# between the clocks. Each crossing is bounded to one clk_la cycle so that a pointer's bits reach the far
+# side within one cycle of each other and a word has settled before the pointer that covers it is seen.
+set ring_to_la [get_cells {*cmd_wptr_gray* *resp_rptr_gray* *cmd_mem* *ring_side_ready*}]
 set la_to_ring [get_cells {*cmd_rptr_gray* *resp_wptr_gray* *resp_mem*}]
 set_max_delay -ignore_clock_latency $async_bound -from $ring_to_la -to [get_clocks clk_la]
 set_false_path -hold -from $ring_to_la -to [get_clocks clk_la]

@@ -35,6 +35,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 # Summarize cells, area, threshold flavours and slack
 synth-report: $(SYNTH_NETLIST)
-	@python3 tools/synth_summary.py $(SYNTH_DIR) | tee $(SYNTH_DIR)/summary.txt
+	@python3 tools/synth_summary.py $(SYNTH_DIR) > $(SYNTH_DIR)/summary.txt; status=$$?; \
+	    cat $(SYNTH_DIR)/summary.txt; exit $$status
 
 FORCE:

@@ -40,12 +40,12 @@ $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DEF) $(VIEW_DIR)/$(TO
 	$(VIEW_ENV) VIEW_SDC=$(VIEW_DIR)/$(TOP)_views.sdc VIEW_CORNER=$* VIEW_STEP=timing MODE=func \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
 
-# Write the netlist and each mode's constraints at the slow corner
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DEF) constraints/$(TOP).sdc flow/views.tcl
+# Write the netlist and each mode's constraints on the slow corner's parasitics
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DIR)/$(TOP)_slow.spef constraints/$(TOP).sdc flow/views.tcl
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=func \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_func.log flow/views.tcl
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DEF) constraints/$(TOP).sdc flow/views.tcl
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_slow.spef constraints/$(TOP).sdc flow/views.tcl
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=shift \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl

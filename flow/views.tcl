@@ -26,18 +26,25 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib/fakeram_256x128.lib
 
-# Read the routed block
+# Read the routed block and its parasitics at this corner
 read_def $::env(VIEW_DEF)
-read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
+set spef $view_dir/${design}_$corner.spef
+if {$step eq "timing"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  puts "views: wrote $spef"
+}
+read_spef $spef
+
+# Read the constraints behind the built tree
+# The port loads that the constraints set are timed only once the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 if {$step eq "timing"} {
-  # Extract and keep the parasitics of this corner
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $view_dir/${design}_$corner.spef
-  read_spef $view_dir/${design}_$corner.spef
-  puts "views: wrote $view_dir/${design}_$corner.spef"
-
   # Write the timing model
   write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
   puts "views: wrote $view_dir/${design}_$corner.lib"

@@ -65,9 +65,10 @@ set_output_delay {*}$ring_reference -max 4000.0 [get_ports ring_out*]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports ring_out*]
 
 # Scan ports: chains 0 to 19 on clk_la, chain 20 on clk_ring
-# The scan ports take 40% of their clock's period on each side in both modes. In functional mode scan_in
-# reaches only scan mux inputs that scan_en deselects, but the library still times them.
-set scan_share 0.4
+# The scan ports take 20% of their clock's period on each side in both modes. In functional mode scan_in
+# reaches only scan mux inputs that scan_en deselects, but the library still times them, and a chain that
+# starts on a falling-edge register leaves scan_in only half a cycle.
+set scan_share 0.2
 set la_chains {}
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend la_chains $chain

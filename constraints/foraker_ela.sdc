@@ -50,21 +50,21 @@ source /opt/signoff/sdc.tcl
 set la_reference [at_mean_arrival clk_la]
 set ring_reference [at_mean_arrival clk_ring]
 
-# clk_la: observation ports
+# Observation ports on clk_la
 set_input_delay {*}$la_reference -max 330.0 [get_ports obs*]
 set_input_delay {*}$la_reference -min 0.0 [get_ports obs*]
 
-# clk_la: outbound channel requests
+# Outbound channel requests on clk_la
 set_output_delay {*}$la_reference -max 370.0 [get_ports chan_out_req*]
 set_output_delay {*}$la_reference -min 0.0 [get_ports chan_out_req*]
 
-# clk_ring: register ring
+# Register ring on clk_ring
 set_input_delay {*}$ring_reference -max 4000.0 [get_ports ring_in*]
 set_input_delay {*}$ring_reference -min 0.0 [get_ports ring_in*]
 set_output_delay {*}$ring_reference -max 4000.0 [get_ports ring_out*]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports ring_out*]
 
-# Scan ports: chains 0 to 19 on clk_la, chain 20 on clk_ring
+# Scan ports, chains 0 to 19 on clk_la and chain 20 on clk_ring
 # The scan ports take 20% of their clock's period on each side in both modes. In functional mode scan_in
 # reaches only scan mux inputs that scan_en deselects, but the library still times them, and a chain that
 # starts on a falling-edge register leaves scan_in only half a cycle.
@@ -89,7 +89,7 @@ set_output_delay {*}$ring_reference -min 0.0 $ring_scan_out
 # Bound for every asynchronous path, one clk_la cycle of the functional mode
 set async_bound 740.7
 
-# Asynchronous inputs: channel handshakes and resets
+# Asynchronous channel handshakes and resets
 # These inputs change at any time and go straight to the first stage of a synchronizer (the resets to the
 # asynchronous set of their reset synchronizers). No clock can time them, so the wire from the pin is bounded
 # instead and its hold check is dropped.
@@ -97,7 +97,7 @@ set async_inputs [get_ports {chan_out_ack* chan_in_req* rst_la_n rst_ring_n}]
 set_max_delay -ignore_clock_latency $async_bound -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-# Asynchronous output: inbound channel acknowledges
+# Asynchronous inbound channel acknowledges
 # The partner samples chan_in_ack with its own clock. The path from the acknowledge register to the pin is
 # bounded so that the register stays near the south edge, and it has no hold check.
 set_max_delay -ignore_clock_latency $async_bound -to [get_ports chan_in_ack*]

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_SIM_DIR := $(BUILD)/scan_sim
+SCAN_SIM_DIR := $(BUILD)/xprop/scan
 SCAN_NETLIST ?= $(BUILD)/pnr/final.v
 SCAN_CHAINS ?= $(BUILD)/pnr/scan_chains.txt
 SCAN_BENCH := tests/scan/scan_shift_tb.sv

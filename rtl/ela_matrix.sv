@@ -23,10 +23,8 @@ module ela_matrix (
 
     logic        request_here;
     logic        request_error;
-    logic        access_valid;
-    logic        access_error;
+    logic        request_read;
     logic        access_write;
-    logic        access_read;
     logic [3:0]  access_channel;
     logic [2:0]  access_word;
     logic [15:0] write_data;
@@ -38,17 +36,14 @@ module ela_matrix (
     assign request_here = req_valid & (req_addr[15:7] == 9'h008);
     assign request_error = req_addr[2:0] >= 3'(MASK_WORDS);
 
+    assign request_read = request_here & ~request_error & ~req_write;
+
+    // Register the write for the next cycle
     always_ff @(posedge clk) begin
         if (rst) begin
-            access_valid <= 1'b0;
-            access_error <= 1'b0;
             access_write <= 1'b0;
-            access_read <= 1'b0;
         end else begin
-            access_valid <= request_here;
-            access_error <= request_here & request_error;
             access_write <= request_here & ~request_error & req_write;
-            access_read <= request_here & ~request_error & ~req_write;
         end
     end
 
@@ -93,21 +88,21 @@ module ela_matrix (
         assign fire[k] = |(events & mask[k]);
     end
 
-    // Register the response
+    // Answer in the cycle after the request
     // Read data stays zero outside a read because the responses of all units are ORed.
-    assign read_word = mask[access_channel][16*access_word +: 16];
+    assign read_word = mask[req_addr[6:3]][16*req_addr[2:0] +: 16];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             rsp_valid <= 1'b0;
         end else begin
-            rsp_valid <= access_valid;
+            rsp_valid <= request_here;
         end
     end
 
     always_ff @(posedge clk) begin
-        rsp_addr_error <= access_error;
-        rsp_rdata <= access_read ? read_word : '0;
+        rsp_addr_error <= request_here & request_error;
+        rsp_rdata <= request_read ? read_word : '0;
     end
 
     assign rsp_busy = 1'b0;

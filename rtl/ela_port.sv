@@ -37,10 +37,8 @@ module ela_port #(
 
     logic        request_here;
     logic        request_error;
-    logic        access_valid;
-    logic        access_error;
+    logic        request_read;
     logic        access_write;
-    logic        access_read;
     logic [2:0]  access_comparator;
     logic [3:0]  access_word;
     logic [15:0] write_data;
@@ -66,17 +64,14 @@ module ela_port #(
     assign request_here = req_valid & (req_addr[15:10] == 6'd0) & (req_addr[9:7] == 3'(PORT));
     assign request_error = (32'(req_addr[6:4]) >= CMP_PER_PORT) | (req_addr[3:0] >= 4'(CONFIG_WORDS));
 
+    assign request_read = request_here & ~request_error & ~req_write;
+
+    // Register the write for the next cycle
     always_ff @(posedge clk) begin
         if (rst) begin
-            access_valid <= 1'b0;
-            access_error <= 1'b0;
             access_write <= 1'b0;
-            access_read <= 1'b0;
         end else begin
-            access_valid <= request_here;
-            access_error <= request_here & request_error;
             access_write <= request_here & ~request_error & req_write;
-            access_read <= request_here & ~request_error & ~req_write;
         end
     end
 
@@ -108,7 +103,7 @@ module ela_port #(
                 .wr_en(comparator_write),
                 .wr_word(access_word),
                 .wr_data(write_data),
-                .rd_word(access_word),
+                .rd_word(req_addr[3:0]),
                 .rd_data(comparator_rdata[c]),
                 .sample_valid(sample_valid),
                 .sample_data(sample_data),
@@ -138,19 +133,19 @@ module ela_port #(
         cap_data <= sample_data;
     end
 
-    // Register the response
+    // Answer in the cycle after the request
     // Read data stays zero outside a read because the responses of all units are ORed.
     always_ff @(posedge clk) begin
         if (rst) begin
             rsp_valid <= 1'b0;
         end else begin
-            rsp_valid <= access_valid;
+            rsp_valid <= request_here;
         end
     end
 
     always_ff @(posedge clk) begin
-        rsp_addr_error <= access_error;
-        rsp_rdata <= access_read ? comparator_rdata[access_comparator] : '0;
+        rsp_addr_error <= request_here & request_error;
+        rsp_rdata <= request_read ? comparator_rdata[req_addr[6:4]] : '0;
     end
 
     assign rsp_busy = 1'b0;

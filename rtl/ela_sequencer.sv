@@ -52,10 +52,8 @@ module ela_sequencer (
     logic        offset_rule;
     logic        request_here;
     logic        request_error;
-    logic        access_valid;
-    logic        access_error;
+    logic        request_read;
     logic        access_write;
-    logic        access_read;
     logic [6:0]  access_offset;
     logic [15:0] write_data;
 
@@ -104,17 +102,14 @@ module ela_sequencer (
     assign request_here = req_valid & (req_addr[15:7] == 9'h009);
     assign request_error = ~(offset_control | offset_limit | offset_rule | (~req_write & (offset_status | offset_count)));
 
+    assign request_read = request_here & ~request_error & ~req_write;
+
+    // Register the write for the next cycle
     always_ff @(posedge clk) begin
         if (rst) begin
-            access_valid <= 1'b0;
-            access_error <= 1'b0;
             access_write <= 1'b0;
-            access_read <= 1'b0;
         end else begin
-            access_valid <= request_here;
-            access_error <= request_here & request_error;
             access_write <= request_here & ~request_error & req_write;
-            access_read <= request_here & ~request_error & ~req_write;
         end
     end
 
@@ -309,30 +304,30 @@ module ela_sequencer (
     end
 
     // Select the read word
-    assign read_rule = {access_offset[6], access_offset[4:3]};
+    assign read_rule = {offset[6], offset[4:3]};
 
     always_comb begin
-        case (access_offset[6:3])
-            4'h0: read_word = access_offset[0] ? {10'd0, triggered, armed, state, run_status} : 16'd0;
-            4'h1: read_word = limit[access_offset[2:1]][16*access_offset[0] +: 16];
-            4'h2: read_word = count[access_offset[2:1]][16*access_offset[0] +: 16];
-            default: read_word = (access_offset[2:0] == 3'(RULE_WORD)) ? rule_word[read_rule] : rule_mask[read_rule][16*access_offset[2:0] +: 16];
+        case (offset[6:3])
+            4'h0: read_word = offset[0] ? {10'd0, triggered, armed, state, run_status} : 16'd0;
+            4'h1: read_word = limit[offset[2:1]][16*offset[0] +: 16];
+            4'h2: read_word = count[offset[2:1]][16*offset[0] +: 16];
+            default: read_word = (offset[2:0] == 3'(RULE_WORD)) ? rule_word[read_rule] : rule_mask[read_rule][16*offset[2:0] +: 16];
         endcase
     end
 
-    // Register the response
+    // Answer in the cycle after the request
     // Read data stays zero outside a read because the responses of all units are ORed.
     always_ff @(posedge clk) begin
         if (rst) begin
             rsp_valid <= 1'b0;
         end else begin
-            rsp_valid <= access_valid;
+            rsp_valid <= request_here;
         end
     end
 
     always_ff @(posedge clk) begin
-        rsp_addr_error <= access_error;
-        rsp_rdata <= access_read ? read_word : '0;
+        rsp_addr_error <= request_here & request_error;
+        rsp_rdata <= request_read ? read_word : '0;
     end
 
     assign rsp_busy = 1'b0;

@@ -27,3 +27,7 @@ pdngen
 
 # Join M5 to M8 through single-cut stacks
 source flow/power_stacks.tcl
+
+# Check that every strap and pin reaches the M9 pins
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -13,15 +13,16 @@ PNR_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard \
 
 PNR_STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route 6_final
 PNR_COMMON := flow/common.tcl $(PNR_DIR)/padded_cells.txt
+PNR_REPORTS := flow/report_timing.tcl flow/regions.tcl flow/clock_nets.tcl flow/layer_usage.py
 PNR_INPUTS_1_floorplan := $(PNR_NETLIST) $(PNR_SDC) flow/floorplan.tcl flow/floorplan.py \
     flow/reserved_tracks.tcl flow/check_taps.tcl flow/pdn.tcl flow/power_stacks.tcl \
     flow/pins.tcl flow/pins.py $(wildcard flow/scan_swap.tcl flow/scan_trace.tcl)
-PNR_INPUTS_2_place := $(PNR_DIR)/1_floorplan.sum flow/place.tcl flow/regions.tcl \
+PNR_INPUTS_2_place := $(PNR_DIR)/1_floorplan.sum flow/place.tcl $(PNR_REPORTS) \
     $(wildcard flow/scan_stitch.tcl)
-PNR_INPUTS_3_cts := $(PNR_DIR)/2_place.sum flow/cts.tcl
-PNR_INPUTS_4_groute := $(PNR_DIR)/3_cts.sum flow/groute.tcl flow/regions.tcl
+PNR_INPUTS_3_cts := $(PNR_DIR)/2_place.sum flow/cts.tcl $(PNR_REPORTS)
+PNR_INPUTS_4_groute := $(PNR_DIR)/3_cts.sum flow/groute.tcl $(PNR_REPORTS)
 PNR_INPUTS_5_route := $(PNR_DIR)/4_groute.sum flow/route.tcl
-PNR_INPUTS_6_final := $(PNR_DIR)/5_route.sum flow/final.tcl
+PNR_INPUTS_6_final := $(PNR_DIR)/5_route.sum flow/final.tcl $(PNR_REPORTS)
 
 .PHONY: floorplan place cts groute route final pnr-pictures
 

@@ -1,0 +1,40 @@
+# Global route and repair on its parasitics
+
+source flow/common.tcl
+source flow/clock_nets.tcl
+open_step 3_cts
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Route globally
+log_step "global route"
+file mkdir $pnr_dir/reports
+global_route -verbose -congestion_report_file $pnr_dir/reports/4_groute_congestion.rpt
+
+# Repair on the global routes
+log_step "timing repair on global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $pnr_dir/reports/4_groute_congestion_final.rpt
+check_placement -verbose
+
+# Report timing, regions and the use of M6 and M7
+estimate_parasitics -global_routing
+source flow/report_timing.tcl
+report_stage_timing 4_groute
+report_clock_arrivals 4_groute
+report_macro_hold_buffers
+source flow/regions.tcl
+report_regions 4_groute
+write_guides $pnr_dir/4_groute.guide
+puts [exec python3 flow/layer_usage.py $pnr_dir/floorplan.json $pnr_dir/4_groute.guide \
+  $pnr_dir/reports/4_groute_layers.txt]
+
+save_step 4_groute

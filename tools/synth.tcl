@@ -1,7 +1,6 @@
 # Synthesis of foraker_ela
-#
-# Words: output folder, CMP_PER_PORT, thread count, SDC file, then the RTL files.
 
+# Take the output folder, CMP_PER_PORT, thread count, SDC file and RTL files
 lassign $argv out_dir cmp_per_port threads sdc_file
 set rtl_files [lrange $argv 4 end]
 set top foraker_ela
@@ -9,7 +8,7 @@ puts "synth: $top with CMP_PER_PORT = $cmp_per_port, [llength $rtl_files] RTL fi
 
 set_thread_count $threads
 
-# Read the slow corner, LVT first so that registers and clock buffers come from it
+# Read the slow corner in LVT, SLVT and RVT
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
     foreach part {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz

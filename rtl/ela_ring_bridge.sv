@@ -182,7 +182,7 @@ module ela_ring_bridge (
     end
   end
 
-  // Queue the reply for the ring
+  // Queue the reply of a read for the ring, the node answers writes itself
   always_ff @(posedge clk_la) begin
     if (la_side_rst) begin
       outstanding <= 1'b0;
@@ -197,14 +197,14 @@ module ela_ring_bridge (
     if (la_pointer_clear) begin
       resp_wptr      <= 4'd0;
       resp_wptr_gray <= 4'd0;
-    end else if (outstanding && bus_reply_valid) begin
+    end else if (outstanding && bus_reply_valid && !bus_cmd_write) begin
       resp_wptr      <= resp_wptr + 4'd1;
       resp_wptr_gray <= to_gray(resp_wptr + 4'd1);
     end
   end
 
   always_ff @(posedge clk_la) begin
-    if (outstanding && bus_reply_valid) begin
+    if (outstanding && bus_reply_valid && !bus_cmd_write) begin
       resp_mem[resp_wptr[2:0]] <= {outstanding_tag, bus_reply_busy, bus_reply_addr_error, bus_reply_rdata};
     end
   end

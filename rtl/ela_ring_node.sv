@@ -1,7 +1,8 @@
 // Register ring node
 
 module ela_ring_node #(
-  parameter logic [3:0] NODE_ID = 4'h0
+  parameter logic [3:0] NODE_ID      = 4'h0,
+  parameter int         CMP_PER_PORT = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -28,6 +29,28 @@ module ela_ring_node #(
   input  logic [1:0]  resp_tag,
   output logic        resp_pop
 );
+
+  // Check a write address against the register map. Writes are checked here
+  // because the status slot of an eight-word write leaves the node before
+  // the clk_la side could have answered all eight.
+  function automatic logic writable(input logic [15:0] address);
+    if (address < 16'h0400) begin
+      return (32'(address[6:4]) < CMP_PER_PORT) && (address[3:0] <= 4'd9);
+    end
+    if (address < 16'h0480) begin
+      return address[2:0] <= 3'd4;
+    end
+    if (address == 16'h0480 || address[15:3] == 13'h0091) begin
+      return 1'b1;
+    end
+    if (address >= 16'h04A0 && address < 16'h04E0) begin
+      return address[2:0] <= 3'd5;
+    end
+    if (address[15:6] == 10'h014) begin
+      return address[2:0] == 3'd3;
+    end
+    return 1'b0;
+  endfunction
 
   localparam int DEPTH = 8;
   localparam int LAST = DEPTH - 1;
@@ -67,17 +90,21 @@ module ela_ring_node #(
   logic        issue_read;
 
   logic        write_open;
+  logic        write_too_long;
   logic        write_failed;
+  logic        write_error;
+  logic        write_la_reset;
   logic [15:0] write_addr;
   logic        write_data_in;
   logic        write_push;
   logic        write_end;
+  logic        write_exact;
   logic        write_good;
+  logic [15:0] write_status;
 
   logic        out_open;
   logic [1:0]  out_pid;
   logic        out_write;
-  logic [7:0]  out_length;
   logic [7:0]  out_taken;
   logic [7:0]  out_slot;
   logic        out_missed;
@@ -94,12 +121,10 @@ module ela_ring_node #(
   logic        resp_stale;
   logic        resp_fill;
   logic        resp_take;
-  logic        resp_use;
-  logic [7:0]  taken_next;
-  logic        complete;
   logic        seen_la_reset;
   logic [15:0] status_word;
   logic [15:0] out_word;
+  logic [15:0] second_word;
 
   // Start after a gap so that the tail of a cut packet is dropped
   always_ff @(posedge clk) begin
@@ -174,10 +199,12 @@ module ela_ring_node #(
   end
 
   // Queue write data as it passes, commit only a run of the right length
-  assign write_data_in = write_open & ~write_failed & accept & (pos_in >= 9'd2) & (pos_in < {1'b0, run_length} + 9'd2);
+  assign write_data_in = write_open & ~write_too_long & ~write_failed & accept
+                       & (pos_in >= 9'd2) & (pos_in < {1'b0, run_length} + 9'd2);
   assign write_push    = write_data_in & cmd_room & ~la_in_reset;
   assign write_end     = write_open & (~accept | (pos_in > {1'b0, run_length} + 9'd2));
-  assign write_good    = ~accept & (run_pos == {1'b0, run_length} + 9'd2) & ~write_failed & ~la_in_reset;
+  assign write_exact   = write_open & ~accept & (run_pos == {1'b0, run_length} + 9'd2);
+  assign write_good    = write_exact & ~write_failed & ~write_la_reset & ~la_in_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,11 +218,29 @@ module ela_ring_node #(
 
   always_ff @(posedge clk) begin
     if (accept && run_ours && pos_in == 9'd1) begin
-      write_addr   <= ring_in_data;
-      write_failed <= run_length > 8'(MAX_WRITE);
-    end else if (write_data_in) begin
-      write_addr   <= write_addr + 16'd1;
-      write_failed <= write_failed | ~write_push;
+      write_addr     <= ring_in_data;
+      write_too_long <= run_length > 8'(MAX_WRITE);
+      write_failed   <= 1'b0;
+      write_error    <= run_length > 8'(MAX_WRITE);
+      write_la_reset <= la_in_reset;
+    end else begin
+      write_la_reset <= write_la_reset | la_in_reset;
+      if (write_data_in) begin
+        write_addr   <= write_addr + 16'd1;
+        write_failed <= ~write_push;
+        write_error  <= write_error | ~writable(write_addr);
+      end
+    end
+  end
+
+  // Answer a write as its status slot leaves the first stage
+  always_comb begin
+    if (write_la_reset || la_in_reset) begin
+      write_status = 16'h0011;
+    end else if (write_failed) begin
+      write_status = 16'h0009;
+    end else begin
+      write_status = {14'd0, write_error, 1'b1};
     end
   end
 
@@ -205,11 +250,11 @@ module ela_ring_node #(
     cmd_push_addr  = issue_read ? issue_addr : write_addr;
     cmd_push_wdata = ring_in_data;
     cmd_push_tag   = in_pid;
-    cmd_commit     = issue_read | (write_end & write_good);
+    cmd_commit     = issue_read | write_good;
     cmd_cancel     = write_end & ~write_good;
   end
 
-  // Match replies to the packet at the output
+  // Match read replies to the packet at the output
   assign at_header     = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_HEADER);
   assign at_slot       = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_SLOT);
   assign at_status     = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_STATUS);
@@ -217,23 +262,19 @@ module ela_ring_node #(
   assign resp_distance = resp_tag - out_pid;
   assign resp_current  = resp_valid & out_open & (resp_distance == 2'd0);
   assign resp_stale    = resp_valid & (resp_distance[1] | (~out_open & (resp_distance == 2'd0)));
-  assign resp_fill     = resp_current & ~out_write & at_slot & (out_taken == out_slot);
-  assign resp_take     = resp_current & (out_write | (out_taken != out_slot) | at_slot);
-  assign resp_use      = resp_take & (out_write | resp_fill);
+  assign resp_fill     = resp_current & at_slot & (out_taken == out_slot);
+  assign resp_take     = resp_current & ((out_taken != out_slot) | at_slot);
   assign resp_pop      = resp_stale | resp_take;
-  assign taken_next    = out_taken + {7'd0, resp_take};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_open   <= 1'b0;
       out_pid    <= 2'd0;
       out_write  <= 1'b0;
-      out_length <= 8'd0;
     end else if (at_header) begin
       out_open   <= 1'b1;
       out_pid    <= out_pid + 2'd1;
       out_write  <= stage_data[LAST-1][15:12] == CMD_WRITE;
-      out_length <= stage_data[LAST-1][7:0];
     end else if (at_status) begin
       out_open <= 1'b0;
     end
@@ -248,26 +289,25 @@ module ela_ring_node #(
       out_busy       <= 1'b0;
       out_la_reset   <= stage_la_reset[LAST-1] | la_in_reset;
     end else begin
-      out_taken      <= taken_next;
+      out_taken      <= out_taken + {7'd0, resp_take};
       out_slot       <= out_slot + {7'd0, at_slot};
       out_missed     <= out_missed | (at_slot & ~resp_fill);
-      out_addr_error <= out_addr_error | (resp_use & resp_addr_error);
-      out_busy       <= out_busy | (resp_use & resp_busy);
+      out_addr_error <= out_addr_error | (resp_fill & resp_addr_error);
+      out_busy       <= out_busy | (resp_fill & resp_busy);
       out_la_reset   <= out_la_reset | (stage_valid[LAST-1] & stage_la_reset[LAST-1]) | la_in_reset;
     end
   end
 
-  // Build the status word
-  assign complete      = out_write ? (taken_next == out_length) : ~out_missed;
+  // Build the status word, a write's is already in place
   assign seen_la_reset = out_la_reset | stage_la_reset[LAST-1] | la_in_reset;
 
   always_comb begin
     if (seen_la_reset) begin
       status_word = 16'h0011;
-    end else if (out_write && out_length > 8'(MAX_WRITE)) begin
-      status_word = 16'h0003;
+    end else if (out_write) begin
+      status_word = stage_data[LAST-1];
     end else begin
-      status_word = {12'd0, ~complete, out_busy | (resp_use & resp_busy), out_addr_error | (resp_use & resp_addr_error), 1'b1};
+      status_word = {12'd0, out_missed, out_busy, out_addr_error, 1'b1};
     end
   end
 
@@ -289,11 +329,16 @@ module ela_ring_node #(
     end
   end
 
+  assign second_word = write_exact ? write_status : stage_data[0];
+
   always_ff @(posedge clk) begin
     stage_data[0]     <= ring_in_data;
     stage_kind[0]     <= kind_in;
     stage_la_reset[0] <= la_in_reset;
-    for (int s = 1; s < LAST; s++) begin
+    stage_data[1]     <= second_word;
+    stage_kind[1]     <= stage_kind[0];
+    stage_la_reset[1] <= stage_la_reset[0];
+    for (int s = 2; s < LAST; s++) begin
       stage_data[s]     <= stage_data[s-1];
       stage_kind[s]     <= stage_kind[s-1];
       stage_la_reset[s] <= stage_la_reset[s-1];

@@ -382,7 +382,8 @@ module foraker_ela #(
   );
 
   ela_ring_node #(
-    .NODE_ID (NODE_ID)
+    .NODE_ID      (NODE_ID),
+    .CMP_PER_PORT (CMP_PER_PORT)
   ) u_ring_node (
     .clk             (clk_ring),
     .rst             (rst_ring),

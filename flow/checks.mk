@@ -2,6 +2,7 @@
 
 PNR_DIR ?= $(BUILD)/pnr
 CHECK_DIR ?= $(BUILD)/checks
+RULE_DEF ?= $(PNR_DIR)/final.def
 
 .PHONY: check-floorplan check-floorplan-bad rule-report rule-report-planted
 
@@ -25,12 +26,13 @@ check-floorplan-bad:
 
 # Count the violations of the three manufacturability rules on the routed block
 rule-report:
-	python3 scripts/rule_report.py --def $(PNR_DIR)/final.def --out $(PNR_DIR)/rule_report.md
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/rule_report.py --def $(RULE_DEF) --out $(CHECK_DIR)/rule_report.md
 
 # Plant one violation of each rule in a copy and show that the report fails it
 rule-report-planted:
 	@mkdir -p $(CHECK_DIR)
-	python3 tests/cases/plant_rule_faults.py $(PNR_DIR)/final.def $(CHECK_DIR)/planted.def
+	python3 tests/cases/plant_rule_faults.py $(RULE_DEF) $(CHECK_DIR)/planted.def
 	@if python3 scripts/rule_report.py --def $(CHECK_DIR)/planted.def > $(CHECK_DIR)/planted.log; then \
 	    cat $(CHECK_DIR)/planted.log; echo "rule-report-planted: the report passed a planted layout"; exit 1; fi
 	@cat $(CHECK_DIR)/planted.log

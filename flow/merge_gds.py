@@ -45,7 +45,11 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"merge_gds: the DEF has no top cell {args.top}")
-    used = {layout.cell(index).name for index in top.each_child_cell()}
+    masters = set()
+    for path in lefs:
+        with open(path) as text:
+            masters |= {line.split()[1] for line in text if line.startswith("MACRO ")}
+    used = {layout.cell(index).name for index in top.each_child_cell()} & masters
 
     # Replace the LEF views of the standard cells with their layouts
     merge = db.LoadLayoutOptions()

@@ -6,11 +6,12 @@ CHECK_DIR ?= $(BUILD)/checks
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 VIEW_DEF ?= $(PNR_DIR)/final.def
+VIEW_CONSTRAINTS ?= constraints/$(TOP).sdc
 VIEW_THREADS ?= 3
 VIEW_RUN = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF)
 
-.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc pictures
+.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc reserved-track-drc-planted pictures
 
 views: gds lef liberty netlist spef sdc
 
@@ -31,7 +32,7 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_DEF) flow/write_abstract.py scripts/layout_reader
 	$(PYTHON_EXE) flow/write_abstract.py $(VIEW_DEF) $@
 
 # Leave out the port drivers, which the timing model would count into every arc
-$(VIEW_DIR)/$(TOP)_views.sdc: constraints/$(TOP).sdc
+$(VIEW_DIR)/$(TOP)_views.sdc: $(VIEW_CONSTRAINTS)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
@@ -41,13 +42,13 @@ $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DEF) $(VIEW_DIR)/$(TO
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
 
 # Write the netlist and each mode's constraints on the slow corner's parasitics
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DIR)/$(TOP)_slow.spef constraints/$(TOP).sdc flow/views.tcl
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_CONSTRAINTS) flow/views.tcl
 	@mkdir -p $(@D)
-	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=func \
+	$(VIEW_ENV) VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_CORNER=slow VIEW_STEP=constraints MODE=func \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_func.log flow/views.tcl
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_slow.spef constraints/$(TOP).sdc flow/views.tcl
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_CONSTRAINTS) flow/views.tcl
 	@mkdir -p $(@D)
-	$(VIEW_ENV) VIEW_SDC=constraints/$(TOP).sdc VIEW_CORNER=slow VIEW_STEP=constraints MODE=shift \
+	$(VIEW_ENV) VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_CORNER=slow VIEW_STEP=constraints MODE=shift \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl
 
 # Check that wires on the reserved tracks add no violation
@@ -55,6 +56,16 @@ reserved-track-drc: $(VIEW_DEF) flow/reserved_track_drc.tcl
 	@mkdir -p $(CHECK_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR) DRC_DEF=$(VIEW_DEF) \
 	    $(VIEW_RUN) -log $(CHECK_DIR)/reserved_track_drc.log flow/reserved_track_drc.tcl
+
+# Show that the same wires one track over, where the block routes, do break the rules
+reserved-track-drc-planted: $(VIEW_DEF) flow/reserved_track_drc.tcl
+	@mkdir -p $(CHECK_DIR)/planted
+	@if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR)/planted DRC_DEF=$(VIEW_DEF) RESERVED_PHASE=1 \
+	    $(VIEW_RUN) -log $(CHECK_DIR)/planted/reserved_track_drc.log flow/reserved_track_drc.tcl; then \
+	    echo "reserved-track-drc-planted: wires on used tracks added no violation"; exit 1; fi
+	@grep -q "add [1-9][0-9]* violations" $(CHECK_DIR)/planted/reserved_track_drc.log || \
+	    { echo "reserved-track-drc-planted: the check did not run to its end"; exit 1; }
+	@echo "reserved-track-drc-planted: the check found the violations of wires on used tracks"
 
 # Draw the routed block and the congestion after global route
 pictures: $(VIEW_DIR)/$(TOP).png $(VIEW_DIR)/$(TOP)_congestion.png

@@ -14,9 +14,10 @@ LOWER_LAYERS = {"M1", "M2", "M3", "M4", "V0", "V1", "V2", "V3", "V4"}
 RESERVED_LAYERS = ("M6", "M7")
 RESERVED_EVERY = 4
 
-# A via stack at a pin may carry its landing pads and short access wires a little past the
-# pin shape. Lower-layer metal further than this from every pin of the net is a route.
-PIN_REACH_UM = 0.25
+# A via stack at a pin carries landing pads and a short access jog a little past the pin's
+# outline, up to 0.12 um on a tree routed within its layer range. Lower-layer metal that
+# reaches further from the outline of one pin of the net is counted as a route.
+PIN_REACH_UM = 0.3
 
 
 def say(text):
@@ -41,12 +42,16 @@ def tree_nets(links):
             if inst == "PIN":
                 continue
             master = links.master(inst)
-            if (layout.is_repeater(master) and pin == "A") or (layout.is_clock_gate(master) and pin == "CLK"):
+            if not ((layout.is_repeater(master) and pin == "A") or (layout.is_clock_gate(master) and pin == "CLK")):
+                continue
+            # Dummy loads of the tree, whose outputs drive nothing, leave a leaf net a leaf
+            macro = links.lef.macros[master]
+            outputs = [links.pin_net[(inst, output)] for output, data in macro["pins"].items()
+                       if data["direction"] == "OUTPUT" and (inst, output) in links.pin_net]
+            outputs = [output for output in outputs if links.loads.get(output)]
+            if outputs:
                 found[net] = port
-                macro = links.lef.macros[master]
-                for output, data in macro["pins"].items():
-                    if data["direction"] == "OUTPUT" and (inst, output) in links.pin_net:
-                        pending.append((links.pin_net[(inst, output)], port))
+                pending.extend((output, port) for output in outputs)
     return found
 
 
@@ -59,9 +64,13 @@ def rule_clock_layers(design, lef, links):
         pins = []
         for inst, pin in net["pins"]:
             if inst == "PIN":
-                pins.extend(rect.grown(reach) for _, rect in design.pin_rects(pin))
+                rects = [rect for _, rect in design.pin_rects(pin)]
             else:
-                pins.extend(rect.grown(reach) for _, rect in design.instance_pin_rects(inst, pin, lef))
+                rects = [rect for _, rect in design.instance_pin_rects(inst, pin, lef)]
+            if rects:
+                outline = layout.Rect(min(r.x1 for r in rects), min(r.y1 for r in rects),
+                                      max(r.x2 for r in rects), max(r.y2 for r in rects))
+                pins.append(outline.grown(reach))
         for layer, rect in design.wire_rects(net, lef):
             if layer in CLOCK_LAYERS:
                 continue

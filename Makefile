@@ -4,5 +4,33 @@
 
 TOP := foraker_ela
 BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
 
 include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
+
+.PHONY: all ci ci-function ci-early flow-gate signoff signoff-run own-checks
+
+# Build the routed block and its hand-off views
+all: final views
+
+# Check every landing: function, the flow through detailed routing, constraints, floorplan, equivalence
+ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad eqcheck flow-gate
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/2_place.def --out $(SIGNOFF_OUT)/early
+
+# Fail on a flow result that signoff/pending does not list
+flow-gate: final
+	python3 scripts/flow_gate.py $(BUILD)/pnr signoff/pending
+
+# Rebuild everything, run the sign-off command and the project's own checks
+signoff: all own-checks signoff-run
+
+signoff-run: all
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+
+own-checks: xprop scan-sim rule-report rule-report-planted reserved-track-drc check-floorplan block-figures

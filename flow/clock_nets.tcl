@@ -131,6 +131,33 @@ proc nearest_register_clock {pin} {
   return $best
 }
 
+# Drive an SRAM clock pin from a buffer of its own, fed from the net above the leaf buffer of
+# the nearest ungated register, so that the macro adds no load to that register's leaf
+proc buffer_sram_clock {pin index} {
+  set block [ord::get_db_block]
+  set leaf [nearest_register_clock $pin]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_repeater [$driver getMaster]] || [string match INV* [[$driver getMaster] getName]]} {
+    $pin connect $leaf
+    return $leaf
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Move the register loads of every tree net behind a buffer of their own, so that each clock
 # net drives either tree cells or registers, and the tree nets keep to the clock layers
 proc isolate_register_loads {} {

@@ -34,11 +34,12 @@ foreach net [clock_tree_nets] {
   }
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated register
+# Hang each SRAM clock pin on the register tree, beside the leaf of the nearest register
+set index 0
 foreach pin $sram_clocks {
-  set net [nearest_register_clock $pin]
-  $pin connect $net
+  set net [buffer_sram_clock $pin $index]
   log_step "[[$pin getInst] getName] clocked from [$net getName]"
+  incr index
 }
 
 # Keep the tree nets that drive buffers or gates free of register loads

@@ -2,14 +2,18 @@
 
 # Join every M5 strap to every M8 strap of its net through single-cut via stacks. Each stack
 # lands on a free M6 and a free M7 track with a minimum-width pad, long enough for the minimum
-# area, so M6 and M7 carry no wide metal and nothing on a reserved track.
+# area, so M6 and M7 carry no wide metal and nothing on a reserved track. The V5 cut sits on the
+# strap and the V6 and V7 cuts on the nearest free M7 track, joined by the M6 pad, since a narrow
+# strap may cover a reserved M7 track alone.
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
-set vias [list [$tech findVia VIA56] [$tech findVia VIA67] [$tech findVia VIA78]]
+set via56 [$tech findVia VIA56]
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
 set pad_half_width 16
 set pad_half_length 35
-set stacks_per_crossing 3
+set stacks_per_crossing 4
 set track_gap 3
 
 # Return the free tracks of a layer, those whose index is not a multiple of four
@@ -40,6 +44,10 @@ proc tracks_within {tracks low high} {
     }
   }
   return $found
+}
+
+proc by_distance {centre a b} {
+  expr {abs($a - $centre) - abs($b - $centre)}
 }
 
 set free_m6 [free_tracks $m6]
@@ -77,16 +85,18 @@ foreach net_name {VDD VSS} {
     foreach m5 $straps_m5 {
       lassign $m5 m5_x0 m5_y0 m5_x1 m5_y1
       if {$m5_x1 <= $m8_x0 || $m5_x0 >= $m8_x1 || $m5_y1 <= $m8_y0 || $m5_y0 >= $m8_y1} continue
-      set columns [tracks_within $free_m7 [expr {$m5_x0 + 12}] [expr {$m5_x1 - 12}]]
-      if {![llength $columns]} continue
-      set x [lindex $columns [expr {[llength $columns] / 2}]]
+      set centre [expr {($m5_x0 + $m5_x1) / 2}]
+      set columns [tracks_within $free_m7 [expr {$centre - 64}] [expr {$centre + 64}]]
+      set x [lindex [lsort -command [list by_distance $centre] $columns] 0]
+      set x5 [expr {max($m5_x0 + 12, min($m5_x1 - 12, $x))}]
       foreach y $picked {
         if {$y - $pad_half_length < $m5_y0 || $y + $pad_half_length > $m5_y1} continue
-        foreach via $vias {
-          odb::dbSBox_create $swire $via $x $y STRIPE
-        }
-        odb::dbSBox_create $swire $m6 [expr {$x - $pad_half_length}] [expr {$y - $pad_half_width}] \
-          [expr {$x + $pad_half_length}] [expr {$y + $pad_half_width}] STRIPE
+        odb::dbSBox_create $swire $via56 $x5 $y STRIPE
+        odb::dbSBox_create $swire $via67 $x $y STRIPE
+        odb::dbSBox_create $swire $via78 $x $y STRIPE
+        set left [expr {min($x, $x5) - $pad_half_length}]
+        set right [expr {max($left + 2 * $pad_half_length, max($x, $x5) + 27)}]
+        odb::dbSBox_create $swire $m6 $left [expr {$y - $pad_half_width}] $right [expr {$y + $pad_half_width}] STRIPE
         odb::dbSBox_create $swire $m7 [expr {$x - $pad_half_width}] [expr {$y - $pad_half_length}] \
           [expr {$x + $pad_half_width}] [expr {$y + $pad_half_length}] STRIPE
         incr count

@@ -1,0 +1,23 @@
+Layout runs
+===========
+
+Each run is the layout flow (make final) on the netlist and constraints of
+its time. Slacks are at the slow corner for setup and the worse of both
+corners for hold, on estimated parasitics up to global route and extracted
+ones after detailed route. Area is the standard-cell area without taps,
+endcaps and fill. The runs that decided something have a record of their
+own.
+
+====  ============  ========  ========  ========  ========  ======  ===========  ========================
+Run   Stage         WNS ps    TNS ps    Hold ps   Overflow  DRC     Area um2     Record
+====  ============  ========  ========  ========  ========  ======  ===========  ========================
+r1    global route  -88.9     -892.7    +5.8      0         ..      12,212       `r1 <r1_clock_insertion.rst>`_
+r2    global route  +13.7     0         +8.7      0         ..      12,125       `r1 <r1_clock_insertion.rst>`_
+r3    final         ..        ..        ..        0         168     12,022       `r3 <r3_power_stacks.rst>`_
+r4    final         +39.9     0         +4.2      0         168     12,022       `r3 <r3_power_stacks.rst>`_
+r5    final         +13.6     0         +6.9      0         168     12,039       `r5 <r5_sram_clock_load.rst>`_
+r6    final         +38.7     0         +5.3      0         168     12,080       `r6 <r6_routed.rst>`_
+====  ============  ========  ========  ========  ========  ======  ===========  ========================
+
+The router's 168 markers lie between the pins on the notch edges and the notch
+itself (see r6). Timing of r3 was read without wires and is left out.

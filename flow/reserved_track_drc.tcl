@@ -14,31 +14,44 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # Drop the routing blockages, which are the flow's guidance and not drawn metal
+# Some builds keep their own blockages outside a rectilinear die and refuse to drop them; markers
+# between the wires and those are left out of the comparison below.
 set dropped 0
+set kept 0
 foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
-    odb::dbObstruction_destroy $obstruction
+  set layer [[$obstruction getBBox] getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[catch {odb::dbObstruction_destroy $obstruction}]} {
+    incr kept
+  } else {
     incr dropped
   }
 }
-puts "reserved_track_drc: dropped $dropped routing blockages"
+puts "reserved_track_drc: dropped $dropped routing blockages, kept $kept that the database holds outside the die"
 
 # Check the layout as routed
 drt::check_drc -output_file $check_dir/reserved_before.rpt -marker_name BEFORE
 
 # Find the L from the die's corners
+# The corners come as a Tcl list of pairs in some builds and as a vector of points in others.
 set points [[$block getDieAreaPolygon] getPoints]
+if {[catch {$points size} count]} {
+  set points [lmap point $points { list [lindex $point 0] [lindex $point 1] }]
+} else {
+  set vector $points
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set point [$vector get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+}
 set xs {}
 set ys {}
 foreach point $points {
-  if {[llength $point] == 2} {
-    lassign $point x y
-  } else {
-    set x [$point getX]
-    set y [$point getY]
-  }
-  lappend xs $x
-  lappend ys $y
+  lappend xs [lindex $point 0]
+  lappend ys [lindex $point 1]
 }
 set x_min [tcl::mathfunc::min {*}$xs]
 set x_max [tcl::mathfunc::max {*}$xs]
@@ -120,8 +133,13 @@ foreach marker $before {
 set added {}
 foreach marker $after {
   set key [lrange $marker 0 2]
-  if {[dict exists $known $key] && [dict get $known $key] > 0 && [string first reserved_track_probe [lindex $marker 3]] < 0} {
+  set sources [lindex $marker 3]
+  set probed [expr {"net:reserved_track_probe" in $sources}]
+  set others [lsearch -all -inline -not -glob [lsearch -all -inline -not -exact $sources net:reserved_track_probe] obstruction:*]
+  if {!$probed && [dict exists $known $key] && [dict get $known $key] > 0} {
     dict incr known $key -1
+  } elseif {$probed && [llength $others] == 0} {
+    continue
   } else {
     lappend added $marker
   }

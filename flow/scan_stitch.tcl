@@ -59,7 +59,7 @@ if {$enable_faults > 0} {
   error "scan_stitch: $enable_faults SE pins are not on scan_en"
 }
 
-# Disconnect the tied scan outputs
+# Remove tie cells and buffers that lose their last load
 proc scan_drop_dead_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
     return

@@ -24,6 +24,7 @@ sdc: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
 
 # Merge the routed DEF with the cell layouts
 $(PNR_DIR)/final.gds: $(VIEW_DEF) flow/merge_gds.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/merge_gds.py $(VIEW_DEF) $@
 
 # Write the abstract with the notch and the reserved tracks free

@@ -29,14 +29,18 @@ rule-report:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/rule_report.py --def $(RULE_DEF) --out $(CHECK_DIR)/rule_report.md
 
-# Plant one violation of each rule in a copy and show that the report fails it
+# Plant one violation of each rule in a copy and show that each count rises by it
 rule-report-planted:
 	@mkdir -p $(CHECK_DIR)
 	python3 tests/cases/plant_rule_faults.py $(RULE_DEF) $(CHECK_DIR)/planted.def
+	@python3 scripts/rule_report.py --def $(RULE_DEF) > $(CHECK_DIR)/unplanted.log || true
 	@if python3 scripts/rule_report.py --def $(CHECK_DIR)/planted.def > $(CHECK_DIR)/planted.log; then \
 	    cat $(CHECK_DIR)/planted.log; echo "rule-report-planted: the report passed a planted layout"; exit 1; fi
 	@cat $(CHECK_DIR)/planted.log
 	@for rule in 1 2 3; do \
-	    grep -q "rule $$rule: [1-9][0-9]* violations" $(CHECK_DIR)/planted.log || \
+	    before=$$(sed -n "s/^rule_report: rule $$rule: \([0-9]*\) violations.*/\1/p" $(CHECK_DIR)/unplanted.log); \
+	    after=$$(sed -n "s/^rule_report: rule $$rule: \([0-9]*\) violations.*/\1/p" $(CHECK_DIR)/planted.log); \
+	    echo "rule-report-planted: rule $$rule, $${before:-none} violations as routed, $${after:-none} planted"; \
+	    [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -gt "$$before" ] || \
 	    { echo "rule-report-planted: rule $$rule missed its planted violation"; exit 1; }; done
 	@echo "rule-report-planted: each planted violation was counted"

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# Block figures of the routed layout
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+
+# The plan sizes the core for 61%, which no layout meets exactly, so the routed block is held within
+# two points of it. Two points are about 1,100 um2 of cells, roughly twice what the clock tree and
+# timing repair add after placement, so a miss means that the netlist or the outline has changed.
+UTILIZATION_BAND = (59.0, 63.0)
+SLVT_MAX_PCT = 32.0
+SKEW_MAX_PS = 60.0
+INSERTION_MAX_PS = 380.0
+
+LAYOUT_FIGURES = ("core_area_um2", "cell_area_um2", "macro_area_um2", "utilization_pct", "cells",
+                  "slvt_cells", "slvt_pct")
+SESSION_FIGURES = (
+    "clk_la_other_loads_{s}", "clk_la_sinks_{s}", "clk_la_macro_sinks_{s}", "clk_la_untimed_sinks_{s}",
+    "clk_la_latency_min_{s}_ps", "clk_la_insertion_{s}_ps", "clk_la_skew_{s}_ps",
+    "port_registers_{s}", "port_arrival_mean_{s}_ps", "port_arrival_min_{s}_ps",
+    "port_arrival_max_{s}_ps", "port_arrival_spread_{s}_ps", "port_arrival_off_mean_{s}_ps",
+    "clk_la_tree_pins_{s}", "clk_la_slew_max_{s}_ps", "clk_la_slew_limit_{s}_ps", "clk_la_slew_over_{s}",
+    "clk_ring_tree_pins_{s}", "clk_ring_slew_max_{s}_ps", "clk_ring_slew_limit_{s}_ps", "clk_ring_slew_over_{s}",
+)
+LINE = re.compile(r"([a-z][a-z0-9_]*) (-?[0-9]+(?:\.[0-9]+)?|none)$")
+
+
+def say(text):
+    print(f"block_figures: {text}", flush=True)
+
+
+def run_session(args, layout, mode, corner):
+    session = f"{mode}_{corner}"
+    log = os.path.join(args.out, f"figures_{session}.log")
+    result = os.path.join(args.out, f"figures_{session}.txt")
+    if os.path.exists(result):
+        os.remove(result)
+    env = dict(os.environ, PLATFORM_DIR=args.platform, FIGURE_CORNER=corner, MODE=mode,
+               FIGURE_DIR=args.out, FIGURE_DEF=layout, FIGURE_SDC=args.sdc)
+    command = [args.openroad, "-threads", "1", "-no_splash", "-exit", args.script]
+    say(f"{session}: started, log in {log}")
+    start = time.time()
+    with open(log, "w") as text:
+        code = subprocess.call(command, env=env, stdout=text, stderr=subprocess.STDOUT)
+    say(f"{session}: finished in {time.time() - start:.0f} s with exit code {code}")
+    return session, code, result, log
+
+
+def read_figures(path, faults):
+    figures = {}
+    if not os.path.exists(path):
+        faults.append(f"{path} is missing")
+        return figures
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.rstrip("\n")
+            match = LINE.match(line)
+            if not match:
+                faults.append(f"{path} line {number} is unreadable: {line!r}")
+                continue
+            name, value = match.groups()
+            figures[name] = value
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                         "block_figures.tcl"))
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=3)
+    args = parser.parse_args()
+
+    faults = []
+    if not os.path.exists(args.layout):
+        say(f"FAIL: {args.layout} is missing")
+        return 1
+    os.makedirs(args.out, exist_ok=True)
+
+    # Copy the layout so that every session reads the same one
+    layout = os.path.join(args.out, "final.def")
+    shutil.copyfile(args.layout, layout)
+    say(f"measuring {args.layout} at {', '.join(CORNERS)} in {', '.join(MODES)}, {args.threads} sessions at once")
+
+    # Run one session for each mode and corner
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+        runs = list(pool.map(lambda item: run_session(args, layout, *item), sessions))
+
+    # Collect the figures and check that the sessions agree on the layout
+    figures = {}
+    for session, code, result, log in runs:
+        if code != 0:
+            faults.append(f"{session} ended with exit code {code}, see {log}")
+        found = read_figures(result, faults)
+        for name in LAYOUT_FIGURES + tuple(pattern.format(s=session) for pattern in SESSION_FIGURES):
+            if name not in found:
+                faults.append(f"{session} did not report {name}")
+        for name, value in found.items():
+            if name in figures and figures[name] != value:
+                faults.append(f"{name} reads {figures[name]} in one session and {value} in {session}")
+            figures[name] = value
+
+    # Hold each figure to its target
+    def number(name):
+        value = figures.get(name)
+        if value is None or value == "none":
+            faults.append(f"{name} has no value")
+            return None
+        return float(value)
+
+    def at_most(name, limit):
+        value = number(name)
+        if value is not None and value > limit:
+            faults.append(f"{name} {value:g} is above {limit:g}")
+
+    utilization = number("utilization_pct")
+    low, high = UTILIZATION_BAND
+    if utilization is not None and not low <= utilization <= high:
+        faults.append(f"utilization_pct {utilization:g} is outside {low:g} to {high:g} (target 61)")
+    at_most("slvt_pct", SLVT_MAX_PCT)
+    for mode in MODES:
+        for corner in CORNERS:
+            session = f"{mode}_{corner}"
+            at_most(f"clk_la_skew_{session}_ps", SKEW_MAX_PS)
+            at_most(f"clk_la_insertion_{session}_ps", INSERTION_MAX_PS)
+            at_most(f"clk_la_untimed_sinks_{session}", 0)
+            at_most(f"clk_la_slew_over_{session}", 0)
+            at_most(f"clk_ring_slew_over_{session}", 0)
+
+    # Write and print the figures
+    path = os.path.join(args.out, "block_figures.txt")
+    with open(path, "w") as text:
+        for name, value in figures.items():
+            text.write(f"{name} {value}\n")
+            print(f"{name} {value}")
+    say(f"wrote {path}")
+    os.remove(layout)
+
+    if faults:
+        for fault in faults:
+            say(f"FAIL {fault}")
+        say(f"FAIL, {len(faults)} figures missed or could not be measured")
+        return 1
+    say("every figure meets its target")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

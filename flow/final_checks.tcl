@@ -173,6 +173,7 @@ foreach net [$check_block getNets] {
 record_check unrouted_nets [llength $unrouted] $unrouted
 
 # Write the report
+file mkdir $pnr_dir/reports
 set check_file [open $pnr_dir/reports/6_final_checks.txt w]
 puts $check_file [join $check_text "\n"]
 close $check_file

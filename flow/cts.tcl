@@ -59,7 +59,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 log_step "hold repair"
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

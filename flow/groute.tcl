@@ -9,6 +9,14 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+# Hold the clock tree nets to M5-M7, where the router can keep single nets to layers
+if {[info exists ::env(PNR_CLOCK_LAYER_HOOK)] && $::env(PNR_CLOCK_LAYER_HOOK) ne ""} {
+  set clock_tree_net_names [lmap net [clock_tree_nets] {$net getName}]
+  source $::env(PNR_CLOCK_LAYER_HOOK)
+} else {
+  log_step "no hook holds single nets to layers: short clock tree nets may use M1-M4"
+}
+
 # Route globally
 log_step "global route"
 file mkdir $pnr_dir/reports
@@ -20,7 +28,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $pnr_dir/reports/4_groute_congestion_final.rpt
 check_placement -verbose

@@ -17,7 +17,11 @@ r3    final         ..        ..        ..        0         168     12,022      
 r4    final         +39.9     0         +4.2      0         168     12,022       `r3 <r3_power_stacks.rst>`_
 r5    final         +13.6     0         +6.9      0         168     12,039       `r5 <r5_sram_clock_load.rst>`_
 r6    final         +38.7     0         +5.3      0         168     12,080       `r6 <r6_routed.rst>`_
+r7    final         +43.8     0         +2.8      0         168     12,028       `r7 <r7_clock_layers.rst>`_
+r8    final         +45.6     0         +6.1      0         168     12,039       `r7 <r7_clock_layers.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 The router's 168 markers lie between the pins on the notch edges and the notch
-itself (see r6). Timing of r3 was read without wires and is left out.
+itself (see r6). Timing of r3 was read without wires and is left out. From r8
+on, the rule report counts no violation of the three manufacturability rules
+on the routed block.

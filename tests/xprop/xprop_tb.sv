@@ -99,12 +99,13 @@ module xprop_tb;
   endtask
 
   // Check the clk_la outputs between edges
+  // Leave out scan_out, which shows the last flop of its chain; that flop need not have a
+  // reset, and the scan outputs carry nothing outside scan shift.
   always @(negedge clk_la) begin
     if (checking_la) begin
       checks++;
       if ($isunknown(chan_out_req)) report("chan_out_req", 21'(chan_out_req));
       if ($isunknown(chan_in_ack)) report("chan_in_ack", 21'(chan_in_ack));
-      if ($isunknown(scan_out)) report("scan_out", scan_out);
     end
   end
 

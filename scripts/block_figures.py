@@ -148,7 +148,7 @@ def main():
         for name, value in figures.items():
             text.write(f"{name} {value}\n")
             print(f"{name} {value}")
-    say(f"wrote {path}")
+    say(f"wrote {path}, and the port registers' arrivals in {args.out}/port_registers_*.txt")
     os.remove(layout)
 
     if faults:

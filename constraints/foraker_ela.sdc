@@ -94,6 +94,11 @@ set async_bound 740.7
 # asynchronous set of their reset synchronizers). No clock can time them, so the wire from the pin is bounded
 # instead and its hold check is dropped.
 set async_inputs [get_ports {chan_out_ack* chan_in_req* rst_la_n rst_ring_n}]
+
+# Anchor the channel inputs on clk_la, where their synchronizers sit, with no delay of their own.
+# A bound from a port without an arrival leaves the first stage's D pin unconstrained, while the
+# resets end on asynchronous set pins, which the timer checks without one.
+set_input_delay 0.0 -clock clk_la [get_ports {chan_out_ack* chan_in_req*}]
 set_max_delay -ignore_clock_latency $async_bound -from $async_inputs
 set_false_path -hold -from $async_inputs
 

@@ -18,6 +18,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 set antennas [check_antennas -report_file $pnr_dir/reports/6_final_antennas.rpt]
 log_step "$antennas antenna violations"
+source flow/final_checks.tcl
 
 # Write the hand-off files before extraction
 write_db $pnr_dir/final.odb

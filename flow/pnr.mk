@@ -22,7 +22,7 @@ PNR_INPUTS_2_place := $(PNR_DIR)/1_floorplan.sum flow/place.tcl $(PNR_REPORTS) \
 PNR_INPUTS_3_cts := $(PNR_DIR)/2_place.sum flow/cts.tcl $(PNR_REPORTS)
 PNR_INPUTS_4_groute := $(PNR_DIR)/3_cts.sum flow/groute.tcl $(PNR_REPORTS) $(PNR_HOOKS)
 PNR_INPUTS_5_route := $(PNR_DIR)/4_groute.sum flow/route.tcl flow/clock_nets.tcl $(PNR_HOOKS)
-PNR_INPUTS_6_final := $(PNR_DIR)/5_route.sum flow/final.tcl $(PNR_REPORTS)
+PNR_INPUTS_6_final := $(PNR_DIR)/5_route.sum flow/final.tcl flow/final_checks.tcl $(PNR_REPORTS)
 
 .PHONY: floorplan place cts groute route final pnr-pictures
 

@@ -71,3 +71,9 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_la_n", "rst_ring_n"]
 reason = "external resets, asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ring_bridge.ring_side_ready"]
+reason = "the ring side's ready flag clears the clk_la pointers of the bridge through a reset synchronizer, asserted asynchronously and released synchronously"

@@ -30,12 +30,8 @@ module ela_regbus #(
   localparam int GROUPS = 4;
   localparam int GROUP_OF [18] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 3, 3, 3, 3, 2, 2, 3, 3};
 
-  logic              root_valid;
-  logic              root_miss;
-  logic              root_write;
-  logic [15:0]       root_addr;
-  logic [15:0]       root_wdata;
   logic              claimed;
+  logic              miss;
 
   logic [GROUPS-1:0]       group_valid;
   logic [GROUPS-1:0]       group_write;
@@ -57,38 +53,23 @@ module ela_regbus #(
   // Find addresses that no unit owns
   assign claimed = cmd_addr[15] | (cmd_addr < 16'h0540);
 
-  // Take the command
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      root_valid <= 1'b0;
-      root_miss  <= 1'b0;
-    end else begin
-      root_valid <= cmd_valid & claimed;
-      root_miss  <= cmd_valid & ~claimed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      root_write <= cmd_write;
-      root_addr  <= cmd_addr;
-      root_wdata <= cmd_wdata;
-    end
-  end
-
   // Fan the request out to the groups
+  // The bridge holds the command until the next one, so its registers serve
+  // as the root of the tree.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_valid <= '0;
+      miss        <= 1'b0;
     end else begin
-      group_valid <= {GROUPS{root_valid}};
+      group_valid <= {GROUPS{cmd_valid & claimed}};
+      miss        <= cmd_valid & ~claimed;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_write <= {GROUPS{root_write}};
-    group_addr  <= {GROUPS{root_addr}};
-    group_wdata <= {GROUPS{root_wdata}};
+    group_write <= {GROUPS{cmd_write}};
+    group_addr  <= {GROUPS{cmd_addr}};
+    group_wdata <= {GROUPS{cmd_wdata}};
   end
 
   // Fan each group out to its units
@@ -153,9 +134,9 @@ module ela_regbus #(
       reply_addr_error <= 1'b0;
       reply_busy       <= 1'b0;
     end else begin
-      reply_valid      <= (|group_rsp_valid) | root_miss;
+      reply_valid      <= (|group_rsp_valid) | miss;
       reply_rdata      <= merge_rdata;
-      reply_addr_error <= merge_addr_error | root_miss;
+      reply_addr_error <= merge_addr_error | miss;
       reply_busy       <= merge_busy;
     end
   end

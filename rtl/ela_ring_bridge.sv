@@ -13,6 +13,7 @@ module ela_ring_bridge (
   input  logic        cmd_commit,
   input  logic        cmd_cancel,
   output logic        cmd_room,
+  output logic        cmd_idle,
 
   output logic        resp_valid,
   output logic [15:0] resp_rdata,
@@ -82,6 +83,7 @@ module ela_ring_bridge (
 
   logic                 outstanding;
   logic [1:0]           outstanding_tag;
+  logic                 reply_push;
   logic                 launch;
   logic [CMD_BITS-1:0]  cmd_head;
 
@@ -136,6 +138,7 @@ module ela_ring_bridge (
 
   assign cmd_used = cmd_wptr_shadow - from_gray(cmd_rptr_gray_ring);
   assign cmd_room = ~ring_side_rst & (cmd_used != 4'(CMD_DEPTH));
+  assign cmd_idle = cmd_wptr == from_gray(cmd_rptr_gray_ring);
 
   // Hand one command at a time to the hub
   ela_sync #(.WIDTH(4)) u_cmd_wptr_sync (
@@ -150,9 +153,13 @@ module ela_ring_bridge (
     .q   (resp_rptr_gray_la)
   );
 
-  assign resp_used    = resp_wptr - from_gray(resp_rptr_gray_la);
+  // Launch the next command in the cycle that the previous reply arrives,
+  // keeping a reply entry free for it
+  assign reply_push   = outstanding & bus_reply_valid & ~bus_cmd_write;
+  assign resp_used    = resp_wptr - from_gray(resp_rptr_gray_la) + {3'd0, reply_push};
   assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
-  assign launch       = ~la_side_rst & ~la_pointer_clear & cmd_ready_la & ~outstanding & (resp_used != 4'(RESP_DEPTH));
+  assign launch       = ~la_side_rst & ~la_pointer_clear & cmd_ready_la
+                      & (~outstanding | bus_reply_valid) & (resp_used != 4'(RESP_DEPTH));
   assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
 
   always_ff @(posedge clk_la) begin
@@ -197,14 +204,14 @@ module ela_ring_bridge (
     if (la_pointer_clear) begin
       resp_wptr      <= 4'd0;
       resp_wptr_gray <= 4'd0;
-    end else if (outstanding && bus_reply_valid && !bus_cmd_write) begin
+    end else if (reply_push) begin
       resp_wptr      <= resp_wptr + 4'd1;
       resp_wptr_gray <= to_gray(resp_wptr + 4'd1);
     end
   end
 
   always_ff @(posedge clk_la) begin
-    if (outstanding && bus_reply_valid && !bus_cmd_write) begin
+    if (reply_push) begin
       resp_mem[resp_wptr[2:0]] <= {outstanding_tag, bus_reply_busy, bus_reply_addr_error, bus_reply_rdata};
     end
   end

@@ -21,6 +21,7 @@ module ela_ring_node #(
   output logic        cmd_commit,
   output logic        cmd_cancel,
   input  logic        cmd_room,
+  input  logic        cmd_idle,
 
   input  logic        resp_valid,
   input  logic [15:0] resp_rdata,
@@ -234,13 +235,15 @@ module ela_ring_node #(
   end
 
   // Answer a write as its status slot leaves the first stage
+  // Commands of earlier packets still queued can delay the writes past the
+  // status word, so they set not ready in time.
   always_comb begin
     if (write_la_reset || la_in_reset) begin
       write_status = 16'h0011;
     end else if (write_failed) begin
       write_status = 16'h0009;
     end else begin
-      write_status = {14'd0, write_error, 1'b1};
+      write_status = {12'd0, ~cmd_idle, 1'b0, write_error, 1'b1};
     end
   end
 

@@ -120,6 +120,7 @@ module foraker_ela #(
   logic        cmd_commit;
   logic        cmd_cancel;
   logic        cmd_room;
+  logic        cmd_idle;
   logic        resp_valid;
   logic [15:0] resp_rdata;
   logic        resp_addr_error;
@@ -362,6 +363,7 @@ module foraker_ela #(
     .cmd_commit           (cmd_commit),
     .cmd_cancel           (cmd_cancel),
     .cmd_room             (cmd_room),
+    .cmd_idle             (cmd_idle),
     .resp_valid           (resp_valid),
     .resp_rdata           (resp_rdata),
     .resp_addr_error      (resp_addr_error),
@@ -400,6 +402,7 @@ module foraker_ela #(
     .cmd_commit      (cmd_commit),
     .cmd_cancel      (cmd_cancel),
     .cmd_room        (cmd_room),
+    .cmd_idle        (cmd_idle),
     .resp_valid      (resp_valid),
     .resp_rdata      (resp_rdata),
     .resp_addr_error (resp_addr_error),

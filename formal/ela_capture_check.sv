@@ -58,10 +58,7 @@ module ela_capture_check (
   logic       start;
   logic       write;
   logic       trigger;
-  logic       valid_base;
   logic       take;
-  logic [8:0] ptr_base;
-  logic [9:0] total_base;
 
   logic [8:0]  ref_ptr;
   logic [9:0]  ref_total;
@@ -88,16 +85,14 @@ module ela_capture_check (
   end
 
   // Count writes the way the specification states them
-  assign start      = u_dut.decision_start;
-  assign write      = u_dut.write;
-  assign trigger    = u_dut.decision_trigger;
-  assign valid_base = start ? 1'b0 : ref_valid;
-  assign take       = trigger & ~valid_base;
-  assign ptr_base   = start ? 9'd0 : ref_ptr;
-  assign total_base = start ? 10'd0 : ref_total;
+  // A START clears the counts for the sample behind it.
+  assign start   = u_dut.start;
+  assign write   = u_dut.write;
+  assign trigger = u_dut.decision_trigger;
+  assign take    = trigger & ~ref_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       ref_ptr           <= 9'd0;
       ref_total         <= 10'd0;
       ref_valid         <= 1'b0;
@@ -105,16 +100,12 @@ module ela_capture_check (
       ref_entry_written <= 1'b0;
       ref_after         <= 10'd0;
     end else begin
-      ref_ptr   <= ptr_base + {8'd0, write};
-      ref_total <= (total_base == 10'd1023) ? total_base : total_base + {9'd0, write};
-      ref_valid <= valid_base | take;
+      ref_ptr   <= ref_ptr + {8'd0, write};
+      ref_total <= (ref_total == 10'd1023) ? ref_total : ref_total + {9'd0, write};
+      ref_valid <= ref_valid | take;
       if (take) begin
-        ref_index         <= ptr_base;
+        ref_index         <= ref_ptr;
         ref_entry_written <= write;
-        ref_after         <= 10'd0;
-      end else if (start) begin
-        ref_index         <= 9'd0;
-        ref_entry_written <= 1'b0;
         ref_after         <= 10'd0;
       end else if (ref_valid && write && ref_after != 10'd1023) begin
         ref_after <= ref_after + 10'd1;
@@ -128,7 +119,7 @@ module ela_capture_check (
   always_ff @(posedge clk) begin
     rst_prev   <= rst;
     write_prev <= write;
-    ptr_prev   <= ptr_base;
+    ptr_prev   <= ref_ptr;
   end
 
   // Check the status against the counts

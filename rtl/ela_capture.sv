@@ -39,15 +39,15 @@ module ela_capture #(
   localparam logic [12:0] STATUS_BLOCK = 13'(32'h0500 / 8 + PORT);
   localparam logic [3:0]  BUFFER_BLOCK = 4'(8 + PORT);
 
-  logic [STAGES-1:0] line_valid;
+  logic [STAGES-2:0] line_valid;
   logic [STAGES-1:0] line_valid_in;
   logic [79:0]       line_sample;
 
   logic [3:0]  decision_transport;
-  logic        decision_write;
   logic        decision_trigger;
-  logic        decision_start;
   logic        decision_running;
+  logic        start;
+  logic        write;
   logic [47:0] ts_local;
 
   logic [8:0]  wr_ptr;
@@ -58,10 +58,6 @@ module ela_capture #(
   logic        trigger_overwritten;
   logic        capture_enable;
 
-  logic        write;
-  logic [8:0]  ptr_base;
-  logic        trigger_valid_base;
-  logic        trigger_written_base;
   logic        trigger_take;
   logic        trigger_entry_hit;
 
@@ -77,13 +73,13 @@ module ela_capture #(
   logic [127:0] read_row;
 
   // Sample delay line
-  assign line_valid_in = {line_valid[STAGES-2:0], cap_valid};
+  assign line_valid_in = {line_valid, cap_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       line_valid <= '0;
     end else begin
-      line_valid <= line_valid_in;
+      line_valid <= line_valid_in[STAGES-2:0];
     end
   end
 
@@ -114,38 +110,38 @@ module ela_capture #(
   assign line_sample = g_line[STAGES-1].sample;
 
   // Bring the sequencer decisions over in two hops
+  // The write decision is taken a stage early, and a START clears the status
+  // as it leaves the first hop, so the falling-edge macro inputs see only
+  // registers one gate away.
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_transport <= 4'd0;
-      decision_write     <= 1'b0;
+      write              <= 1'b0;
       decision_trigger   <= 1'b0;
-      decision_start     <= 1'b0;
       decision_running   <= 1'b0;
     end else begin
       decision_transport <= {seq_write, seq_trigger, seq_start, seq_running};
-      decision_write     <= decision_transport[3];
+      write              <= line_valid[STAGES-2] & decision_transport[3] & capture_enable;
       decision_trigger   <= decision_transport[2];
-      decision_start     <= decision_transport[1];
       decision_running   <= decision_transport[0];
     end
   end
+
+  assign start = decision_transport[1];
 
   // Keep a local timestamp copy
   always_ff @(posedge clk) begin
     ts_local <= ts;
   end
 
-  // Decide the write of the aligned sample
-  assign write              = line_valid[STAGES-1] & decision_write & capture_enable;
-  assign ptr_base           = decision_start ? 9'd0 : wr_ptr;
-  assign trigger_valid_base = decision_start ? 1'b0 : trigger_valid;
-  assign trigger_written_base = decision_start ? 1'b0 : trigger_written;
-  assign trigger_take       = decision_trigger & ~trigger_valid_base;
-  assign trigger_entry_hit  = write & trigger_valid_base & (ptr_base == trigger_index);
+  // Track the trigger entry
+  assign trigger_take      = decision_trigger & ~trigger_valid;
+  assign trigger_entry_hit = write & trigger_valid & (wr_ptr == trigger_index);
 
   // Update pointer, wrap and trigger status
+  // A START can meet the last write of the old run, which is then not counted.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       wr_ptr              <= 9'd0;
       wrapped             <= 1'b0;
       trigger_valid       <= 1'b0;
@@ -153,15 +149,13 @@ module ela_capture #(
       trigger_written     <= 1'b0;
       trigger_overwritten <= 1'b0;
     end else begin
-      wr_ptr              <= ptr_base + {8'd0, write};
-      wrapped             <= (wrapped & ~decision_start) | (write & (ptr_base == 9'd511));
-      trigger_valid       <= trigger_valid_base | trigger_take;
-      trigger_written     <= trigger_written_base | (trigger_take & write) | trigger_entry_hit;
-      trigger_overwritten <= (trigger_overwritten & ~decision_start) | (trigger_entry_hit & trigger_written_base);
+      wr_ptr              <= wr_ptr + {8'd0, write};
+      wrapped             <= wrapped | (write & (wr_ptr == 9'd511));
+      trigger_valid       <= trigger_valid | trigger_take;
+      trigger_written     <= trigger_written | (trigger_take & write) | trigger_entry_hit;
+      trigger_overwritten <= trigger_overwritten | (trigger_entry_hit & trigger_written);
       if (trigger_take) begin
-        trigger_index <= ptr_base;
-      end else if (decision_start) begin
-        trigger_index <= 9'd0;
+        trigger_index <= wr_ptr;
       end
     end
   end
@@ -172,8 +166,8 @@ module ela_capture #(
   always_ff @(negedge clk) begin
     sram_wd   <= {line_sample, ts_local};
     sram_we   <= write;
-    sram_addr <= write ? ptr_base[8:1] : read_entry[8:1];
-    sram_ce   <= write ? {ptr_base[0], ~ptr_base[0]} : {2{read_issue}} & {read_entry[0], ~read_entry[0]};
+    sram_addr <= write ? wr_ptr[8:1] : read_entry[8:1];
+    sram_ce   <= write ? {wr_ptr[0], ~wr_ptr[0]} : {2{read_issue}} & {read_entry[0], ~read_entry[0]};
   end
 
   // Decode register requests

@@ -76,6 +76,7 @@ module ela_ring_bridge (
   logic [3:0]           resp_wptr_gray;
   logic [3:0]           resp_wptr_gray_ring;
   logic [3:0]           resp_rptr;
+  logic [3:0]           resp_rptr_next;
   logic [3:0]           resp_rptr_gray;
   logic [3:0]           resp_rptr_gray_la;
   logic [3:0]           resp_used;
@@ -223,8 +224,16 @@ module ela_ring_bridge (
     .q   (resp_wptr_gray_ring)
   );
 
-  assign resp_head       = resp_mem[resp_rptr[2:0]];
-  assign resp_valid      = ~ring_side_rst & (resp_wptr_gray_ring != resp_rptr_gray);
+  assign resp_valid     = ~ring_side_rst & (resp_wptr_gray_ring != resp_rptr_gray);
+  assign resp_rptr_next = resp_rptr + {3'd0, resp_pop & resp_valid};
+
+  // Register the head entry every cycle, which ends the crossing path at a
+  // register. An entry is written at least a clk_ring period before the
+  // synchronized pointer shows it.
+  always_ff @(posedge clk_ring) begin
+    resp_head <= resp_mem[resp_rptr_next[2:0]];
+  end
+
   assign resp_tag        = resp_head[19:18];
   assign resp_busy       = resp_head[17];
   assign resp_addr_error = resp_head[16];
@@ -234,9 +243,9 @@ module ela_ring_bridge (
     if (ring_side_rst) begin
       resp_rptr      <= 4'd0;
       resp_rptr_gray <= 4'd0;
-    end else if (resp_pop && resp_valid) begin
-      resp_rptr      <= resp_rptr + 4'd1;
-      resp_rptr_gray <= to_gray(resp_rptr + 4'd1);
+    end else begin
+      resp_rptr      <= resp_rptr_next;
+      resp_rptr_gray <= to_gray(resp_rptr_next);
     end
   end
 

@@ -80,6 +80,7 @@ module ela_ring_bridge (
   logic [3:0]           resp_rptr_gray;
   logic [3:0]           resp_rptr_gray_la;
   logic [3:0]           resp_used;
+  logic                 resp_room;
   logic [RESP_BITS-1:0] resp_head;
 
   logic                 outstanding;
@@ -154,13 +155,19 @@ module ela_ring_bridge (
     .q   (resp_rptr_gray_la)
   );
 
-  // Launch the next command in the cycle that the previous reply arrives,
-  // keeping a reply entry free for it
-  assign reply_push   = outstanding & bus_reply_valid & ~bus_cmd_write;
-  assign resp_used    = resp_wptr - from_gray(resp_rptr_gray_la) + {3'd0, reply_push};
+  // Keep room for two replies, judged a cycle late: the one of the command in
+  // flight and the one of the next command
+  assign reply_push = outstanding & bus_reply_valid & ~bus_cmd_write;
+  assign resp_used  = resp_wptr + {3'd0, reply_push} - from_gray(resp_rptr_gray_la);
+
+  always_ff @(posedge clk_la) begin
+    resp_room <= resp_used < 4'(RESP_DEPTH - 1);
+  end
+
+  // Launch the next command in the cycle that the previous reply arrives
   assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
   assign launch       = ~la_side_rst & ~la_pointer_clear & cmd_ready_la
-                      & (~outstanding | bus_reply_valid) & (resp_used != 4'(RESP_DEPTH));
+                      & (~outstanding | bus_reply_valid) & resp_room;
   assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
 
   always_ff @(posedge clk_la) begin

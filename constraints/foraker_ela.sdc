@@ -89,24 +89,28 @@ set_output_delay {*}$ring_reference -min 0.0 $ring_scan_out
 # Bound for every asynchronous path, one clk_la cycle of the functional mode
 set async_bound 740.7
 
+# Asynchronous ports
+set async_inputs [get_ports {chan_out_ack* chan_in_req* rst_la_n rst_ring_n}]
+set async_outputs [get_ports chan_in_ack*]
+
+# Anchor the asynchronous ports on clk_la with no delay of their own
+# A bound from or to a port without an arrival or a required time leaves the path unconstrained, and the
+# bound below then matches nothing. The clock only gives the path a start, since the bound ignores it.
+set_input_delay 0.0 -clock clk_la $async_inputs
+set_output_delay 0.0 -clock clk_la $async_outputs
+
 # Asynchronous channel handshakes and resets
 # These inputs change at any time and go straight to the first stage of a synchronizer (the resets to the
 # asynchronous set of their reset synchronizers). No clock can time them, so the wire from the pin is bounded
 # instead and its hold check is dropped.
-set async_inputs [get_ports {chan_out_ack* chan_in_req* rst_la_n rst_ring_n}]
-
-# Anchor the channel inputs on clk_la, where their synchronizers sit, with no delay of their own.
-# A bound from a port without an arrival leaves the first stage's D pin unconstrained, while the
-# resets end on asynchronous set pins, which the timer checks without one.
-set_input_delay 0.0 -clock clk_la [get_ports {chan_out_ack* chan_in_req*}]
 set_max_delay -ignore_clock_latency $async_bound -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Asynchronous inbound channel acknowledges
 # The partner samples chan_in_ack with its own clock. The path from the acknowledge register to the pin is
 # bounded so that the register stays near the south edge, and it has no hold check.
-set_max_delay -ignore_clock_latency $async_bound -to [get_ports chan_in_ack*]
-set_false_path -hold -to [get_ports chan_in_ack*]
+set_max_delay -ignore_clock_latency $async_bound -to $async_outputs
+set_false_path -hold -to $async_outputs
 
 # Ring bridge crossings
 # The command FIFO is written in clk_ring and read in clk_la, and the reply FIFO the other way. The Gray

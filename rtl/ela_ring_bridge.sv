@@ -7,13 +7,12 @@ module ela_ring_bridge (
 
   input  logic        cmd_push,
   input  logic        cmd_push_write,
+  input  logic        cmd_push_close,
   input  logic [15:0] cmd_push_addr,
   input  logic [15:0] cmd_push_wdata,
   input  logic [1:0]  cmd_push_tag,
-  input  logic        cmd_commit,
-  input  logic        cmd_cancel,
   output logic        cmd_room,
-  output logic        cmd_idle,
+  output logic [3:0]  cmd_queued,
 
   output logic        resp_valid,
   output logic [15:0] resp_rdata,
@@ -37,7 +36,8 @@ module ela_ring_bridge (
 );
 
   localparam int CMD_DEPTH  = 8;
-  localparam int CMD_BITS   = 35;
+  localparam int CMD_BITS   = 36;
+  localparam int HOLD_DEPTH = 8;
   localparam int RESP_DEPTH = 8;
   localparam int RESP_BITS  = 20;
 
@@ -60,8 +60,6 @@ module ela_ring_bridge (
   logic la_pointer_clear;
 
   logic [CMD_BITS-1:0]  cmd_mem [CMD_DEPTH];
-  logic [3:0]           cmd_wptr_shadow;
-  logic [3:0]           cmd_wptr_shadow_next;
   logic [3:0]           cmd_wptr;
   logic [3:0]           cmd_wptr_gray;
   logic [3:0]           cmd_wptr_gray_la;
@@ -83,11 +81,30 @@ module ela_ring_bridge (
   logic                 resp_room;
   logic [RESP_BITS-1:0] resp_head;
 
+  logic [CMD_BITS-1:0]  cmd_head;
+  logic [1:0]           head_tag;
+  logic                 head_write;
+  logic                 head_close;
+  logic [15:0]          head_addr;
+  logic [15:0]          head_wdata;
+
+  logic [15:0]          hold_addr [HOLD_DEPTH];
+  logic [15:0]          hold_wdata [HOLD_DEPTH];
+  logic [3:0]           hold_count;
+  logic [2:0]           hold_index;
+  logic                 hold_issue;
+
   logic                 outstanding;
   logic [1:0]           outstanding_tag;
   logic                 reply_push;
+  logic                 la_ready;
+  logic                 bus_free;
+  logic                 take_write;
+  logic                 take_close;
+  logic                 take_read;
+  logic                 issue_write;
   logic                 launch;
-  logic [CMD_BITS-1:0]  cmd_head;
+  logic                 pop;
 
   // Either reset clears both sides so the pointers always agree
   assign ring_side_rst = rst_ring | rst_la_in_ring;
@@ -106,29 +123,21 @@ module ela_ring_bridge (
     .rst      (la_pointer_clear)
   );
 
-  // Store commands ahead of the published pointer
-  assign cmd_wptr_shadow_next = cmd_wptr_shadow + {3'd0, cmd_push};
-
+  // Queue commands, one entry a clk_ring cycle, so the Gray pointer moves
+  // one step at a time
   always_ff @(posedge clk_ring) begin
     if (cmd_push) begin
-      cmd_mem[cmd_wptr_shadow[2:0]] <= {cmd_push_tag, cmd_push_write, cmd_push_addr, cmd_push_wdata};
+      cmd_mem[cmd_wptr[2:0]] <= {cmd_push_tag, cmd_push_write, cmd_push_close, cmd_push_addr, cmd_push_wdata};
     end
   end
 
-  // Publish on commit, rewind on cancel
   always_ff @(posedge clk_ring) begin
     if (ring_side_rst) begin
-      cmd_wptr_shadow <= 4'd0;
-      cmd_wptr        <= 4'd0;
-      cmd_wptr_gray   <= 4'd0;
-    end else if (cmd_cancel) begin
-      cmd_wptr_shadow <= cmd_wptr;
-    end else begin
-      cmd_wptr_shadow <= cmd_wptr_shadow_next;
-      if (cmd_commit) begin
-        cmd_wptr      <= cmd_wptr_shadow_next;
-        cmd_wptr_gray <= to_gray(cmd_wptr_shadow_next);
-      end
+      cmd_wptr      <= 4'd0;
+      cmd_wptr_gray <= 4'd0;
+    end else if (cmd_push) begin
+      cmd_wptr      <= cmd_wptr + 4'd1;
+      cmd_wptr_gray <= to_gray(cmd_wptr + 4'd1);
     end
   end
 
@@ -138,11 +147,11 @@ module ela_ring_bridge (
     .q   (cmd_rptr_gray_ring)
   );
 
-  assign cmd_used = cmd_wptr_shadow - from_gray(cmd_rptr_gray_ring);
+  assign cmd_used = cmd_wptr - from_gray(cmd_rptr_gray_ring);
   assign cmd_room = ~ring_side_rst & (cmd_used != 4'(CMD_DEPTH));
-  assign cmd_idle = cmd_wptr == from_gray(cmd_rptr_gray_ring);
+  assign cmd_queued = cmd_used;
 
-  // Hand one command at a time to the hub
+  // Take commands on the clk_la side
   ela_sync #(.WIDTH(4)) u_cmd_wptr_sync (
     .clk (clk_la),
     .d   (cmd_wptr_gray),
@@ -155,6 +164,14 @@ module ela_ring_bridge (
     .q   (resp_rptr_gray_la)
   );
 
+  assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
+  assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
+  assign head_tag     = cmd_head[35:34];
+  assign head_write   = cmd_head[33];
+  assign head_close   = cmd_head[32];
+  assign head_addr    = cmd_head[31:16];
+  assign head_wdata   = cmd_head[15:0];
+
   // Keep room for two replies, judged a cycle late: the one of the command in
   // flight and the one of the next command
   assign reply_push = outstanding & bus_reply_valid & ~bus_cmd_write;
@@ -164,12 +181,47 @@ module ela_ring_bridge (
     resp_room <= resp_used < 4'(RESP_DEPTH - 1);
   end
 
-  // Launch the next command in the cycle that the previous reply arrives
-  assign cmd_ready_la = cmd_wptr_gray_la != cmd_rptr_gray;
-  assign launch       = ~la_side_rst & ~la_pointer_clear & cmd_ready_la
-                      & (~outstanding | bus_reply_valid) & resp_room;
-  assign cmd_head     = cmd_mem[cmd_rptr[2:0]];
+  // Collect the writes of a packet and issue them only after its closing
+  // entry says commit. Reads go to the hub at once.
+  assign la_ready    = ~la_side_rst & ~la_pointer_clear;
+  assign bus_free    = ~outstanding | bus_reply_valid;
+  assign take_write  = la_ready & cmd_ready_la & ~hold_issue & head_write & ~head_close;
+  assign take_close  = la_ready & cmd_ready_la & ~hold_issue & head_close;
+  assign take_read   = la_ready & cmd_ready_la & ~hold_issue & ~head_write & ~head_close & bus_free & resp_room;
+  assign issue_write = la_ready & hold_issue & bus_free;
+  assign launch      = take_read | issue_write;
+  assign pop         = take_write | take_close | take_read;
 
+  always_ff @(posedge clk_la) begin
+    if (take_write) begin
+      hold_addr[hold_count[2:0]]  <= head_addr;
+      hold_wdata[hold_count[2:0]] <= head_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (la_side_rst) begin
+      hold_count <= 4'd0;
+      hold_index <= 3'd0;
+      hold_issue <= 1'b0;
+    end else if (take_write) begin
+      hold_count <= hold_count + 4'd1;
+    end else if (take_close) begin
+      hold_index <= 3'd0;
+      hold_issue <= head_wdata[0] & (hold_count != 4'd0);
+      if (!head_wdata[0]) begin
+        hold_count <= 4'd0;
+      end
+    end else if (issue_write) begin
+      hold_index <= hold_index + 3'd1;
+      if ({1'b0, hold_index} + 4'd1 == hold_count) begin
+        hold_issue <= 1'b0;
+        hold_count <= 4'd0;
+      end
+    end
+  end
+
+  // Hand one command at a time to the hub
   always_ff @(posedge clk_la) begin
     if (la_side_rst) begin
       bus_cmd_valid <= 1'b0;
@@ -182,18 +234,22 @@ module ela_ring_bridge (
     if (la_pointer_clear) begin
       cmd_rptr      <= 4'd0;
       cmd_rptr_gray <= 4'd0;
-    end else if (launch) begin
+    end else if (pop) begin
       cmd_rptr      <= cmd_rptr + 4'd1;
       cmd_rptr_gray <= to_gray(cmd_rptr + 4'd1);
     end
   end
 
   always_ff @(posedge clk_la) begin
-    if (launch) begin
-      outstanding_tag <= cmd_head[34:33];
-      bus_cmd_write   <= cmd_head[32];
-      bus_cmd_addr    <= cmd_head[31:16];
-      bus_cmd_wdata   <= cmd_head[15:0];
+    if (issue_write) begin
+      bus_cmd_write <= 1'b1;
+      bus_cmd_addr  <= hold_addr[hold_index];
+      bus_cmd_wdata <= hold_wdata[hold_index];
+    end else if (take_read) begin
+      outstanding_tag <= head_tag;
+      bus_cmd_write   <= 1'b0;
+      bus_cmd_addr    <= head_addr;
+      bus_cmd_wdata   <= head_wdata;
     end
   end
 

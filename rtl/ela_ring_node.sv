@@ -15,13 +15,12 @@ module ela_ring_node #(
 
   output logic        cmd_push,
   output logic        cmd_push_write,
+  output logic        cmd_push_close,
   output logic [15:0] cmd_push_addr,
   output logic [15:0] cmd_push_wdata,
   output logic [1:0]  cmd_push_tag,
-  output logic        cmd_commit,
-  output logic        cmd_cancel,
   input  logic        cmd_room,
-  input  logic        cmd_idle,
+  input  logic [3:0]  cmd_queued,
 
   input  logic        resp_valid,
   input  logic [15:0] resp_rdata,
@@ -95,13 +94,18 @@ module ela_ring_node #(
   logic        write_failed;
   logic        write_error;
   logic        write_la_reset;
+  logic        write_pushed;
+  logic        write_behind;
   logic [15:0] write_addr;
-  logic        write_data_in;
+  logic        write_word;
   logic        write_push;
   logic        write_end;
   logic        write_exact;
   logic        write_good;
   logic [15:0] write_status;
+  logic        close_pending;
+  logic        close_commit;
+  logic        close_push;
 
   logic        out_open;
   logic [1:0]  out_pid;
@@ -177,7 +181,7 @@ module ela_ring_node #(
   end
 
   // Issue reads as soon as the address is known
-  assign issue_read = issue_active & cmd_room;
+  assign issue_read = issue_active & cmd_room & ~close_pending;
 
   always_ff @(posedge clk) begin
     if (rst || ours_in || la_in_reset) begin
@@ -199,13 +203,15 @@ module ela_ring_node #(
     end
   end
 
-  // Queue write data as it passes, commit only a run of the right length
-  assign write_data_in = write_open & ~write_too_long & ~write_failed & accept
-                       & (pos_in >= 9'd2) & (pos_in < {1'b0, run_length} + 9'd2);
-  assign write_push    = write_data_in & cmd_room & ~la_in_reset;
-  assign write_end     = write_open & (~accept | (pos_in > {1'b0, run_length} + 9'd2));
-  assign write_exact   = write_open & ~accept & (run_pos == {1'b0, run_length} + 9'd2);
-  assign write_good    = write_exact & ~write_failed & ~write_la_reset & ~la_in_reset;
+  // Queue write data as it passes, and close the packet with an entry that
+  // commits the writes only for a run of the right length
+  assign write_word  = write_open & ~write_too_long & accept
+                     & (pos_in >= 9'd2) & (pos_in < {1'b0, run_length} + 9'd2);
+  assign write_push  = write_word & ~write_failed & ~close_pending & cmd_room & ~la_in_reset;
+  assign write_end   = write_open & (~accept | (pos_in > {1'b0, run_length} + 9'd2));
+  assign write_exact = write_open & ~accept & (run_pos == {1'b0, run_length} + 9'd2);
+  assign write_good  = write_exact & ~write_failed & ~write_la_reset & ~la_in_reset;
+  assign close_push  = (close_pending | (write_end & write_pushed)) & cmd_room & ~la_in_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,37 +230,53 @@ module ela_ring_node #(
       write_failed   <= 1'b0;
       write_error    <= run_length > 8'(MAX_WRITE);
       write_la_reset <= la_in_reset;
+      write_pushed   <= 1'b0;
+      write_behind   <= cmd_queued > 4'd2;
     end else begin
       write_la_reset <= write_la_reset | la_in_reset;
-      if (write_data_in) begin
+      write_pushed   <= write_pushed | write_push;
+      if (write_word) begin
         write_addr   <= write_addr + 16'd1;
-        write_failed <= ~write_push;
+        write_failed <= write_failed | ~write_push;
         write_error  <= write_error | ~writable(write_addr);
       end
     end
   end
 
+  // Hold the closing entry while the queue is full
+  always_ff @(posedge clk) begin
+    if (rst || la_in_reset) begin
+      close_pending <= 1'b0;
+    end else if (write_end && write_pushed && !close_push) begin
+      close_pending <= 1'b1;
+      close_commit  <= write_good;
+    end else if (close_push) begin
+      close_pending <= 1'b0;
+    end
+  end
+
   // Answer a write as its status slot leaves the first stage
-  // Commands of earlier packets still queued can delay the writes past the
-  // status word, so they set not ready in time.
+  // More than two commands of earlier packets still queued when the packet
+  // arrived can delay its writes past the status word, so they set not ready
+  // in time. Up to two fit in the margin, and the synchronized read pointer
+  // can show that many already taken entries as queued.
   always_comb begin
     if (write_la_reset || la_in_reset) begin
       write_status = 16'h0011;
     end else if (write_failed) begin
       write_status = 16'h0009;
     end else begin
-      write_status = {12'd0, ~cmd_idle, 1'b0, write_error, 1'b1};
+      write_status = {12'd0, write_behind, 1'b0, write_error, 1'b1};
     end
   end
 
   always_comb begin
-    cmd_push       = issue_read | write_push;
+    cmd_push       = issue_read | write_push | close_push;
     cmd_push_write = ~issue_read;
+    cmd_push_close = close_push;
     cmd_push_addr  = issue_read ? issue_addr : write_addr;
-    cmd_push_wdata = ring_in_data;
+    cmd_push_wdata = close_push ? {15'd0, close_pending ? close_commit : write_good} : ring_in_data;
     cmd_push_tag   = in_pid;
-    cmd_commit     = issue_read | write_good;
-    cmd_cancel     = write_end & ~write_good;
   end
 
   // Match read replies to the packet at the output

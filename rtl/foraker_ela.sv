@@ -114,13 +114,12 @@ module foraker_ela #(
 
   logic        cmd_push;
   logic        cmd_push_write;
+  logic        cmd_push_close;
   logic [15:0] cmd_push_addr;
   logic [15:0] cmd_push_wdata;
   logic [1:0]  cmd_push_tag;
-  logic        cmd_commit;
-  logic        cmd_cancel;
   logic        cmd_room;
-  logic        cmd_idle;
+  logic [3:0]  cmd_queued;
   logic        resp_valid;
   logic [15:0] resp_rdata;
   logic        resp_addr_error;
@@ -357,13 +356,12 @@ module foraker_ela #(
     .rst_la_in_ring       (rst_la_in_ring),
     .cmd_push             (cmd_push),
     .cmd_push_write       (cmd_push_write),
+    .cmd_push_close       (cmd_push_close),
     .cmd_push_addr        (cmd_push_addr),
     .cmd_push_wdata       (cmd_push_wdata),
     .cmd_push_tag         (cmd_push_tag),
-    .cmd_commit           (cmd_commit),
-    .cmd_cancel           (cmd_cancel),
     .cmd_room             (cmd_room),
-    .cmd_idle             (cmd_idle),
+    .cmd_queued           (cmd_queued),
     .resp_valid           (resp_valid),
     .resp_rdata           (resp_rdata),
     .resp_addr_error      (resp_addr_error),
@@ -396,13 +394,12 @@ module foraker_ela #(
     .ring_out_data   (ring_out_data),
     .cmd_push        (cmd_push),
     .cmd_push_write  (cmd_push_write),
+    .cmd_push_close  (cmd_push_close),
     .cmd_push_addr   (cmd_push_addr),
     .cmd_push_wdata  (cmd_push_wdata),
     .cmd_push_tag    (cmd_push_tag),
-    .cmd_commit      (cmd_commit),
-    .cmd_cancel      (cmd_cancel),
     .cmd_room        (cmd_room),
-    .cmd_idle        (cmd_idle),
+    .cmd_queued      (cmd_queued),
     .resp_valid      (resp_valid),
     .resp_rdata      (resp_rdata),
     .resp_addr_error (resp_addr_error),

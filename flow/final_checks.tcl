@@ -161,6 +161,25 @@ foreach inst [$check_block getInsts] {
 }
 record_check unconnected_supplies [llength $supply_faults] $supply_faults
 
+# List the ports that meet logic with no buffer between
+# This count goes to the log only, since the report below holds the gate's fixed set of checks.
+set unbuffered {}
+foreach bterm [$check_block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|CKBUF|HB[0-9]|TIE)} $master]} {
+      lappend unbuffered "[$bterm getName] meets [[$iterm getInst] getName] ($master)"
+      break
+    }
+  }
+}
+log_step "check unbuffered_ports: [llength $unbuffered]"
+foreach example [lrange $unbuffered 0 [expr {$check_examples - 1}]] {
+  log_step "  $example"
+}
+
 # Count the signal nets with two or more pins and no routing
 set unrouted {}
 foreach net [$check_block getNets] {

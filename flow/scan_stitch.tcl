@@ -100,6 +100,8 @@ proc scan_drop_dead_driver {net} {
 set chain_lines {}
 set lengths {}
 set repeater [$db findMaster BUFx2_ASAP7_75t_R]
+set port_repeater [$db findMaster BUFx2_ASAP7_75t_L]
+set inserted_buffers 0
 dict for {domain chains} $chain_plan {
   set flops [dict get $domain_flops $domain]
   set count [llength $flops]
@@ -147,11 +149,25 @@ dict for {domain chains} $chain_plan {
       $scan_in connect $net
     }
 
-    # Start behind a port buffer where one was put in
+    # Start behind the port buffer, and put one in at the pin where the port has none
+    # The port buffers go in before the chains exist, so a scan input with no load gets none. The new
+    # buffer is marked dont-touch, since setup repair would otherwise take it out again.
     set sinks [$net getITerms]
     if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
       set port_buffer [[lindex $sinks 0] getInst]
       set net [[scan_output_iterm $port_buffer] getNet]
+    } elseif {[llength $sinks] == 0} {
+      set port_buffer [odb::dbInst_create $block $port_repeater "scan_in_buffer_$chain"]
+      set pin_box [$scan_in getBBox]
+      $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [$port_repeater getHeight]}]
+      $port_buffer setPlacementStatus PLACED
+      [$port_buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_net_$chain"]
+      [$port_buffer findITerm Y] connect $net
+      $port_buffer setDoNotTouch 1
+      incr inserted_buffers
+    } else {
+      error "scan_stitch: scan_in\[$chain\] already drives logic other than a port buffer"
     }
 
     # Link SI to the previous QN
@@ -209,3 +225,4 @@ puts $channel "# chain position instance edge clock"
 puts $channel [join $chain_lines \n]
 close $channel
 puts "scan_stitch: [expr {[llength $lengths] / 2}] chains written to $chain_file"
+puts "scan_stitch: $inserted_buffers scan inputs had no port buffer and got one at the pin"

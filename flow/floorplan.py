@@ -10,6 +10,9 @@ UTILIZATION = 0.61
 GROWTH = 0.10
 FRONT_END = 60.0
 CHANNEL = 12.0
+# Gap between back-to-back macros of neighbouring pairs. Their M1 to M4 obstructions are wide
+# metal, which needs 0.072 um of spacing, so abutted macros leave router markers between them.
+BACK_GAP = 0.3
 TAP_DISTANCE = 25.0
 
 # Die and macro grids in microns. The height must hold whole row pairs in each arm
@@ -85,7 +88,7 @@ def place_row(ports, order, x_start, y, width):
     # Put both pin columns of a pair on M5 tracks, so the channel is an odd number of half pitches.
     left = snap(x_start + width, M5_PITCH, M5_OFFSET + 0.012) - width
     channel = snap(CHANNEL, M5_PITCH, M5_OFFSET + 0.012)
-    pitch = math.ceil((2 * width + channel) / M5_PITCH - 1e-6) * M5_PITCH
+    pitch = math.ceil((2 * width + channel + BACK_GAP) / M5_PITCH - 1e-6) * M5_PITCH
     for index, port in enumerate(order):
         first, second = ports[port]
         x = round(left + index * pitch, 3)

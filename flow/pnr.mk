@@ -31,7 +31,10 @@ place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 groute: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
-final: $(PNR_DIR)/6_final.odb
+final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.gds
+
+# The final step writes the hand-off database, DEF and netlist beside its own
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb $(PNR_DIR)/final.v: $(PNR_DIR)/6_final.odb ;
 
 # List the cells that keep a free site on each side, from the kit's Liberty
 $(PNR_DIR)/padded_cells.txt: flow/padded_cells.py

@@ -48,6 +48,8 @@ module ela_capture #(
   logic        decision_running;
   logic        start;
   logic        write;
+  logic        write_next;
+  logic [8:0]  wr_ptr_next;
   logic [47:0] ts_local;
 
   logic [8:0]  wr_ptr;
@@ -65,11 +67,16 @@ module ela_capture #(
   logic        buffer_hit;
   logic [2:0]  status_word;
   logic [15:0] status_data;
+  logic        read_new;
   logic        read_pending;
+  logic        read_pending_next;
   logic [8:0]  read_entry;
+  logic [8:0]  read_entry_next;
   logic [2:0]  read_word;
   logic        read_issue;
   logic        read_launched;
+  logic [7:0]  macro_addr;
+  logic [1:0]  macro_ce;
   logic [127:0] read_row;
 
   // Sample delay line
@@ -111,8 +118,9 @@ module ela_capture #(
 
   // Bring the sequencer decisions over in two hops
   // The write decision is taken a stage early, and a START clears the status
-  // as it leaves the first hop, so the falling-edge macro inputs see only
-  // registers one gate away.
+  // as it leaves the first hop.
+  assign write_next = line_valid[STAGES-2] & decision_transport[3] & capture_enable;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_transport <= 4'd0;
@@ -121,7 +129,7 @@ module ela_capture #(
       decision_running   <= 1'b0;
     end else begin
       decision_transport <= {seq_write, seq_trigger, seq_start, seq_running};
-      write              <= line_valid[STAGES-2] & decision_transport[3] & capture_enable;
+      write              <= write_next;
       decision_trigger   <= decision_transport[2];
       decision_running   <= decision_transport[0];
     end
@@ -140,16 +148,24 @@ module ela_capture #(
 
   // Update pointer, wrap and trigger status
   // A START can meet the last write of the old run, which is then not counted.
+  assign wr_ptr_next = start ? 9'd0 : wr_ptr + {8'd0, write};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= 9'd0;
+    end else begin
+      wr_ptr <= wr_ptr_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      wr_ptr              <= 9'd0;
       wrapped             <= 1'b0;
       trigger_valid       <= 1'b0;
       trigger_index       <= 9'd0;
       trigger_written     <= 1'b0;
       trigger_overwritten <= 1'b0;
     end else begin
-      wr_ptr              <= wr_ptr + {8'd0, write};
       wrapped             <= wrapped | (write & (wr_ptr == 9'd511));
       trigger_valid       <= trigger_valid | trigger_take;
       trigger_written     <= trigger_written | (trigger_take & write) | trigger_entry_hit;
@@ -160,14 +176,29 @@ module ela_capture #(
     end
   end
 
-  // Launch macro inputs on the falling edge
+  // Choose the macro access a cycle ahead, a write before a waiting read
   assign read_issue = read_pending & ~write;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_ce <= 2'b00;
+    end else if (write_next) begin
+      macro_ce <= {wr_ptr_next[0], ~wr_ptr_next[0]};
+    end else begin
+      macro_ce <= {2{read_pending_next}} & {read_entry_next[0], ~read_entry_next[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_addr <= write_next ? wr_ptr_next[8:1] : read_entry_next[8:1];
+  end
+
+  // Launch macro inputs on the falling edge, straight from registers
   always_ff @(negedge clk) begin
     sram_wd   <= {line_sample, ts_local};
     sram_we   <= write;
-    sram_addr <= write ? wr_ptr[8:1] : read_entry[8:1];
-    sram_ce   <= write ? {wr_ptr[0], ~wr_ptr[0]} : {2{read_issue}} & {read_entry[0], ~read_entry[0]};
+    sram_addr <= macro_addr;
+    sram_ce   <= macro_ce;
   end
 
   // Decode register requests
@@ -195,20 +226,22 @@ module ela_capture #(
   end
 
   // Hold a buffer read until the macros are free
+  assign read_new          = req_valid & buffer_hit & ~req_write & ~decision_running;
+  assign read_pending_next = read_new | (read_pending & ~read_issue);
+  assign read_entry_next   = (req_valid && buffer_hit) ? req_addr[11:3] : read_entry;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
-    end else if (req_valid && buffer_hit && !req_write && !decision_running) begin
-      read_pending <= 1'b1;
-    end else if (read_issue) begin
-      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    read_entry <= read_entry_next;
     if (req_valid && buffer_hit) begin
-      read_entry <= req_addr[11:3];
-      read_word  <= req_addr[2:0];
+      read_word <= req_addr[2:0];
     end
   end
 

@@ -54,8 +54,7 @@ module ela_regbus #(
   assign claimed = cmd_addr[15] | (cmd_addr < 16'h0540);
 
   // Fan the request out to the groups
-  // The bridge holds the command until the next one, so its registers serve
-  // as the root of the tree.
+  // The command registers of the bridge serve as the root of the tree.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_valid <= '0;

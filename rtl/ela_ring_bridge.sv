@@ -95,6 +95,7 @@ module ela_ring_bridge (
   logic                 hold_issue;
 
   logic                 outstanding;
+  logic                 outstanding_write;
   logic [1:0]           outstanding_tag;
   logic                 reply_push;
   logic                 la_ready;
@@ -174,7 +175,7 @@ module ela_ring_bridge (
 
   // Keep room for two replies, judged a cycle late: the one of the command in
   // flight and the one of the next command
-  assign reply_push = outstanding & bus_reply_valid & ~bus_cmd_write;
+  assign reply_push = outstanding & bus_reply_valid & ~outstanding_write;
   assign resp_used  = resp_wptr + {3'd0, reply_push} - from_gray(resp_rptr_gray_la);
 
   always_ff @(posedge clk_la) begin
@@ -183,7 +184,10 @@ module ela_ring_bridge (
 
   // Collect the writes of a packet and issue them only after its closing
   // entry says commit. Reads go to the hub at once.
-  assign la_ready    = ~la_side_rst & ~la_pointer_clear;
+  always_ff @(posedge clk_la) begin
+    la_ready <= ~la_side_rst & ~la_pointer_clear;
+  end
+
   assign bus_free    = ~outstanding | bus_reply_valid;
   assign take_write  = la_ready & cmd_ready_la & ~hold_issue & head_write & ~head_close;
   assign take_close  = la_ready & cmd_ready_la & ~hold_issue & head_close;
@@ -240,16 +244,18 @@ module ela_ring_bridge (
     end
   end
 
+  // The hub takes the command in the cycle of bus_cmd_valid, so the command
+  // registers load every cycle, and only the kind and tag are kept
   always_ff @(posedge clk_la) begin
-    if (issue_write) begin
-      bus_cmd_write <= 1'b1;
-      bus_cmd_addr  <= hold_addr[hold_index];
-      bus_cmd_wdata <= hold_wdata[hold_index];
-    end else if (take_read) begin
-      outstanding_tag <= head_tag;
-      bus_cmd_write   <= 1'b0;
-      bus_cmd_addr    <= head_addr;
-      bus_cmd_wdata   <= head_wdata;
+    bus_cmd_write <= hold_issue;
+    bus_cmd_addr  <= hold_issue ? hold_addr[hold_index] : head_addr;
+    bus_cmd_wdata <= hold_issue ? hold_wdata[hold_index] : head_wdata;
+  end
+
+  always_ff @(posedge clk_la) begin
+    if (launch) begin
+      outstanding_write <= hold_issue;
+      outstanding_tag   <= head_tag;
     end
   end
 

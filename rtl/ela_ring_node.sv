@@ -162,6 +162,7 @@ module ela_ring_node #(
     end
   end
 
+  // Track the run
   always_ff @(posedge clk) begin
     if (rst) begin
       run_pos    <= 9'd0;
@@ -270,6 +271,7 @@ module ela_ring_node #(
     end
   end
 
+  // Send commands to the bridge
   always_comb begin
     cmd_push       = issue_read | write_push | close_push;
     cmd_push_write = ~issue_read;
@@ -280,6 +282,9 @@ module ela_ring_node #(
   end
 
   // Match read replies to the packet at the output
+  // Replies carry the two-bit number of their packet. A reply of the next
+  // packet waits for its header, and one of an older packet, or one that
+  // comes after its slot has passed, is dropped.
   assign at_header     = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_HEADER);
   assign at_slot       = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_SLOT);
   assign at_status     = stage_valid[LAST-1] & (stage_kind[LAST-1] == KIND_STATUS);
@@ -291,6 +296,7 @@ module ela_ring_node #(
   assign resp_take     = resp_current & ((out_taken != out_slot) | at_slot);
   assign resp_pop      = resp_stale | resp_take;
 
+  // Open a packet at its header
   always_ff @(posedge clk) begin
     if (rst) begin
       out_open   <= 1'b0;
@@ -323,7 +329,8 @@ module ela_ring_node #(
     end
   end
 
-  // Build the status word, a write's is already in place
+  // Build the status word of a read
+  // A write's status word is already in place, unless clk_la went into reset.
   assign seen_la_reset = out_la_reset | stage_la_reset[LAST-1] | la_in_reset;
 
   always_comb begin
@@ -336,6 +343,7 @@ module ela_ring_node #(
     end
   end
 
+  // Fill slots and the status slot
   always_comb begin
     out_word = stage_data[LAST-1];
     if (at_slot) begin

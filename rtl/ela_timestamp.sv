@@ -13,29 +13,35 @@ module ela_timestamp #(
   // held LEAD cycles after the sample's port edge.
   localparam logic [47:0] START = 48'(0 - LEAD);
 
-  logic [23:0] count_low;
-  logic [23:0] count_high;
-  logic        carry;
+  logic [15:0] count_low;
+  logic [15:0] count_mid;
+  logic [15:0] count_high;
+  logic        carry_mid;
+  logic        carry_high;
 
-  // Count clk_la cycles in two halves
-  // The carry into the upper half is registered a cycle ahead, so no adder
-  // spans all 48 bits.
+  // Count clk_la cycles in three parts
+  // The carries are registered a cycle ahead, so no adder is wider than 16
+  // bits. A carry is set in the cycle that all bits below it are ones.
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_low  <= START[23:0];
-      count_high <= START[47:24];
-      carry      <= START[23:0] == 24'hFFFFFF;
+      count_low  <= START[15:0];
+      count_mid  <= START[31:16];
+      count_high <= START[47:32];
+      carry_mid  <= START[15:0] == 16'hFFFF;
+      carry_high <= START[31:0] == 32'hFFFF_FFFF;
     end else begin
-      count_low  <= count_low + 24'd1;
-      count_high <= count_high + {23'd0, carry};
-      carry      <= count_low == 24'hFFFFFE;
+      count_low  <= count_low + 16'd1;
+      count_mid  <= count_mid + {15'd0, carry_mid};
+      count_high <= count_high + {15'd0, carry_high};
+      carry_mid  <= count_low == 16'hFFFE;
+      carry_high <= (count_low == 16'hFFFE) && (count_mid == 16'hFFFF);
     end
   end
 
   // Send one copy toward each capture unit
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      ts_port[p] <= {count_high, count_low};
+      ts_port[p] <= {count_high, count_mid, count_low};
     end
   end
 

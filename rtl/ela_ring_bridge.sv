@@ -245,11 +245,14 @@ module ela_ring_bridge (
   end
 
   // The hub takes the command in the cycle of bus_cmd_valid, so the command
-  // registers load every cycle, and only the kind and tag are kept
+  // registers follow the next candidate, a held write or a queued entry, and
+  // only the kind and tag are kept for the reply
   always_ff @(posedge clk_la) begin
-    bus_cmd_write <= hold_issue;
-    bus_cmd_addr  <= hold_issue ? hold_addr[hold_index] : head_addr;
-    bus_cmd_wdata <= hold_issue ? hold_wdata[hold_index] : head_wdata;
+    if (hold_issue || cmd_ready_la) begin
+      bus_cmd_write <= hold_issue;
+      bus_cmd_addr  <= hold_issue ? hold_addr[hold_index] : head_addr;
+      bus_cmd_wdata <= hold_issue ? hold_wdata[hold_index] : head_wdata;
+    end
   end
 
   always_ff @(posedge clk_la) begin
@@ -296,11 +299,13 @@ module ela_ring_bridge (
   assign resp_valid     = ~ring_side_rst & (resp_wptr_gray_ring != resp_rptr_gray);
   assign resp_rptr_next = resp_rptr + {3'd0, resp_pop & resp_valid};
 
-  // Register the head entry every cycle, which ends the crossing path at a
-  // register. An entry is written at least a clk_ring period before the
-  // synchronized pointer shows it.
+  // Register the head entry until it is valid, and again after each pop,
+  // which ends the crossing path at a register. An entry is written at least
+  // a clk_ring period before the synchronized pointer shows it.
   always_ff @(posedge clk_ring) begin
-    resp_head <= resp_mem[resp_rptr_next[2:0]];
+    if (!resp_valid || resp_pop) begin
+      resp_head <= resp_mem[resp_rptr_next[2:0]];
+    end
   end
 
   assign resp_tag        = resp_head[19:18];

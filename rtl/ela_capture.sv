@@ -72,12 +72,12 @@ module ela_capture #(
   logic        read_pending_next;
   logic [8:0]  read_entry;
   logic [8:0]  read_entry_next;
-  logic [2:0]  read_word;
+  logic [15:0] read_select;
   logic        read_issue;
   logic        read_launched;
   logic [7:0]  macro_addr;
   logic [1:0]  macro_ce;
-  logic [127:0] read_row;
+  logic [15:0] read_data;
 
   // Sample delay line
   assign line_valid_in = {line_valid, cap_valid};
@@ -241,7 +241,7 @@ module ela_capture #(
   always_ff @(posedge clk) begin
     read_entry <= read_entry_next;
     if (req_valid && buffer_hit) begin
-      read_word <= req_addr[2:0];
+      read_select <= 16'd1 << req_addr[3:0];
     end
   end
 
@@ -254,7 +254,15 @@ module ela_capture #(
   end
 
   // Narrow the macro output to the requested word
-  assign read_row = read_entry[0] ? sram_rd1 : sram_rd0;
+  // Address bits [3:0] pick the macro and the word. They are kept one-hot, so
+  // no select bit drives more than 16 gates.
+  always_comb begin
+    read_data = 16'd0;
+    for (int w = 0; w < 8; w++) begin
+      read_data = read_data | ({16{read_select[w]}} & sram_rd0[16*w +: 16]);
+      read_data = read_data | ({16{read_select[8+w]}} & sram_rd1[16*w +: 16]);
+    end
+  end
 
   // Answer the request
   always_ff @(posedge clk) begin
@@ -268,7 +276,7 @@ module ela_capture #(
   // Hold the answer at zero between responses because the hub ORs all units
   always_ff @(posedge clk) begin
     if (read_launched) begin
-      rsp_rdata      <= read_row[16*read_word +: 16];
+      rsp_rdata      <= read_data;
       rsp_addr_error <= 1'b0;
       rsp_busy       <= 1'b0;
     end else if (req_valid && status_hit) begin

@@ -62,24 +62,28 @@ def main():
         drawn |= {cell.name for cell in library.each_cell()} & used
         layout.read(path, merge)
 
-    # Keep only macros as LEF abstracts, since the kit has no layout of them
+    # Only the macros may lack a layout, since the kit has none of them
     abstract = sorted(used - drawn)
     for name in abstract:
         if not name.startswith("fakeram"):
             sys.exit(f"merge_gds: cell {name} has no layout in the kit")
-    print(f"merge_gds: {len(drawn)} cells from the kit's layouts, kept as LEF abstracts: {', '.join(abstract)}")
+    print(f"merge_gds: {len(drawn)} cells from the kit's layouts, {len(abstract)} macros without one")
 
-    # Copy pin shapes onto their metal, so that wires of the chip and of the block land on drawn metal
+    # Leave the macros empty
+    # The decks then take them as black boxes, and the chip's merge puts in their layout. Their LEF pins are no
+    # layout: the M4 supply stripes end 0.024 um from the signal pins, which would read as a spacing fault.
+    for name in abstract:
+        layout.cell(name).clear()
+
+    # Copy the block's pin shapes onto their metal, so that wires of the chip land on drawn metal
     copied = 0
-    cells = [top] + [layout.cell(name) for name in abstract]
     for info in list(layout.layer_infos()):
         if info.datatype != 251:
             continue
-        for cell in cells:
-            shapes = cell.shapes(layout.layer(info))
-            copied += shapes.size()
-            cell.shapes(layout.layer(info.layer, 0)).insert(shapes)
-    print(f"merge_gds: {copied} pin shapes copied to the drawing layers")
+        shapes = top.shapes(layout.layer(info))
+        copied += shapes.size()
+        top.shapes(layout.layer(info.layer, 0)).insert(shapes)
+    print(f"merge_gds: {copied} pin shapes copied to the drawing layers, macros left empty: {', '.join(abstract)}")
 
     # Write the top and everything below it
     save = db.SaveLayoutOptions()

@@ -25,5 +25,6 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1600 {*}$arguments $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$arguments $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

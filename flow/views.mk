@@ -11,7 +11,7 @@ VIEW_THREADS ?= 3
 VIEW_RUN = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF)
 
-.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc reserved-track-drc-planted pictures
+.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc reserved-track-drc-planted pictures layout-picture
 
 views: gds lef liberty netlist spef sdc
 
@@ -78,3 +78,9 @@ $(VIEW_DIR)/$(TOP)_congestion.png: $(PNR_DIR)/4_groute.def flow/congestion_map.t
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/congestion_map.tcl
+
+# Draw the small picture of the routed block that the README shows
+layout-picture: doc/layout.png
+doc/layout.png: $(VIEW_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VIEW_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/picture.tcl

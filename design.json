@@ -26,7 +26,36 @@
   ],
   "reset": {"port": "rst_la_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "foraker_ela_tb",
+    "files": [
+      "tb/ela_tb_pkg.sv",
+      "tb/ela_ring_agent.sv",
+      "tb/ela_chan_partners.sv",
+      "tb/foraker_ela_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=cases +cases=capture_wrap,channels,comparators,registers,reset,sequencer",
+      "+test=wrap",
+      "+test=sequencer +seed=1",
+      "+test=ring",
+      "+test=reset_la",
+      "+test=reset_ring",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_cross",
+      "+test=handshake"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/ela_model.py",
   "macros": ["fakeram_256x128"],

@@ -1,0 +1,979 @@
+// Testbench runs
+
+  // ---------------------------------------------------------------------
+  // Shared set-up
+
+  task automatic begin_run();
+    reset_both();
+    partners.checking = 1;
+    set_partners_cycles(4);
+  endtask
+
+  // Sparse random mask with the given number of bits
+  function automatic logic [63:0] sparse_mask(int bits);
+    logic [63:0] m;
+    m = '0;
+    for (int i = 0; i < bits; i++) m[rng.below(64)] = 1;
+    return m;
+  endfunction
+
+  function automatic logic [79:0] sparse_events(int bits, int limit = 64);
+    logic [79:0] m;
+    m = '0;
+    for (int i = 0; i < bits; i++) m[rng.below(limit)] = 1;
+    return m;
+  endfunction
+
+  // Random comparator: mostly narrow masks, so that samples hit now and then
+  task automatic random_comparator(int p, int c);
+    logic [63:0] mask;
+    logic [7:0] tag_mask;
+    logic [2:0] control;
+    case (rng.below(4))
+      0: mask = sparse_mask(rng.range(1, 4));
+      1: mask = rng.next64();
+      2: mask = '1;
+      default: mask = sparse_mask(rng.range(4, 12));
+    endcase
+    tag_mask = rng.chance(50) ? 8'h00 : rng.next64()[7:0] & rng.next64()[7:0];
+    control = {rng.chance(30), rng.chance(20), rng.chance(85)};
+    cfg_comparator(p, c, rng.next64(), mask, rng.next64()[7:0], tag_mask, control);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Workload: every port valid every cycle, capture running
+
+  task automatic run_workload();
+    int window, capture_cycles, wr_ptr;
+    ring_packet pkts [PORTS][$];
+    real bits_per_cycle;
+    realtime capture_start, capture_end;
+
+    begin_run();
+    window = 16;
+    capture_cycles = 4104;
+
+    // Program two comparators a port and route each to its own channel
+    note("configuring comparators, matrix and sequencer");
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_comparator(p, 0, rng.next64(), {sparse_mask(3)[63:32], 32'h0}, 8'h00, 8'h00, 3'b001);
+      cfg_comparator(p, 1, rng.next64(), {sparse_mask(2)[63:32], 32'h0}, rng.next64()[7:0], 8'h01, 3'b101);
+    end
+    for (int k = 0; k < CHANNELS; k++) cfg_matrix(k, 80'h1 << ((k / 2) * 8 + (k % 2)));
+    cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
+    cfg_rule(0, 1, 80'h1, rule(0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0));
+    chan_model_start();
+    seq_start();
+
+    // Capture with every port valid every cycle
+    note($sformatf("capturing %0d cycles on all ports", capture_cycles));
+    capture_start = $realtime;
+    stim_mode = STIM_WORKLOAD;
+    la_cycles(capture_cycles);
+    stim_mode = STIM_IDLE;
+    capture_end = $realtime;
+    la_cycles(4);
+    seq_stop();
+    $display("FIGURE capture_start_ns %0d", longint'(capture_start));
+    $display("FIGURE capture_end_ns %0d", longint'(capture_end));
+
+    // Read back with the ports still busy, as they would be in the fabric
+    stim_mode = STIM_WORKLOAD;
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) check_capture_status(p);
+    wr_ptr = model.wr_ptr[0];
+    note($sformatf("reading %0d entries of every port before entry %0d", window, wr_ptr));
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < window; i++)
+        pkts[p].push_back(post_read(buf_addr(p, (wr_ptr - window + i + ENTRIES) % ENTRIES, 0), 8));
+    bits_per_cycle = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint first_ts, last_ts, previous_edge, previous_ts;
+      int good;
+      good = 0;
+      for (int i = 0; i < window; i++) begin
+        logic [127:0] e;
+        longint sample_edge, ts;
+        int index;
+        index = (wr_ptr - window + i + ENTRIES) % ENTRIES;
+        ring.wait_done(pkts[p][i]);
+        check.check_entry(p, index, pkts[p][i]);
+        e = check.entry_from(pkts[p][i]);
+        sample_edge = longint'(e[95:64]);
+        ts = longint'(e[47:0]);
+        if (e[127:96] != workload_data(p, sample_edge)[63:32] || e[63:56] != workload_tag(p, sample_edge))
+          fail($sformatf("port %0d entry %0d does not hold a workload sample", p, index));
+        if (i == 0) begin
+          first_ts = ts;
+        end else if (sample_edge != previous_edge + 1 || ts != previous_ts + 1) begin
+          fail($sformatf("port %0d entry %0d: sample of edge %0d ts %0d follows edge %0d ts %0d", p, index,
+                         sample_edge, ts, previous_edge, previous_ts));
+        end else begin
+          good++;
+        end
+        last_ts = ts;
+        previous_edge = sample_edge;
+        previous_ts = ts;
+      end
+      if (last_ts > first_ts) bits_per_cycle += 128.0 * real'(good) / real'(last_ts - first_ts);
+    end
+    stim_mode = STIM_IDLE;
+    $display("FIGURE capture_bits_per_cycle %0d", int'(bits_per_cycle));
+    if (int'(bits_per_cycle) != 1024) fail($sformatf("capture stored %.1f bits a cycle, not 1024", bits_per_cycle));
+    wait_channels_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sample-to-request latency for every port, comparator and channel
+
+  task automatic run_latency();
+    int order [$];
+    int latency, inbound_latency;
+    bit channel_seen [CHANNELS];
+
+    begin_run();
+    set_partners_cycles(3);
+    note("configuring one tag comparator for each port and comparator");
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CMPS; c++)
+        reg_write(cmp_addr(p, c, 8), '{{8'hFF, 8'(8'h10 + c)}, 16'h0001});
+    for (int k = 0; k < CHANNELS; k++) begin
+      logic [79:0] mask;
+      mask = '0;
+      for (int e = k; e < 64; e += CHANNELS) mask[e] = 1;
+      cfg_matrix(k, mask);
+    end
+    chan_model_start();
+
+    for (int i = 0; i < PORTS * CMPS; i++) order.push_back(i);
+    order.shuffle();
+    for (int k = 0; k < CHANNELS; k++) channel_seen[k] = 0;
+    foreach (order[i]) begin
+      sample_set s;
+      int p, c, k;
+      p = order[i] / CMPS;
+      c = order[i] % CMPS;
+      k = order[i] % CHANNELS;
+      s = new();
+      s.valid[p] = 1;
+      s.tag[p] = 8'(8'h10 + c);
+      s.data[p] = rng.next64();
+      clear_rises();
+      push_samples(s);
+      wait_samples_done();
+      la_cycles(10);
+      for (int j = 0; j < CHANNELS; j++)
+        if (j != k && rise_edge[j].size() != 0)
+          fail($sformatf("port %0d comparator %0d also raised channel %0d", p, c, j));
+      if (rise_edge[k].size() != 1) begin
+        fail($sformatf("port %0d comparator %0d: channel %0d rose %0d times", p, c, k, rise_edge[k].size()));
+      end else begin
+        latency = int'(rise_edge[k][0] - (s.capture_edge - 1));
+        channel_seen[k] = 1;
+        latency_samples++;
+        if (latency > max_latency) max_latency = latency;
+        if (latency != 5)
+          fail($sformatf("port %0d comparator %0d channel %0d: latency %0d edges, expected 5", p, c, k, latency));
+      end
+      wait_channels_idle(4);
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      if (!channel_seen[k]) fail($sformatf("channel %0d was never measured", k));
+    note($sformatf("%0d port and comparator pairs measured, maximum %0d edges", latency_samples, int'(max_latency)));
+    $display("FIGURE trigger_latency_cycles %0d", int'(max_latency));
+
+    // Inbound request to outbound request, for every inbound channel
+    chan_model_on = 0;
+    for (int k = 0; k < CHANNELS; k++) cfg_matrix(k, 80'h1 << (64 + k));
+    inbound_latency = -1;
+    for (int k = 0; k < CHANNELS; k++) begin
+      longint raised;
+      clear_rises();
+      @(posedge clk_la);
+      partners.in_raise_count[k]++;
+      @(posedge chan_in_req[k]);
+      raised = la_edge;
+      la_cycles(16);
+      if (rise_edge[k].size() != 1) begin
+        fail($sformatf("inbound channel %0d raised outbound channel %0d %0d times", k, k, rise_edge[k].size()));
+      end else begin
+        latency = int'(rise_edge[k][0] - raised);
+        if (inbound_latency < 0) inbound_latency = latency;
+        if (latency != inbound_latency)
+          fail($sformatf("inbound channel %0d: %0d edges, channel 0 took %0d", k, latency, inbound_latency));
+      end
+      wait_channels_idle(4);
+    end
+    note($sformatf("inbound request to outbound request: %0d edges", inbound_latency));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Wrap every buffer; trigger with 511, 512 and 1,000 entries after it
+
+  task automatic run_wrap();
+    int leading [PORTS] = '{600, 100, 530, 600, 520, 50, 700, 10};
+    int trailing [PORTS] = '{511, 512, 1000, 0, 300, 513, 1, 1000};
+    int expect_over [PORTS] = '{0, 1, 1, 0, 0, 1, 0, 1};
+    int left [PORTS];
+    sample_set s;
+    bit busy;
+
+    begin_run();
+    note("trigger on tag A5 at port 0, arm from the start");
+    cfg_comparator(0, 0, '0, '0, 8'hA5, 8'hFF, 3'b001);
+    cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
+    cfg_rule(0, 1, 80'h1, rule(0, 0, 0, 1, 0));
+    seq_start();
+
+    // Samples before the trigger, then the trigger cycle, then the rest
+    for (int p = 0; p < PORTS; p++) left[p] = leading[p];
+    busy = 1;
+    while (busy) begin
+      s = new();
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (left[p] > 0 && rng.chance(85)) begin
+          s.valid[p] = 1;
+          s.data[p] = rng.next64();
+          s.tag[p] = rng.next64()[7:0];
+          if (p == 0 && s.tag[p] == 8'hA5) s.tag[p] = 8'hA4;
+          left[p]--;
+        end
+        if (left[p] > 0) busy = 1;
+      end
+      push_samples(s);
+      if (stim_queue.size() > 8) @(negedge clk_la);
+    end
+    s = new();
+    for (int p = 0; p < PORTS; p++) begin
+      s.valid[p] = p != 4;
+      s.data[p] = rng.next64();
+      s.tag[p] = p == 0 ? 8'hA5 : rng.next64()[7:0];
+    end
+    push_samples(s);
+    for (int p = 0; p < PORTS; p++) left[p] = trailing[p];
+    busy = 1;
+    while (busy) begin
+      s = new();
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (left[p] > 0 && rng.chance(85)) begin
+          s.valid[p] = 1;
+          s.data[p] = rng.next64();
+          s.tag[p] = rng.next64()[7:0];
+          if (p == 0 && s.tag[p] == 8'hA5) s.tag[p] = 8'hA4;
+          left[p]--;
+        end
+        if (left[p] > 0) busy = 1;
+      end
+      push_samples(s);
+      if (stim_queue.size() > 8) @(negedge clk_la);
+    end
+    wait_samples_done();
+    la_cycles(8);
+    seq_stop();
+
+    // Status, then entries from after the wrap and around the trigger
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) begin
+      int list [$];
+      int t, w;
+      if (model.trig_overwritten(p) != expect_over[p] && !(p == 4 && model.trig_overwritten(p) < 0))
+        fail($sformatf("bench model gives overwritten %0d for port %0d", model.trig_overwritten(p), p));
+      if (!model.wrapped[p]) fail($sformatf("port %0d did not wrap", p));
+      check_capture_status(p);
+      t = model.trig_index[p];
+      w = model.wr_ptr[p];
+      list = '{0, 1, 2, 3, t, (t + 1) % ENTRIES, (w + ENTRIES - 1) % ENTRIES, w, ENTRIES - 1};
+      note($sformatf("port %0d: write pointer %0d, trigger entry %0d, %0d entries after it", p, w, t, trailing[p]));
+      check_entries(p, list);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random configurations of comparators, matrix and sequencer
+
+  // Events of enabled comparators, so that random masks select events that happen
+  function automatic logic [79:0] live_events(int bits);
+    int live [$];
+    logic [79:0] m;
+    for (int e = 0; e < 64; e++) if (model.cmp_control[e / 8][e % 8][0]) live.push_back(e);
+    m = '0;
+    for (int i = 0; i < bits; i++) m[live.size() == 0 || rng.chance(10) ? rng.below(80) : live[rng.below(live.size())]] = 1;
+    return m;
+  endfunction
+
+  task automatic random_rules();
+    for (int st = 0; st < 4; st++) begin
+      int used_counter;
+      used_counter = -1;
+      for (int r = 0; r < 2; r++) begin
+        logic [79:0] mask;
+        logic [15:0] w;
+        bit all_mode;
+        all_mode = rng.chance(20);
+        mask = live_events(all_mode ? rng.range(1, 2) : rng.range(1, 3));
+        // Stop only from the later states, so that most runs go through several states first
+        w = rule(rng.below(4), rng.chance(60), rng.chance(40), rng.chance(15), st >= 2 && rng.chance(8), all_mode,
+                 rng.chance(25), rng.below(4));
+        if (rng.chance(60)) begin
+          int sel;
+          sel = rng.below(4);
+          if (sel == used_counter) sel = (sel + 1) % 4;
+          w[13:12] = 2'(sel);
+          w[RW_INC] = rng.chance(80);
+          w[RW_CLEAR] = rng.chance(25);
+          if (w[RW_INC]) used_counter = sel;
+        end
+        if (rng.chance(8)) w[RW_ENABLE] = 0;
+        // A rule that needs no event may only arm, because the cycles around START and STOP are not counted
+        if (st == 0 && r == 0 && rng.chance(40)) begin
+          mask = '0;
+          w = rule(0, 0, 1, 0, 0, 1, rng.chance(30), rng.below(4));
+        end
+        cfg_rule(st, r, mask, w);
+      end
+    end
+  endtask
+
+  task automatic run_sequencer();
+    int rounds;
+    rounds = 3;
+    begin_run();
+    for (int p = 0; p < PORTS; p++) begin
+      random_comparator(p, rng.below(CMPS));
+      random_comparator(p, rng.below(CMPS));
+    end
+    for (int round = 0; round < rounds; round++) begin
+      int cycles;
+      note($sformatf("round %0d: new random configuration", round));
+      set_partners_cycles(rng.range(1, 6));
+      if (round > 0) for (int i = 0; i < 3; i++) random_comparator(rng.below(PORTS), rng.below(CMPS));
+      for (int i = 0; i < 4; i++) cfg_matrix(rng.below(CHANNELS), live_events(rng.range(1, 3)));
+      random_rules();
+      for (int i = 0; i < 4; i++) if (round == 0 || rng.chance(50)) cfg_limit(i, rng.range(0, 4));
+      cfg(cap_addr(rng.below(PORTS), 3), {15'b0, rng.chance(60)});
+      wait_channels_idle();
+      chan_model_start();
+      seq_start();
+
+      cycles = rng.range(300, 500);
+      note($sformatf("round %0d: %0d cycles of random samples", round, cycles));
+      stim_valid_percent = rng.range(30, 90);
+      stim_mode = STIM_RANDOM;
+      la_cycles(cycles);
+      stim_mode = STIM_IDLE;
+      la_cycles(8);
+      seq_stop();
+      check_sequencer();
+      note($sformatf("round %0d: %0d cycles with events, status %h, counters %0d %0d %0d %0d", round, event_cycles,
+                     model.seq_status(), model.count[0], model.count[1], model.count[2], model.count[3]));
+      for (int p = 0; p < PORTS; p++) begin
+        int list [$];
+        int w;
+        check_capture_status(p);
+        w = model.wr_ptr[p];
+        list = '{0, (w + ENTRIES - 1) % ENTRIES};
+        if (model.trig_valid[p]) list.push_back(model.trig_index[p]);
+        check_entries(p, list);
+      end
+      wait_channels_idle();
+      chan_model_on = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Ring framing, pass-through, status words, buffer busy, DR-4
+
+  localparam logic [15:0] SENTINEL_A = 16'h0070;
+  localparam logic [15:0] SENTINEL_B = 16'h03F0;
+
+  // Build a packet whose words from position j on form a well-formed write to a sentinel
+  function automatic void plant_tail(ref logic [15:0] words [$], input int j);
+    int rest;
+    rest = words.size() - j;
+    if (j < 2 || rest < 4) return;
+    words[j] = header(CMD_WRITE, NODE_ID, rest - 3);
+    words[j + 1] = SENTINEL_A;
+    for (int i = j + 2; i < words.size(); i++) words[i] = 16'hBAD0 + 16'(i);
+  endfunction
+
+  task automatic check_sentinels();
+    reg_check(SENTINEL_A);
+    reg_check(SENTINEL_B);
+  endtask
+
+  // Random accesses across the whole map, with multi-word reads and errors
+  task automatic random_register_traffic(int count);
+    logic [15:0] holes [$] = '{16'h000A, 16'h004F, 16'h0405, 16'h0407, 16'h0482, 16'h0487, 16'h0498,
+                               16'h04A6, 16'h04DF, 16'h04E0, 16'h04FF, 16'h0504, 16'h0507, 16'h0540,
+                               16'h1000, 16'h7FFF};
+    logic [15:0] read_only [$] = '{SEQ_STATUS, 16'h0490, 16'h0497, 16'h0500, 16'h0501, 16'h0502,
+                                   16'h053A, 16'h8000, 16'hFFFF};
+    for (int i = 0; i < count; i++) begin
+      logic [15:0] a;
+      case (rng.below(10))
+        0: a = cmp_addr(rng.below(PORTS), rng.below(CMPS), rng.below(10));
+        1: a = mat_addr(rng.below(CHANNELS), rng.below(5));
+        2: a = limit_addr(rng.below(4), rng.below(2));
+        3: a = rule_addr(rng.below(4), rng.below(2), rng.below(6));
+        4: a = cap_addr(rng.below(PORTS), 3);
+        5: a = holes[rng.below(holes.size())];
+        6: a = read_only[rng.below(read_only.size())];
+        7: a = cmp_addr(rng.below(PORTS), rng.below(CMPS), 0);
+        8: a = rule_addr(rng.below(4), rng.below(2), 5);
+        default: a = mat_addr(rng.below(CHANNELS), 0);
+      endcase
+      if (rng.chance(50)) begin
+        logic [15:0] d;
+        d = rng.next64()[15:0];
+        if (a >= 16'h04A0 && a < 16'h04E0 && a[2:0] == 5) d[14] = 0;
+        reg_write(a, '{d});
+      end else begin
+        reg_check(a, rng.range(1, 8));
+      end
+    end
+  endtask
+
+  task automatic run_ring();
+    ring_packet pkt;
+    logic [15:0] words [$];
+    logic [15:0] v, st;
+
+    begin_run();
+
+    // Packets for other nodes and other commands pass unchanged
+    note("packets for other nodes and commands");
+    for (int i = 0; i < 24; i++) begin
+      int n;
+      logic [3:0] node, command;
+      node = 4'(rng.range(1, 15));
+      command = 4'(rng.below(16));
+      if (i % 4 == 3) begin
+        node = NODE_ID;
+        command = rng.chance(50) ? 4'h0 : 4'(rng.range(3, 15));
+      end
+      n = rng.range(1, 9);
+      words.delete();
+      words.push_back(header(command, node, n));
+      words.push_back(cmp_addr(0, 0, 0));
+      for (int j = 0; j < n + 1; j++) words.push_back(junk());
+      pkt = ring.post(words, rng.range(1, 3));
+    end
+    ring.wait_idle();
+    check_sentinels();
+
+    // Status words, filled slots and address errors
+    note("register traffic with errors");
+    cfg(SENTINEL_A, 16'h1234);
+    cfg(SENTINEL_B, 16'h5678);
+    random_register_traffic(60);
+    reg_write(cmp_addr(1, 1, 0), '{16'h1111, 16'h2222, 16'h3333, 16'h4444, 16'h5555, 16'h6666, 16'h7777,
+                                   16'h8888, 16'h9999});
+    reg_check(cmp_addr(1, 1, 0), 8);
+    reg_check(cmp_addr(1, 1, 8), 4);
+    reg_check(16'h0486, 4);
+
+    // Runs that do not match their header are passed on and not acted on
+    note("runs that do not match their header length");
+    for (int n = 1; n <= 3; n++) begin
+      for (int extra = -2; extra <= 2; extra++) begin
+        if (extra == 0) continue;
+        words.delete();
+        words.push_back(header(CMD_WRITE, NODE_ID, n));
+        words.push_back(SENTINEL_B);
+        for (int j = 0; j < n + 1 + extra; j++) words.push_back(16'hDEAD);
+        ring.transfer(words, pkt);
+        words.delete();
+        words.push_back(header(CMD_READ, NODE_ID, n));
+        words.push_back(SENTINEL_B);
+        for (int j = 0; j < n + 1 + extra; j++) words.push_back(16'hDEAD);
+        ring.transfer(words, pkt);
+      end
+    end
+    check_sentinels();
+
+    // Buffer reads while capture runs answer busy and leave capture alone
+    note("buffer reads during capture");
+    random_comparator(2, 0);
+    cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
+    seq_start();
+    stim_valid_percent = 70;
+    stim_mode = STIM_RANDOM;
+    for (int i = 0; i < 6; i++) reg_check(buf_addr(rng.below(PORTS), rng.below(ENTRIES), 0), rng.range(1, 8));
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+    seq_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      check_capture_status(p);
+      check_entries(p, '{0, 1, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+    end
+
+    // rst_ring_n asserted at each word of one packet and released at each word of the next
+    note("rst_ring_n at every word position of write and read packets");
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 12; step++) begin
+        ring_packet cut, late;
+        logic [15:0] first [$], second [$];
+        int assert_at, release_at, n, post_at, wait_to;
+        n = 4;
+        assert_at = step - 1;
+        release_at = step - 5;
+        first.delete();
+        first.push_back(header(kind == 0 ? CMD_WRITE : CMD_READ, NODE_ID, n));
+        first.push_back(cmp_addr(3, 3, 0));
+        for (int j = 0; j < n + 1; j++) first.push_back(16'hC000 + 16'(step * 16 + j));
+        second = first;
+        second[1] = cmp_addr(3, 4, 0);
+        plant_tail(second, release_at + 3);
+
+        // Assert while word assert_at of the first packet is on ring_in
+        ring.wait_idle();
+        @(negedge clk_ring);
+        cut = ring.post(first);
+        repeat (1 + assert_at) @(negedge clk_ring);
+        rst_ring_n = 0;
+
+        // Release 32 cycles later, while word release_at of the second packet is on ring_in
+        post_at = 32 - release_at - 1;
+        wait_to = post_at > 32 ? post_at : 32;
+        for (int t = 1; t <= wait_to; t++) begin
+          @(negedge clk_ring);
+          if (t == post_at) late = ring.post(second);
+          if (t == 32) rst_ring_n = 1;
+        end
+        ring.wait_done(cut);
+        ring.wait_done(late);
+        note($sformatf("%s packet: reset at word %0d leaves %0d of %0d words; released at word %0d, next packet %0d of %0d",
+                       kind == 0 ? "write" : "read", assert_at, cut.out_words.size(), first.size(), release_at,
+                       late.out_words.size(), second.size()));
+        ring_cycles(4);
+        wait_ready();
+
+        // A write cut before its run ended is not made; a later cut leaves each word old or new
+        for (int w = 0; w < n; w++) begin
+          reg_read(cmp_addr(3, 3, w), v, st);
+          if (kind == 0 && v != model.cmp_value[3][3][16*w +: 16] && v != first[2 + w])
+            fail($sformatf("step %0d: word %0d of the cut write holds %h", step, w, v));
+          if (kind == 0 && assert_at <= n && v != model.cmp_value[3][3][16*w +: 16])
+            fail($sformatf("step %0d: a write cut at word %0d was made", step, assert_at));
+          if (kind == 0) model.cmp_value[3][3][16*w +: 16] = v;
+        end
+
+        // The second packet is dropped whole, or served whole when it starts late enough
+        if (late.outcome == FULL && kind == 0 && check.packet_status(late)[0])
+          for (int w = 0; w < n; w++) model.cmp_value[3][4][16*w +: 16] = second[2 + w];
+        if (release_at < -6 && late.outcome != FULL)
+          fail($sformatf("step %0d: a packet that started %0d cycles after the reset was dropped", step, -release_at));
+        reg_check(cmp_addr(3, 4, 0), 4);
+        check_sentinels();
+
+        // The next packet works
+        cfg(cmp_addr(5, 5, 0), 16'(step * 3 + kind));
+        reg_check(cmp_addr(5, 5, 0));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reset runs
+
+  // Configure a little of everything, remembered by the mirror
+  task automatic configure_some();
+    for (int p = 0; p < PORTS; p += 3) random_comparator(p, rng.below(CMPS));
+    for (int k = 0; k < CHANNELS; k += 5) cfg_matrix(k, sparse_events(2));
+    cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
+    cfg_rule(0, 1, sparse_events(3), rule(1, 1, 0, 0, 0, 0, 0, 0, 1, 0, 1));
+    cfg_rule(1, 0, sparse_events(2), rule(0, 1, 0, 0, 0, 0, 0, 0, 1, 0, 2));
+    cfg_limit(2, 32'h0001_0003);
+    cfg(cap_addr(6, 3), 16'h0000);
+  endtask
+
+  task automatic check_configuration();
+    for (int p = 0; p < PORTS; p += 3)
+      for (int c = 0; c < CMPS; c++)
+        if (model.cmp_control[p][c] != 0) begin
+          reg_check(cmp_addr(p, c, 0), 8);
+          reg_check(cmp_addr(p, c, 8), 2);
+        end
+    for (int k = 0; k < CHANNELS; k += 5) reg_check(mat_addr(k, 0), 5);
+    reg_check(rule_addr(0, 0, 0), 6);
+    reg_check(rule_addr(0, 1, 0), 6);
+    reg_check(rule_addr(1, 0, 0), 6);
+    reg_check(limit_addr(0, 0), 8);
+    for (int p = 0; p < PORTS; p++) reg_check(cap_addr(p, 3));
+  endtask
+
+  // Background reads whose answers are judged by when they passed the node
+  bit traffic_on = 0;
+  int traffic_in_reset = 0;
+  int traffic_done = 0;
+  realtime la_reset_start = -1, la_reset_end = -1;
+
+  task automatic ring_traffic();
+    while (traffic_on) begin
+      ring_packet pkt;
+      realtime sent;
+      logic [15:0] st;
+      sent = $realtime;
+      pkt = post_read(SENTINEL_A, 1);
+      ring.wait_done(pkt);
+      if (pkt.outcome != FULL) continue;
+      st = check.packet_status(pkt);
+      if (st[4]) traffic_in_reset++;
+      else traffic_done++;
+      // A packet that passed the node well inside the clk_la reset must say so
+      if (la_reset_start >= 0 && sent > la_reset_start + 60.0 && $realtime < la_reset_end && !st[4])
+        fail($sformatf("a read during rst_la_n came back with status %h", st));
+      if (st[4] && (st[3:1] != 0 || !st[0])) fail($sformatf("in-reset status word %h", st));
+      if ((la_reset_start < 0 || sent > la_reset_end + 200.0) && la_reset_end >= 0 && st != ST_DONE)
+        fail($sformatf("a read after rst_la_n came back with status %h", st));
+    end
+  endtask
+
+  task automatic run_reset_la();
+    realtime ring_edge;
+    longint release_edge;
+
+    begin_run();
+    note("configure, start a run and keep samples and ring reads going");
+    configure_some();
+    cfg(SENTINEL_A, 16'hA5A5);
+    chan_model_start();
+    seq_start();
+    stim_valid_percent = 60;
+    stim_mode = STIM_BUSY;
+    traffic_on = 1;
+    fork
+      ring_traffic();
+    join_none
+    la_cycles(700);
+
+    // Reset clk_la alone in the middle of the traffic
+    note("rst_la_n alone during capture and ring traffic");
+    @(posedge clk_la);
+    #(0.1 + rng.below(500) / 1000.0);
+    chan_model_on = 0;
+    rst_la_n = 0;
+    la_reset_start = $realtime;
+    model.reset_la();
+    check.ts0_known = 0;
+    stim_valid_percent = 100;
+    #400.0;
+    @(posedge clk_ring);
+    #2.0;
+    la_reset_end = $realtime;
+    rst_la_n = 1;
+    release_edge = la_edge;
+    ring_cycles(30);
+    stim_valid_percent = 60;
+    ring_cycles(30);
+    traffic_on = 0;
+    ring.wait_idle();
+    note($sformatf("%0d reads answered in reset, %0d answered", traffic_in_reset, traffic_done));
+    if (traffic_in_reset == 0) fail("no read was answered with the in-reset status");
+    stim_mode = STIM_IDLE;
+    la_cycles(4);
+
+    // Configuration, sequencer and capture are cleared
+    note("configuration, run status and capture pointers after the reset");
+    check_configuration();
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) check_capture_status(p);
+
+    // Capture works again, with timestamps counted from the reset
+    wait_channels_idle();
+    configure_some();
+    chan_model_start();
+    seq_start();
+    stim_valid_percent = 50;
+    stim_mode = STIM_BUSY;
+    la_cycles(300);
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+    seq_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      check_capture_status(p);
+      check_entries(p, '{0, 1, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+    end
+    if (check.ts0_known && (check.ts0 + release_edge > 8 || check.ts0 + release_edge < -8))
+      fail($sformatf("timestamp counts from edge %0d, reset released near edge %0d", -check.ts0, release_edge));
+    la_reset_start = -1;
+  endtask
+
+  task automatic run_reset_ring();
+    ring_packet in_flight [$];
+
+    begin_run();
+    note("configure, start a run and keep samples going");
+    configure_some();
+    cfg(SENTINEL_A, 16'h5A5A);
+    chan_model_start();
+    seq_start();
+    stim_valid_percent = 60;
+    stim_mode = STIM_BUSY;
+    la_cycles(400);
+
+    // Reset the ring alone with packets in flight
+    note("rst_ring_n alone during capture with packets in flight");
+    for (int i = 0; i < 4; i++) in_flight.push_back(post_read(SENTINEL_A, rng.range(1, 4)));
+    ring_cycles(rng.range(3, 12));
+    #(rng.below(9000) / 1000.0);
+    rst_ring_n = 0;
+    #400.0;
+    @(negedge clk_ring);
+    in_flight.push_back(post_read(SENTINEL_A, 1));
+    @(posedge clk_ring);
+    #2.0;
+    rst_ring_n = 1;
+    foreach (in_flight[i]) ring.wait_done(in_flight[i]);
+    wait_ready();
+
+    // Configuration unchanged, capture and triggering carried on
+    note("configuration and capture after the ring reset");
+    reg_check(SENTINEL_A);
+    check_configuration();
+    reg_check(SEQ_STATUS);
+    la_cycles(200);
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+    seq_stop();
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) begin
+      check_capture_status(p);
+      check_entries(p, '{0, 100, 200, 300, 400, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+    end
+    wait_channels_idle();
+  endtask
+
+  // Both resets at their minimum length from a random start, alone and together
+  task automatic min_reset(bit la, bit ring_side);
+    chan_model_on = 0;
+    @(posedge clk_ring);
+    #(rng.below(9000) / 1000.0);
+    if (la) begin
+      model.reset_la();
+      check.ts0_known = 0;
+    end
+    hold_resets(la, ring_side, 320.0);
+    ring_cycles(2);
+    wait_ready();
+  endtask
+
+  // Quick check that triggering works: one comparator to one channel
+  task automatic trigger_check();
+    sample_set s;
+    int p, c, k;
+    p = rng.below(PORTS);
+    c = rng.below(CMPS);
+    k = rng.below(CHANNELS);
+    reg_write(cmp_addr(p, c, 8), '{{8'hFF, 8'h3C}, 16'h0001});
+    cfg_matrix(k, 80'h1 << (p * 8 + c));
+    wait_channels_idle();
+    chan_model_start();
+    clear_rises();
+    s = new();
+    s.valid[p] = 1;
+    s.tag[p] = 8'h3C;
+    s.data[p] = rng.next64();
+    push_samples(s);
+    wait_samples_done();
+    la_cycles(10);
+    if (rise_edge[k].size() != 1 || rise_edge[k][0] - (s.capture_edge - 1) != 5)
+      fail($sformatf("port %0d comparator %0d did not raise channel %0d five edges later", p, c, k));
+    wait_channels_idle();
+  endtask
+
+  task automatic check_outputs_reset(string when);
+    if (chan_out_req !== 16'h0) fail($sformatf("%s: chan_out_req is %h", when, chan_out_req));
+    if (chan_in_ack !== 16'h0) fail($sformatf("%s: chan_in_ack is %h", when, chan_in_ack));
+    if (ring_out_valid !== 1'b0) fail($sformatf("%s: ring_out_valid is %b", when, ring_out_valid));
+  endtask
+
+  task automatic run_reset_min();
+    // Both resets from time 0 for exactly the minimum length, from whatever the registers held
+    note("both resets for 320 ns from the random start state");
+    rst_la_n = 0;
+    rst_ring_n = 0;
+    #300.0;
+    check_outputs_reset("during the first reset");
+    #20.0;
+    rst_la_n = 1;
+    rst_ring_n = 1;
+    la_cycles(2);
+    check_outputs_reset("after the first reset");
+    ring_cycles(2);
+    wait_ready();
+    partners.checking = 1;
+    check_configuration();
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) check_capture_status(p);
+    trigger_check();
+
+    // Each reset alone and both together at the minimum length, mid-capture
+    for (int round = 0; round < 3; round++) begin
+      bit la, ring_side;
+      la = round != 1;
+      ring_side = round != 0;
+      note($sformatf("%s for 320 ns during capture", la && ring_side ? "both resets" : la ? "rst_la_n" : "rst_ring_n"));
+      configure_some();
+      cfg(SENTINEL_A, 16'(round + 16'h7700));
+      chan_model_start();
+      seq_start();
+      stim_valid_percent = 100;
+      stim_mode = STIM_BUSY;
+      la_cycles(200);
+      min_reset(la, ring_side);
+      stim_mode = STIM_IDLE;
+      la_cycles(8);
+      reg_check(SENTINEL_A);
+      check_configuration();
+      if (!la) begin
+        seq_stop();
+        for (int p = 0; p < PORTS; p++) check_capture_status(p);
+      end
+      check_sequencer();
+      trigger_check();
+      wait_channels_idle();
+      chan_model_on = 0;
+    end
+  endtask
+
+  // Resets placed in each cycle of a command crossing to clk_la and its answer crossing back
+  task automatic run_reset_cross();
+    begin_run();
+    for (int step = 0; step < 36; step++) begin
+      ring_packet pkt;
+      bit la, ring_side, is_write;
+      logic [15:0] old, value, v, st;
+      la = step % 3 != 1;
+      ring_side = step % 3 != 0;
+      is_write = step % 2;
+      old = model.cmp_value[4][2][15:0];
+      value = 16'(16'h6000 + step);
+      @(negedge clk_ring);
+      pkt = is_write ? post_write(cmp_addr(4, 2, 0), '{value}) : post_read(cmp_addr(4, 2, 0), 1);
+      #(step * 3.7);
+      if (la) begin
+        model.reset_la();
+        check.ts0_known = 0;
+      end
+      hold_resets(la, ring_side, 320.0);
+      ring.wait_done(pkt);
+      ring_cycles(2);
+      wait_ready();
+
+      // The register holds the old or the new value; a clk_la reset clears it
+      reg_read(cmp_addr(4, 2, 0), v, st);
+      if (la && v != 0) fail($sformatf("step %0d: register holds %h after a clk_la reset", step, v));
+      if (!la && v != old && !(is_write && v == value))
+        fail($sformatf("step %0d: register holds %h, expected %h or %h", step, v, old, value));
+      if (!la && is_write && pkt.outcome == FULL && check.packet_status(pkt) == ST_DONE && v != value && step * 3.7 > 200.0)
+        fail($sformatf("step %0d: an answered write was lost", step));
+      model.cmp_value[4][2][15:0] = v;
+      if (pkt.outcome == FULL && !is_write && check.packet_status(pkt) == ST_DONE && pkt.out_words[2] != old)
+        fail($sformatf("step %0d: read answered %h, expected %h", step, pkt.out_words[2], old));
+
+      // The next transfer works
+      cfg(cmp_addr(4, 2, 0), 16'(16'h5000 + step));
+      reg_check(cmp_addr(4, 2, 0));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // DR-3: outbound partners at the 100 ns bound, rst_la_n in every phase
+
+  task automatic route_inbound();
+    for (int k = 0; k < CHANNELS; k++) reg_write(mat_addr(k, 4), '{16'h1 << k});
+  endtask
+
+  task automatic run_handshake();
+    begin_run();
+    for (int k = 0; k < CHANNELS; k++) begin
+      partners.out_mode[k] = AUTO_NS;
+      partners.out_delay_ns[k] = 98.8;
+      partners.in_release_cycles[k] = 6;
+    end
+    route_inbound();
+
+    // Every inbound event gives one outbound request
+    note("one outbound request for each inbound request");
+    clear_rises();
+    for (int k = 0; k < CHANNELS; k++) partners.in_raise_count[k]++;
+    #600.0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (rise_edge[k].size() != 1) fail($sformatf("channel %0d: %0d requests for one event", k, rise_edge[k].size()));
+
+    // Events during a handshake merge into one more request
+    note("events during a handshake");
+    clear_rises();
+    for (int k = 0; k < CHANNELS; k++) partners.in_raise_count[k] += 1 + k % 3;
+    #900.0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (rise_edge[k].size() != (k % 3 == 0 ? 1 : 2))
+        fail($sformatf("channel %0d: %0d requests for %0d events", k, rise_edge[k].size(), 1 + k % 3));
+    wait_channels_idle();
+
+    // Stagger the events so that the reset finds each channel in another phase
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("round %0d: rst_la_n across staggered handshakes", round));
+      clear_rises();
+      #(round * 3.3);
+      for (int k = 0; k < CHANNELS; k++) begin
+        partners.in_raise_count[k] += k % 2 ? 1 : 2;
+        #14.0;
+      end
+      #(rng.below(10000) / 1000.0);
+      model.reset_la();
+      rst_la_n = 0;
+      #320.0;
+      if (chan_out_ack !== 16'h0) fail($sformatf("acknowledges %h still high as the reset ends", chan_out_ack));
+      if (chan_out_req !== 16'h0) fail($sformatf("requests %h high as the reset ends", chan_out_req));
+      rst_la_n = 1;
+      // Let the inbound partners finish what the reset cut off
+      la_cycles(40);
+      for (int k = 0; k < CHANNELS; k++) partners.in_raise_count[k] = partners.in_requests[k];
+      ring_cycles(4);
+      wait_ready();
+      route_inbound();
+      wait_channels_idle();
+
+      // Later events are neither lost nor absorbed
+      clear_rises();
+      for (int k = 0; k < CHANNELS; k++) partners.in_raise_count[k]++;
+      #600.0;
+      for (int k = 0; k < CHANNELS; k++)
+        if (rise_edge[k].size() != 1)
+          fail($sformatf("round %0d channel %0d: %0d requests for one event after reset", round, k,
+                         rise_edge[k].size()));
+      wait_channels_idle();
+    end
+
+    // An acknowledge still high when the reset ends holds back the next request
+    note("acknowledge held high across the end of a reset");
+    for (int k = 0; k < 4; k++) begin
+      partners.out_mode[k] = MANUAL;
+      partners.out_manual_ack[k] = 1;
+    end
+    la_cycles(4);
+    model.reset_la();
+    rst_la_n = 0;
+    #320.0;
+    rst_la_n = 1;
+    ring_cycles(4);
+    wait_ready();
+    route_inbound();
+    clear_rises();
+    for (int k = 0; k < 4; k++) partners.in_raise_count[k]++;
+    la_cycles(60);
+    for (int k = 0; k < 4; k++) begin
+      if (rise_edge[k].size() != 0) fail($sformatf("channel %0d requested while its acknowledge was high", k));
+      partners.out_manual_ack[k] = 0;
+    end
+    la_cycles(10);
+    for (int k = 0; k < 4; k++) begin
+      if (rise_edge[k].size() != 1) fail($sformatf("channel %0d: the held event gave %0d requests", k, rise_edge[k].size()));
+      partners.out_mode[k] = AUTO_NS;
+    end
+    wait_channels_idle();
+  endtask

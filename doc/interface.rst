@@ -114,10 +114,10 @@ the masked compare of data and tag:
    level     = valid & (invert ? !match_raw : match_raw)
    hit       = enable & (rise ? (level & !level_prev) : level)
 
-``level_prev`` is the level of the previous valid sample of that port. A cycle
-with ``valid`` low does not update it, and it is 0 after a ``clk_la`` reset.
-A START does not clear it. A comparator with ``mask`` and ``tag_mask`` both 0
-matches every valid sample.
+``level_prev`` is the level of the previous valid sample of that port. Every
+valid sample updates it, also while ``enable`` is 0, and a cycle with
+``valid`` low does not. Only a ``clk_la`` reset clears it, not a START. A
+comparator with ``mask`` and ``tag_mask`` both 0 matches every valid sample.
 
 Several comparators of one port can hit on the same sample. Every hit is
 reported, in the event bits and in the entry's hit bits, and none has
@@ -156,6 +156,12 @@ the acknowledge through its two-flop synchronizer.
   ``chan_out_req`` at once instead.
 - After reset a channel raises no request until its acknowledge is low.
 
+For example, take a partner that changes ``chan_out_ack`` 20 ``clk_la``
+cycles after each edge of ``chan_out_req``, so that the first synchronizer
+stage takes the new level 21 edges after the request edge. A request that
+rises at edge ``e`` falls at ``e + 23``, and a pending event raises the next
+request at ``e + 46``.
+
 The partner raises ``chan_out_ack`` only after ``chan_out_req`` has risen and
 lowers it only after ``chan_out_req`` has fallen, each within 100 ns.
 
@@ -175,7 +181,8 @@ Sequencer
 The sequencer has a run status (idle, running, stopped), a state from 0 to 3,
 and the flags armed and triggered. The status is idle after a ``clk_la``
 reset. Rules are evaluated every ``clk_la`` cycle while the status is
-running, whether or not any port has a valid sample.
+running, whether or not any port has a valid sample, except in the cycle in
+which a command is applied.
 
 Commands
 --------
@@ -194,9 +201,14 @@ You write the commands to ``SEQ_CTRL``.
        cleared. Configuration and capture enables are kept. A START while
        running restarts the run.
    * - STOP (bit 1)
-     - Status stopped, from any status.
+     - Status stopped, from any status, idle included.
    * - both bits
      - START.
+
+A command is applied in one ``clk_la`` cycle and takes effect at the edge
+that ends it. In that cycle no rule is evaluated and no sample is written,
+so a START during a run, or a STOP, costs the sample of that cycle. A read
+of ``SEQ_CTRL`` returns 0 with the status 0x0001.
 
 Rules
 -----
@@ -250,28 +262,30 @@ state are evaluated. Their actions combine as follows.
   with goto, rule 0 wins.
 - Arm sets armed. Trigger sets armed, and the first trigger of a run sets
   triggered and marks that cycle as the trigger cycle. Later triggers of the
-  run have no effect beyond arming.
+  run have no effect beyond arming. Nothing clears armed or triggered during
+  a run. Only a START or a ``clk_la`` reset does.
 - Stop sets the status to stopped after this cycle.
 - Increment and clear act on the counter that the action select names. When
   a clear and an increment meet on one counter, from one rule or both, the
-  clear wins.
+  clear wins. When both rules increment one counter, it advances by 1.
 
 Counters
 --------
 
 The four counters are 32 bits wide and wrap at 2^32. Each has a 32-bit limit.
 ``counter_flag[i]`` is a register that takes ``count[i] >= limit[i]`` every
-cycle, so an increment made for the cycle of sample ``n`` is first seen by a
-counter condition in the cycle of sample ``n + 2``. START clears the counts
-and the flags.
+cycle. A count that reaches its limit through the rules of cycle ``c``
+therefore first satisfies a counter condition in cycle ``c + 2``. START clears
+the counts and the flags.
 
 Write decision
 --------------
 
 A sample is written to its port's buffer when it is valid, its port's capture
-enable is set, the status was running before that cycle's rules, and armed is
-set after them. The sample whose rule arms or triggers is therefore written,
-and so is the sample whose rule stops the run.
+enable is set, the status was running before that cycle's rules, no command
+is applied in that cycle, and armed is set after the rules. The sample whose
+rule arms or triggers is therefore written, and so is the sample whose rule
+stops the run.
 
 Capture
 =======
@@ -293,23 +307,30 @@ Each port has a circular buffer of 512 entries of 128 bits.
    * - [47:0]
      - timestamp
 
-The timestamp counts ``clk_la`` cycles and wraps at 2^48. An entry carries the
+The timestamp counts ``clk_la`` edges and wraps at 2^48. An entry carries the
 count at the edge that captured its sample at the port, the same reference
-for every port. The count restarts from a fixed value after a ``clk_la``
-reset, so compare timestamps with each other, not with the reset.
+for every port. After a ``clk_la`` reset the first edge at which a port can
+take a sample counts 1. That is the fifth ``clk_la`` edge after ``rst_la_n``
+rises, or the sixth when the rise falls within the recovery window of the
+first reset stage. The release is synchronized, so that edge is known only
+to within one cycle. Compare timestamps with each other rather than with the
+reset.
 
 Each written sample takes the entry at the port's write pointer, and the
 pointer advances modulo 512. The wrapped flag is set when the pointer wraps
 from 511 to 0. In the trigger cycle, every port sets trigger valid and takes
 as its trigger index the entry that its sample of that cycle takes, or, if
 that sample is not written, the entry that its next written sample will take.
-Trigger overwritten is set once 512 or more entries of that port have been
-written after the trigger entry, so the trigger entry itself has been
-overwritten. After a wrap the oldest entry is the one at the write pointer.
+This holds for a port whose capture enable is 0 too, because the enable
+only gates writes. Trigger overwritten is set when the entry named by the
+trigger index is written for the second time, counting the writes from the
+trigger cycle on. With a written trigger sample this is the 512th write
+after it. After a wrap the oldest entry is the one at the write pointer.
 
-The buffers can be read over the ring only while the status is not running.
-Their contents survive a ``clk_la`` reset, and an entry that has never been
-written reads as unknown.
+The buffers can be read over the ring only while the status is not running,
+and they cannot be written over the ring. A ``clk_la`` reset clears the
+pointers and the capture status but keeps the buffer contents. An entry that
+has never been written reads as unknown.
 
 Register map
 ============
@@ -338,8 +359,8 @@ which reset to 1.
        ``16w``, address error for ``w`` 5 to 7
      - RW
    * - ``0x0480``
-     - ``SEQ_CTRL``, bit 0 START, bit 1 STOP, other bits ignored, reads 0
-     - W
+     - ``SEQ_CTRL``, bit 0 START, bit 1 STOP, other bits ignored
+     - W, reads 0
    * - ``0x0481``
      - ``SEQ_STATUS``
      - R
@@ -357,7 +378,8 @@ which reset to 1.
      - capture status of port ``p``, see below
      - R, RW
    * - ``0x8000 + 4096p + 8e + w``
-     - word ``w`` (bits ``16w + 15`` to ``16w``) of entry ``e`` of port ``p``
+     - word ``w`` (bits ``16w + 15`` to ``16w``) of entry ``e`` of port ``p``,
+       address error on a write
      - R
 
 Comparator words
@@ -376,7 +398,7 @@ Comparator words
    * - 8
      - ``tag_mask`` in [15:8], ``tag_value`` in [7:0]
    * - 9
-     - ``rise`` in [2], ``invert`` in [1], ``enable`` in [0], other bits 0
+     - ``rise`` in [2], ``invert`` in [1], ``enable`` in [0], [15:3] read 0
    * - 10 to 15
      - address error
 
@@ -455,13 +477,23 @@ The node acts on a packet only when the command is 1 or 2, the node ID equals
 that turns out to be too short or too long may already have been filled, and
 no status is written into it.
 
-- A write with ``N`` up to 8 commits its words in address order once the run
-  has ended. A write with ``N`` above 8 writes nothing and answers with address
-  error.
+- A write is answered by the node itself. It checks each write address
+  against its own copy of the writable register map and fills the status
+  slot as soon as the run has ended with the right length. Each data word
+  enters the command queue as it arrives, and a closing entry after the run
+  commits the packet's writes, or cancels them if the run was cut or had the
+  wrong length. The writes are made in address order and only on commit, so
+  a packet that is not acted on writes nothing. When the status has no
+  bit 3, every write of the packet has been made before the status word
+  leaves ``ring_out``. A word whose address is in error is not written, and
+  the other words of the packet are.
+- A write with ``N`` above 8 writes nothing. A write that finds the command
+  queue full at any of its words writes nothing either.
 - A read issues its accesses as the packet arrives, and fills each slot with
   the data of its address as it passes. A slot whose access failed, or whose
-  data is not back in time, is filled with 0. Data that comes back late is
-  discarded and never fills another packet's slot.
+  data is not back in time, is filled with 0. Each reply carries the number
+  of its packet, so data that comes back late is discarded and never fills
+  another packet's slot.
 - The status slot of every packet that the node acts on is overwritten with
   the status word. Each error bit is the OR over all accesses of the packet.
 
@@ -484,24 +516,51 @@ no status is written into it.
      - a buffer word is read while the status is running
    * - 3
      - not ready in time
-     - a read's data, or a write's response, was not back when its slot
-       left the node (a late write still completes)
+     - a read's data was not back when its slot left the node, a write
+       arrived while more than two commands of earlier packets were still
+       in the command queue (its writes are still made, possibly after the
+       status word has left), or a write found the command queue full
    * - 4
      - ``clk_la`` in reset
      - the ``clk_la`` domain was in reset, and the packet had no effect
 
-Bits 15 to 5 are 0. A successful access answers 0x0001. A packet with
-``N = 1`` that the node receives while none of its earlier accesses is
-pending always gets its status without bit 3. A packet sent before the status
-of an earlier packet to the same node has returned can find its accesses
-queued behind the earlier ones, and can get bit 3.
+Bits 15 to 5 are 0. Bit 0 is set in every status word, also when an error
+bit is set, so the node answers with these words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Status
+     - Outcome
+   * - 0x0001
+     - every access was made
+   * - 0x0003
+     - an address error, and that access was not made. A write with ``N``
+       above 8 answers 0x0003 and writes nothing.
+   * - 0x0005
+     - a buffer read while the status is running, with data 0
+   * - 0x0009
+     - not ready in time. For a write that found the command queue full,
+       nothing is written and bit 1 is not reported.
+   * - 0x0011
+     - the ``clk_la`` domain was in reset, and nothing else is reported
+
+Bits 1 to 3 can combine, for example 0x000B for an address error in a
+write queued behind earlier commands. A packet with ``N = 1`` that the node
+receives while none of its earlier accesses is pending always gets its
+status without bit 3. A packet sent before the status of an earlier packet
+to the same node has returned can find its accesses queued behind the
+earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
 
 Latencies
 =========
 
 Edges are ``clk_la`` edges unless noted. A sample driven onto the pins after
 edge 0 is captured at edge 1. For an asynchronous input, edge ``a`` is the
-first edge at which the first synchronizer stage samples the new level.
+first edge at which the first synchronizer stage samples the new level, so a
+level driven during cycle ``C`` with the stage's setup met gives
+``a = C + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +576,14 @@ first edge at which the first synchronizer stage samples the new level.
      - sequencer state and decisions for that sample
      - 5
    * - ``chan_in_req[c]`` rises, sampled at ``a``
-     - ``chan_in_ack[c]`` rises
+     - ``chan_in_ack[c]`` rises, and the one-cycle event is registered
      - ``a + 2``
    * - ``chan_in_req[c]`` rises, sampled at ``a``
-     - ``chan_out_req`` of an idle channel that selects bit ``64 + c`` rises
+     - event bit ``64 + c`` in the event register
+     - ``a + 3``
+   * - ``chan_in_req[c]`` rises, sampled at ``a``
+     - ``chan_out_req`` of an idle channel that selects bit ``64 + c`` rises,
+       and the sequencer state and decisions for that event
      - ``a + 4``
    * - ``chan_in_req[c]`` falls, sampled at ``a``
      - ``chan_in_ack[c]`` falls
@@ -616,13 +679,13 @@ Requests that meet
    * - START, STOP or a configuration write while the sequencer runs
      - Each 16-bit word takes effect in one ``clk_la`` cycle, somewhere
        between the end of its packet at ``ring_in`` and the status word at
-       ``ring_out``. Samples whose decisions fall in that window may follow
-       the old or the new setting, so the order is free there. A field of several
-       words is part-written between its words, so configure while the
-       status is idle or stopped.
+       ``ring_out``, or later when the status has bit 3. Samples whose
+       decisions fall in that window may follow the old or the new setting,
+       so the order is free there. A START or STOP also costs one sample (see
+       Commands). A field of several words is part-written between its
+       words, so configure while the status is idle or stopped.
    * - Capture enable written during a run
-     - As for a configuration write. The trigger index is still taken for a
-       disabled port.
+     - As for a configuration write.
    * - Counter value read during a run
      - The two halves are read in different cycles and can disagree. Read
        counters while the status is not running.
@@ -648,8 +711,7 @@ Requests that meet
    * - ``rst_ring_n`` released in the middle of a packet
      - The rest of that packet is discarded, not forwarded.
    * - ``rst_la_n`` asserted in the middle of a packet for this node
-     - The status carries bit 3 or bit 4 (which is free). Every write of the
-       packet is undone by the reset.
+     - The status is 0x0011, and the packet has no effect.
    * - Either reset during a crossing of the ring bridge
      - Both sides of the bridge are cleared, and commands and responses in
        flight are dropped, with the outcomes above.

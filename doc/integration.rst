@@ -150,9 +150,9 @@ The block has two modes. In ``func`` the clocks run at their functional
 periods and ``scan_en`` is 0. In ``shift`` both clocks run at 10 ns
 (100 MHz) and ``scan_en`` is held at 1, which also opens every clock gate.
 The chains invert at every flop, and falling-edge flops come first in their
-chains. The chain lengths come from the first stitching and are listed in
-*Foraker-ELA specification*, section Figures from the first runs. After a
-scan load, assert both resets before functional use.
+chains. The chain lengths come from the stitching and are listed in
+*Foraker-ELA specification*, section Figures from the runs. After a scan
+load, assert both resets before functional use.
 
 Hand-off views
 ==============

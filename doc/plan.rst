@@ -12,7 +12,7 @@ four-state sequencer. A register ring configures the block and reads the
 buffers after a stop.
 
 The block is closed on ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) and holds about
-78,000 cells and 16 SRAM macros as placed. Its ports, registers, ring packets
+64,000 cells and 16 SRAM macros as placed. Its ports, registers, ring packets
 and handshakes are specified in *Foraker-ELA interface*. This document gives
 the design behind them, its floorplan and clocking, and the sizes and margins
 that follow from them.
@@ -93,8 +93,8 @@ Targets
 Units
 =====
 
-Every unit is one module in its own file. The cell estimates are taken at
-``CMP_PER_PORT = 8`` and are replaced by the first synthesis count.
+Every unit is one module in its own file. The cell estimates were made at
+``CMP_PER_PORT = 8`` before the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +158,12 @@ Every unit is one module in its own file. The cell estimates are taken at
      - wrappers for synchronizers, reset synchronizers and ``ICGx1`` cells
      - small
 
-The estimates total about 74,000 cells. At the first synthesis you set
-``CMP_PER_PORT`` to the value from 2 to 8 whose count comes nearest 78,000. If
-8 is still short, 8 is kept and the planned size in this document is
-corrected. Logic is never added to reach a size.
+The estimates total about 74,000 cells, against a planned size of 78,000.
+``CMP_PER_PORT`` was to take the value from 2 to 8 whose count came nearest
+that size. Synthesis at ``CMP_PER_PORT = 8`` gave 54,232 cells, and layout
+run r8 placed about 64,000 (see Figures from the runs). Because 8 is already
+the maximum, ``CMP_PER_PORT`` stays at 8, and the planned size is corrected to
+about 64,000 cells as placed. Logic is never added to reach a size.
 
 Observation ports and front-ends
 --------------------------------
@@ -182,8 +184,8 @@ when its masked data and masked tag equal the masked value and masked tag
 value. Invert fires on a valid sample that does not match. Rise reports a
 level only on the first of a run of valid samples that have it, and invalid
 cycles do not break the run. Several comparators of one port can hit in the
-same cycle, and every hit is reported. The exact equations are in *Foraker-ELA interface*, section
-Comparators.
+same cycle, and every hit is reported. The exact equations are in *Foraker-ELA
+interface*, section Observation ports and comparators.
 
 Event pipeline
 --------------
@@ -209,11 +211,12 @@ Outbound channels
 Each outbound channel runs a four-phase handshake with a partner in a cluster
 domain. The acknowledge is synchronized by two flops. An idle channel whose
 synchronized acknowledge is low raises ``chan_out_req`` at the edge after it
-fires. A request falls once the synchronized acknowledge is high, and the
-channel is idle again once the synchronized acknowledge is low. An event that
-arrives while the channel cannot start a request is kept as one pending event,
-and later events merge into it. After reset a channel raises no request until
-its acknowledge is low.
+fires. A request falls once the synchronized acknowledge is high. When the
+synchronized acknowledge is low again, the channel is idle, unless it holds a
+pending event or fires in that cycle, in which case it raises the request at
+once. An event that arrives while the channel cannot start a request is kept
+as one pending event, and later events merge into it. After reset a channel
+raises no request until its acknowledge is low.
 
 Inbound channels
 ----------------
@@ -238,6 +241,12 @@ select. The sequencer's decisions for each cycle's sample (write, trigger,
 start) are registered at the same edge as its state, and reach every capture
 unit in the cycle that the sample leaves its delay line.
 
+A START or STOP arrives as a register write. The sequencer registers the
+command at the edge after the request reaches it, and applies it at the
+following edge. In the cycle between, no rule is evaluated and the write
+decision is 0, which costs one sample at each START during a run and at each
+STOP.
+
 Capture
 -------
 
@@ -260,17 +269,22 @@ through the response tree.
 
 The kit's simulation model of the macro ORs a write into the old word. The
 project keeps its own model of ``fakeram_256x128``, which overwrites the word
-on a write and gives unknown read data while ``ce_in`` is low, and names it as
-the macro's model, so every simulation uses the same memory.
+on a write, returns the old word when it is read in the same cycle as a
+write, and gives unknown read data while ``ce_in`` is low. It is named as the
+macro's model, so every simulation uses the same memory.
 
 Timestamp
 ---------
 
-``ela_timestamp`` counts ``clk_la`` cycles in 48 bits and sends a registered
-copy toward each capture unit. The counter runs ahead by the fixed delay of
-the copy, so an entry's timestamp is the count at the edge that captured the
-sample in its port input register. All ports use the same reference, and the
-count wraps at 2^48.
+``ela_timestamp`` counts ``clk_la`` cycles in three 16-bit counters. The carry
+into each upper part is registered a cycle ahead, set in the cycle in which
+all bits below it are ones, so no adder is wider than 16 bits. The count goes
+through a copy register toward each capture unit and a second one inside the
+unit, and a capture unit writes the count that stood four edges after the
+sample's edge 1. The counter is therefore reset to minus 4, so every port
+stores the count at the edge that captured the sample in its port input
+register, and the first edge out of reset counts 1. All ports use the same
+reference, and the count wraps at 2^48.
 
 Register ring node
 ------------------
@@ -281,25 +295,63 @@ or removes a word, and the ring keeps its order and spacing. It decodes the
 packets addressed to its ``NODE_ID``, sends their accesses through the bridge,
 fills the read slots as they pass, and writes a status word into the last
 word of the packet. It acts on a packet only if the run of valid words is as
-long as the header says, and a write commits only after that run has ended.
+long as the header says.
+
+The node answers writes itself. The writes of a packet are issued only after
+its run has ended, and the answers to eight of them could not cross back
+before the status slot leaves the node. The node therefore checks each write
+address against its own copy of the writable register map, and fills the
+status slot in the second stage of its path as soon as the run has ended with
+the right length. Each write word enters the command queue as it arrives.
+After the run, a closing entry commits the packet's writes, or cancels them
+when the run was cut or had the wrong length. The ``clk_la`` side of the
+bridge collects the writes and issues them only on commit, so a cut packet
+writes nothing. Without earlier commands in the queue, eight writes land
+before the status word leaves the node. A write whose address word arrives
+while more than two commands of earlier packets are still queued gets bit 3 in
+its status, since its writes can then land later. Up to two fit in the margin,
+and the read pointer, seen through its synchronizer, can show that many
+already taken entries as queued.
+
+Reads are issued as soon as the address word has arrived, and only reads
+return replies. Each command carries a 2-bit packet number, and each reply
+brings it back. At the output the node fills a slot only from a reply of the
+packet that is passing, waits for the header of the next packet before using
+its replies, and drops the replies of older packets. Data that comes back late
+therefore never fills another packet's slot.
 
 Ring bridge
 -----------
 
 Commands cross from ``clk_ring`` to ``clk_la`` in an asynchronous FIFO with
-Gray-coded pointers, and responses return in a second one. Apart from these
-pointers, the channel acknowledges, the inbound requests and the resets, no
-signal crosses between the clocks.
+Gray-coded pointers, and read replies return in a second one. Both hold 8
+entries. The command pointer steps one entry a ``clk_ring`` cycle, so the
+node writes at most one command a cycle. On the ``clk_la`` side, write
+entries go into eight holding registers until their closing entry arrives,
+and a waiting read is not taken until the committed writes ahead of it have
+been issued, so accesses keep their packet order. A read is taken only while
+the reply FIFO has room for its reply. Apart from these pointers, the channel
+acknowledges, the inbound requests and the resets, no signal crosses between
+the clocks.
 
 Register hub
 ------------
 
 ``ela_regbus`` takes one command at a time from the bridge, fans the request
 out to the units through a pipelined tree, and ORs their responses back
-through a second pipelined tree. Every unit decodes its own address range and
-answers exactly once. The hub answers an address that no unit claims with the
-address-error flag, and issues the next command only after the response to
-the last one.
+through a second pipelined tree. The bridge's command registers are the root
+of the request tree. Every unit decodes its own address range and answers
+exactly once. The hub itself answers the addresses from 0x0540 to 0x7FFF,
+which no unit claims, with the address-error flag.
+
+The request reaches the units two ``clk_la`` edges after the bridge issues it.
+A unit answers at the next edge, and a buffer read, which waits for the macro,
+two edges later than that. The answer reaches the bridge two edges after the
+unit's. Counted from the cycle in which the bridge takes a command from its
+queue to the cycle in which it takes the answer, a round trip is 7 ``clk_la``
+cycles, and 9 for a buffer read. The bridge issues the next command in the
+cycle that the answer arrives, so commands follow each other every 6 cycles,
+or 8 for buffer reads.
 
 Wrappers
 --------
@@ -308,7 +360,8 @@ Wrappers
 ``ICGx1_ASAP7_75t_R``. Every clock gate ORs its domain's synchronized reset
 into its enable, so registers behind a closed gate are reset too, and takes
 ``scan_en`` on its test enable. ``ela_sync`` is a two-flop synchronizer whose
-flops synthesis keeps. ``ela_reset_sync`` is described under Reset synchronizers.
+flops synthesis keeps. ``ela_reset_sync`` is described under Reset
+synchronizers.
 
 Trigger path
 ============
@@ -510,7 +563,7 @@ rounded to a multiple of 2.16 um (eight rows), so each arm holds whole row
 pairs and the pins of the north macros fall on M4 tracks. The figures below
 are the first estimate. The floorplan script repeats the calculation from the
 synthesized area, with 10% growth for repair and tree buffers and with the
-tap cells, so the final outline is among the figures from the first runs.
+tap cells, so the final outline is among the figures from the runs.
 
 .. list-table::
    :header-rows: 1
@@ -859,37 +912,57 @@ and M7. Over the macros, M6 is the only east-west layer, so they take a
 quarter of the room that the buses have there. Over the whole block they take
 6.2% of the signal tracks on M2 to M7.
 
-Figures from the first runs
-===========================
+Figures from the runs
+=====================
 
-These figures are not known until the runs named below have been made. Each
-is entered here with the run that produced it.
+Each figure below is entered with the run that produced it. Layout runs are
+named as in *Layout runs*. A figure marked pending has not been measured
+yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 38 32 30
 
    * - Figure
-     - Run that fills it
+     - Run
      - Value
    * - Cell count at ``CMP_PER_PORT = 8``
-     - first synthesis
-     - pending
+     - synthesis of the RTL at commit 018cd67
+     - 54,232
    * - Chosen ``CMP_PER_PORT``
-     - first synthesis
-     - pending
+     - same synthesis
+     - 8, the maximum
+   * - Standard-cell area before scan
+     - same synthesis
+     - 9,402 um2
    * - Flop count and chain lengths
-     - first synthesis, then scan stitching
+     - synthesis, then scan stitching
      - pending
-   * - Standard-cell area
-     - first synthesis
-     - pending
-   * - Outline and core area from the synthesized area
-     - first floorplan
-     - pending
-   * - Placed area and utilization over the L
-     - first placement
-     - pending
+   * - Outline and core area
+     - layout run r8
+     - 388.8 by 194.4 um, arms 97.2 um thick, 56,687 um2 of L-shaped core
+   * -
+     - layout run r11
+     - 393.12 by 196.56 um, arms 98.28 um thick, 57,954 um2 of L-shaped
+       core
+   * - Cells in the routed block, without taps and fill
+     - layout run r8
+     - 63,971
+   * -
+     - layout run r11
+     - 66,157
+   * - Standard-cell area of the routed block, and macro area
+     - layout run r8
+     - 12,039 um2, and 22,472 um2
+   * -
+     - layout run r11
+     - 12,210 um2, and 22,472 um2
+   * - Utilization over the L
+     - layout run r8
+     - 61.4%
+   * -
+     - layout run r11
+     - 59.1%
    * - Region densities
      - first placement
      - pending

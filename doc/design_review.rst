@@ -6,7 +6,7 @@ The specification was reviewed against the block's requirements before
 design work began. Each finding is a concrete case that broke the first
 version, and the specification now carries the fix. A second reading of the
 reset design added DR-13 and DR-14. Runs named ``test=...`` are runs of the
-top-level testbench.
+top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,9 @@ top-level testbench.
      - The matrix feeds the request registers with no output register of its
        own, so the request loads at edge 5 and one edge is left in reserve.
        The count is defined pin to pin.
-     - ``test=latency`` over every port, comparator and channel, with the
-       goal on ``FIGURE trigger_latency_cycles``, and the expected edges of
+     - ``test=latency``, which checks edge 5 for every port, comparator and
+       channel and for an inbound request, and reports ``FIGURE
+       trigger_latency_cycles``, and the expected request edges of
        ``test=cases``
    * - DR-2
      - The kit's macro model ORs a write into the old word. After a wrap,
@@ -36,7 +37,8 @@ top-level testbench.
        write, unknown data with ``ce_in`` low) and names it as the macro's
        model in every simulation.
      - ``test=wrap``, which wraps every buffer and reads back entries written
-       after the wrap
+       after the wrap, and the capture cases of ``test=cases``, which wrap a
+       buffer and read it back
    * - DR-3
      - A partner acknowledged 120 ns after a request, and ``rst_la_n`` was low
        for 80 ns in between. The reset withdrew the request, a new request
@@ -49,8 +51,10 @@ top-level testbench.
        inside the reset. After reset a channel raises no request until its
        acknowledge is low. Holding the request through reset was rejected,
        because the four-state simulation would find it unknown.
-     - ``test=handshake`` with a partner at the bound and a reset in every
-       phase, ``test=reset_min``, and the proof that outside reset a request
+     - ``test=handshake``, with partners at the 100 ns bound, ``rst_la_n``
+       in every phase of the handshake and an acknowledge held high across a
+       reset, ``test=reset_min``, and the formal proof of the outbound
+       handshake (``make formal``), which shows that outside reset a request
        falls only after its acknowledge has risen
    * - DR-4
      - ``rst_ring_n`` released in the middle of a packet, or asserted while
@@ -60,24 +64,31 @@ top-level testbench.
      - Packets are separated by a cycle with valid low. A node acts only on a
        run whose length matches its header, and after its own reset it
        ignores words until it has seen valid low.
-     - ``test=ring``, with the reset asserted and released at every word of a
-       write and a read packet, then a check that no register changed and
-       that the next packet works
+     - ``test=ring``, which asserts ``rst_ring_n`` at every word of a write
+       and a read packet and releases it at every word of the next, then
+       checks that no register changed and that the next packet works, and
+       ``test=reset_ring``, which resets the ring alone with packets in
+       flight
    * - DR-5
      - A configuration bank behind a clock gate enabled only by its write
        strobe got no edge in reset. From a random start a comparator fired
        and ``chan_out_req`` rose with nothing programmed.
      - high
      - Every clock gate ORs its domain's synchronized reset into its enable.
-     - The four-state simulation, and sign-off's gate-level runs from random
-       starts
+     - The four-state simulation of the RTL and the netlist,
+       ``test=reset_min``, which starts from random register contents and
+       checks the configuration and a trigger after the first reset, and
+       sign-off's gate-level runs from random starts
    * - DR-6
      - With a stop 600 cycles after the trigger and a valid sample every
        cycle, entry T was overwritten by entry T + 512, and the trigger index
        named the wrong sample.
      - medium
      - A per-port status bit says that the trigger entry was overwritten.
-     - ``test=wrap`` with 511, 512 and 1,000 entries after the trigger
+     - ``test=wrap``, with 0, 1, 300, 511, 512, 513 and 1,000 entries after
+       the trigger and one port without a sample in the trigger cycle, the
+       capture cases of ``test=cases``, and the formal proof of the capture
+       pointers (``make formal``)
    * - DR-7
      - With both macro rows against the outer edges, every port's 129-bit
        write bus had to pass the corridor, about 1,190 wires against at most
@@ -86,8 +97,9 @@ top-level testbench.
      - The timestamp is added at the writer, which cuts each bus to 81 bits,
        and each bus crosses the macros on M6 in its own band. Only ports 2
        and 3, the events and the register tree use the corridor.
-     - Global-route congestion of the first placement, with no overflow, and
-       the corridor and band usage recorded in runs/ (first routed run)
+     - Global route of every layout run from r1 to r11, each with no
+       overflow, and the M6 and M7 usage of the corridor and the macro rows
+       recorded for r6
    * - DR-8
      - Eight front-ends with their delay lines in a 60 um strip came to 73%
        before padding and 83 to 95% after scan and repair growth, while the
@@ -96,8 +108,8 @@ top-level testbench.
      - The delay line and entry assembly moved into each pair's channel, two
        pairs went to the top arm and six to the bottom arm, and the central
        region shrank to about 60 um.
-     - The floorplan check, which reports the density of each region after
-       placement, recorded in runs/ (first routed run)
+     - The floorplan check (``make check-floorplan``), which reports the
+       density of each region after placement, recorded for r6
    * - DR-9
      - The macro's typical-only hold of 50 ps, derated to 55 ps, applies at
        FF, where a clock to output of 33 to 48 ps needs about five buffers on
@@ -106,9 +118,10 @@ top-level testbench.
      - medium
      - The macro inputs are launched from falling-edge registers, and the two
        macros of a pair share their write-data and address registers.
-     - Hold at FF after the clock tree with no hold buffer on a macro input,
-       and the placed cell count (first routed run), then sign-off's slack
-       check
+     - Hold at FF after the clock tree with every macro input driven
+       straight from its falling-edge register (recorded for r6), the
+       placed cell count of r8 (*Foraker-ELA specification*, section
+       Figures from the runs), and sign-off's slack check
    * - DR-10
      - A 0.16 um M6 strap between reserved tracks left only 0.032 um to a wire
        on the reserved track, where a wide wire needs 0.072 um. The block
@@ -117,16 +130,17 @@ top-level testbench.
      - medium
      - M6 and M7 carry only minimum-width wires and via landings on free
        tracks. The clock's non-default rule widens spacing there, not width.
-     - DRC of a copy of the final layout with a minimum-width wire on every
-       reserved track, which must add no violation, beside the rule report
-       (sign-off run)
+     - The reserved-track DRC (``make reserved-track-drc``), a DRC of a copy
+       of the final layout with a minimum-width wire on every reserved track,
+       which must add no violation, and the rule report, both in the
+       project's own checks of the sign-off run
    * - DR-11
      - About 20,000 flops do not fit in 16 chains of at most 1,100.
      - low
      - Twenty ``clk_la`` chains and one ``clk_ring`` chain, set from the
        first synthesis count, with falling-edge flops first in their chains.
-     - The scan shift simulation through every chain, and the floorplan
-       check of the chains
+     - The scan shift simulation through every chain (``make scan-sim``),
+       and the floorplan check of the chains
    * - DR-12
      - The west-edge input registers and the south-edge request registers
        lie at different distances from the clock root. A tree whose insertion
@@ -135,8 +149,9 @@ top-level testbench.
      - low
      - The tree balances all port registers against each other, not only
        within the global skew.
-     - Sign-off's clocks check, and the project's skew script, which lists
-       the arrival at every port register (sign-off run)
+     - Sign-off's clocks check, and the block figures (``make
+       block-figures``), which list the arrival at every port register. In
+       r6 the 600 port registers lay within 10.0 ps of their mean.
    * - DR-13
      - Reset synchronizer partial clear during a ring-only reset. With the
        reset driving the logic straight from the asynchronous stages, a clear
@@ -148,10 +163,17 @@ top-level testbench.
        by two ordinary flops in the destination clock, and every synchronous
        reset and clock-gate enable is driven from the last one. Both edges of
        the reset that the logic sees are then synchronous and timed.
-     - ``test=reset_ring`` and ``test=reset_cross``, with the reset in every
-       cycle of a command crossing and a check that no register changed,
-       the four-state simulation, and sign-off's crossings and slack checks
-       on the reset paths
+     - * the two retiming flops of every reset synchronizer
+       * the synthesis summary, which lists the asynchronous-set flops (the
+         first two stages of each reset synchronizer) and fails on any other
+         register without a scan twin
+       * sign-off's slack checks, which time the reset tree from the last
+         retiming flop as ordinary paths, and its crossing check
+       * ``test=reset_ring``, which checks that the configuration is
+         unchanged after a ring-only reset
+       * ``test=reset_cross``, which places the resets in every cycle of a
+         command crossing and checks that the register holds its old or its
+         new value
    * - DR-14
      - A packet tail forwarded after a ring reset. A node that ignored words
        after its reset but still passed them on sent the tail of a cut
@@ -160,6 +182,7 @@ top-level testbench.
      - medium
      - After its own reset the node discards incoming words and holds
        ``ring_out_valid`` low until it has sampled ``ring_in_valid`` low.
-     - ``test=ring`` and ``test=reset_ring``, which release the reset at
-       every word of a packet and check that no word of its tail leaves
-       ``ring_out``
+     - ``test=ring``, which releases ``rst_ring_n`` at every word of a packet
+       whose tail is itself a well-formed write, and ``test=reset_ring``. The
+       testbench's ring agent fails any run in which the tail of a packet
+       leaves ``ring_out``.

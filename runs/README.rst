@@ -19,9 +19,16 @@ r5    final         +13.6     0         +6.9      0         168     12,039      
 r6    final         +38.7     0         +5.3      0         168     12,080       `r6 <r6_routed.rst>`_
 r7    final         +43.8     0         +2.8      0         168     12,028       `r7 <r7_clock_layers.rst>`_
 r8    final         +45.6     0         +6.1      0         168     12,039       `r7 <r7_clock_layers.rst>`_
+r9    final         +40.9     0         +7.4      0         162     12,158       `r9 <r9_port_buffers.rst>`_
+r10   final         +18.5     0         +8.4      0         162     12,009       `r10 <r10_notch_pins.rst>`_
+r11   final         +24.3     0         +4.9      0         162     12,210       `r11 <r11_decks.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
-The router's 168 markers lie between the pins on the notch edges and the notch
-itself (see r6). Timing of r3 was read without wires and is left out. From r8
-on, the rule report counts no violation of the three manufacturability rules
-on the routed block.
+Up to r8 the router ended with 168 markers: 162 between the pins on the notch
+edges and the notch itself, and 6 between back-to-back SRAMs. From r9 on the
+SRAM pairs keep a gap, and only the 162 at the notch remain, which the
+router alone reports (see r10). Timing of r3 was read without wires and is
+left out. From r8 on, the rule report counts no violation of the three
+manufacturability rules on the routed block. From r9 on, make final also
+writes final.gds. The RTL and constraints changed between r10 and r11, so
+their slacks are not compared.

@@ -235,7 +235,7 @@ module ela_ring_agent
       run_start = t;
     end else if (!next_valid && in_run) begin
       in_run = 0;
-      analyse_at.push_back(t + DELAY);
+      analyse_at.push_back(t + DELAY - 1);
       analyse_start.push_back(run_start);
       analyse_length.push_back(t - run_start);
     end

@@ -201,14 +201,26 @@
           case_fail(name, line_number, {"cannot read: ", line});
           continue;
         end
+        // Read the entry in one packet, and word by word if that one comes back late
         bad = 0;
-        for (int w = 0; w < 8; w++) begin
-          case_access(0, buf_addr(p, e, w), '0, v, st, whole);
-          if (!whole || st != ST_DONE) begin
-            case_fail(name, line_number, $sformatf("entry %0d of port %0d word %0d: status %h", e, p, w, st));
-            bad = 1;
+        begin
+          ring_packet pkt;
+          pkt = post_read(buf_addr(p, e, 0), 8);
+          ring.wait_done(pkt);
+          if (pkt.outcome == FULL && check.packet_status(pkt) == ST_DONE) begin
+            got = check.entry_from(pkt);
+          end else begin
+            late_reads++;
+            ring_cycles(24);
+            for (int w = 0; w < 8; w++) begin
+              case_access(0, buf_addr(p, e, w), '0, v, st, whole);
+              if (!whole || st != ST_DONE) begin
+                case_fail(name, line_number, $sformatf("entry %0d of port %0d word %0d: status %h", e, p, w, st));
+                bad = 1;
+              end
+              got[16*w +: 16] = v;
+            end
           end
-          got[16*w +: 16] = v;
         end
         if (bad) continue;
         if (got[127:64] != data || got[63:56] != tag || got[55:48] != hits)

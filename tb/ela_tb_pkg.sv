@@ -516,20 +516,22 @@ package ela_tb_pkg;
       return expect_status;
     endfunction
     // Judge a write's status; returns 1 when it answered late
-    function bit write_result(ring_packet pkt, logic [15:0] a, int n, logic [15:0] expect_status);
+    // Bit 3 is allowed on a write of several words, and on any write queued behind earlier packets
+    function bit write_result(ring_packet pkt, logic [15:0] a, int n, logic [15:0] expect_status, bit queued = 0);
       logic [15:0] st;
       if (pkt.outcome != FULL) begin
         fail($sformatf("write of %h: packet did not come back whole", a));
         return 0;
       end
       st = packet_status(pkt);
-      if (n > 1 && n <= 8 && st == (expect_status | ST_NOT_READY)) begin
+      if ((queued || n > 1) && n <= 8 && st == (expect_status | ST_NOT_READY)) begin
         late_writes++;
         return 1;
       end
       if (st != expect_status) fail($sformatf("write of %h (%0d words): status %h, expected %h", a, n, st, expect_status));
       return 0;
     endfunction
+
     // Compare read data and status with the mirror
     function void read_result(ring_packet pkt, logic [15:0] a, int n);
       logic [15:0] expect_status, v, st, care;

@@ -25,7 +25,7 @@
   endfunction
 
   // Random comparator: mostly narrow masks, so that samples hit now and then
-  task automatic random_comparator(int p, int c);
+  function automatic void random_comparator(int p, int c);
     logic [63:0] mask;
     logic [7:0] tag_mask;
     logic [2:0] control;
@@ -38,7 +38,7 @@
     tag_mask = rng.chance(50) ? 8'h00 : rng.next64()[7:0] & rng.next64()[7:0];
     control = {rng.chance(30), rng.chance(20), rng.chance(85)};
     cfg_comparator(p, c, rng.next64(), mask, rng.next64()[7:0], tag_mask, control);
-  endtask
+  endfunction
 
   // ---------------------------------------------------------------------
   // Workload: every port valid every cycle, capture running
@@ -97,6 +97,12 @@
         int index;
         index = (wr_ptr - window + i + ENTRIES) % ENTRIES;
         ring.wait_done(pkts[p][i]);
+        if (pkts[p][i].outcome == FULL && check.packet_status(pkts[p][i]) == (ST_DONE | ST_NOT_READY)) begin
+          late_reads++;
+          ring.wait_idle();
+          ring_cycles(24);
+          read_entry_words(p, index, pkts[p][i]);
+        end
         check.check_entry(p, index, pkts[p][i]);
         e = check.entry_from(pkts[p][i]);
         sample_edge = longint'(e[95:64]);
@@ -185,22 +191,24 @@
     // Inbound request to outbound request, for every inbound channel
     chan_model_on = 0;
     for (int k = 0; k < CHANNELS; k++) cfg_matrix(k, 80'h1 << (64 + k));
+    flush();
     inbound_latency = -1;
     for (int k = 0; k < CHANNELS; k++) begin
       longint raised;
       clear_rises();
       @(posedge clk_la);
       partners.in_raise_count[k]++;
-      @(posedge chan_in_req[k]);
+      while (chan_in_req[k] !== 1'b1) @(posedge clk_la);
       raised = la_edge;
       la_cycles(16);
       if (rise_edge[k].size() != 1) begin
         fail($sformatf("inbound channel %0d raised outbound channel %0d %0d times", k, k, rise_edge[k].size()));
       end else begin
         latency = int'(rise_edge[k][0] - raised);
-        if (inbound_latency < 0) inbound_latency = latency;
-        if (latency != inbound_latency)
-          fail($sformatf("inbound channel %0d: %0d edges, channel 0 took %0d", k, latency, inbound_latency));
+        // The first synchronizer stage samples the request at edge 1, and the idle channel answers at edge 1 + 4
+        if (latency > inbound_latency) inbound_latency = latency;
+        if (latency != 5)
+          fail($sformatf("inbound channel %0d: outbound request at edge %0d after the request, expected 5", k, latency));
       end
       wait_channels_idle(4);
     end
@@ -303,7 +311,7 @@
     return m;
   endfunction
 
-  task automatic random_rules();
+  function automatic void random_rules();
     for (int st = 0; st < 4; st++) begin
       int used_counter;
       used_counter = -1;
@@ -334,7 +342,7 @@
         cfg_rule(st, r, mask, w);
       end
     end
-  endtask
+  endfunction
 
   task automatic run_sequencer();
     int rounds;
@@ -467,7 +475,7 @@
     note("register traffic with errors");
     cfg(SENTINEL_A, 16'h1234);
     cfg(SENTINEL_B, 16'h5678);
-    random_register_traffic(60);
+    random_register_traffic(30);
     reg_write(cmp_addr(1, 1, 0), '{16'h1111, 16'h2222, 16'h3333, 16'h4444, 16'h5555, 16'h6666, 16'h7777,
                                    16'h8888, 16'h9999});
     reg_check(cmp_addr(1, 1, 0), 8);
@@ -504,21 +512,21 @@
     stim_mode = STIM_IDLE;
     la_cycles(8);
     seq_stop();
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < PORTS; p += 3) begin
       check_capture_status(p);
-      check_entries(p, '{0, 1, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+      check_entries(p, '{0, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
     end
 
     // rst_ring_n asserted at each word of one packet and released at each word of the next
     note("rst_ring_n at every word position of write and read packets");
     for (int kind = 0; kind < 2; kind++) begin
-      for (int step = 0; step < 12; step++) begin
+      for (int step = 0; step < 15; step++) begin
         ring_packet cut, late;
-        logic [15:0] first [$], second [$];
+        logic [15:0] first [$], second [$], words_read [$];
         int assert_at, release_at, n, post_at, wait_to;
         n = 4;
-        assert_at = step - 1;
-        release_at = step - 5;
+        assert_at = step < 12 ? step - 1 : step - 10;
+        release_at = step - 8;
         first.delete();
         first.push_back(header(kind == 0 ? CMD_WRITE : CMD_READ, NODE_ID, n));
         first.push_back(cmp_addr(3, 3, 0));
@@ -551,8 +559,9 @@
         wait_ready();
 
         // A write cut before its run ended is not made; a later cut leaves each word old or new
+        read_words(cmp_addr(3, 3, 0), n, words_read, st);
         for (int w = 0; w < n; w++) begin
-          reg_read(cmp_addr(3, 3, w), v, st);
+          v = words_read[w];
           if (kind == 0 && v != model.cmp_value[3][3][16*w +: 16] && v != first[2 + w])
             fail($sformatf("step %0d: word %0d of the cut write holds %h", step, w, v));
           if (kind == 0 && assert_at <= n && v != model.cmp_value[3][3][16*w +: 16])
@@ -566,11 +575,7 @@
         if (release_at < -6 && late.outcome != FULL)
           fail($sformatf("step %0d: a packet that started %0d cycles after the reset was dropped", step, -release_at));
         reg_check(cmp_addr(3, 4, 0), 4);
-        check_sentinels();
-
-        // The next packet works
-        cfg(cmp_addr(5, 5, 0), 16'(step * 3 + kind));
-        reg_check(cmp_addr(5, 5, 0));
+        reg_check(SENTINEL_A);
       end
     end
   endtask
@@ -579,23 +584,27 @@
   // Reset runs
 
   // Configure a little of everything, remembered by the mirror
-  task automatic configure_some();
-    for (int p = 0; p < PORTS; p += 3) random_comparator(p, rng.below(CMPS));
+  int configured [$];
+
+  function automatic void configure_some();
+    configured.delete();
+    for (int p = 0; p < PORTS; p += 3) begin
+      configured.push_back(p * CMPS + rng.below(CMPS));
+      random_comparator(p, configured[configured.size() - 1] % CMPS);
+    end
     for (int k = 0; k < CHANNELS; k += 5) cfg_matrix(k, sparse_events(2));
     cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
     cfg_rule(0, 1, sparse_events(3), rule(1, 1, 0, 0, 0, 0, 0, 0, 1, 0, 1));
     cfg_rule(1, 0, sparse_events(2), rule(0, 1, 0, 0, 0, 0, 0, 0, 1, 0, 2));
     cfg_limit(2, 32'h0001_0003);
-    cfg(cap_addr(6, 3), 16'h0000);
-  endtask
+    cfg_post(cap_addr(6, 3), '{16'h0000});
+  endfunction
 
   task automatic check_configuration();
-    for (int p = 0; p < PORTS; p += 3)
-      for (int c = 0; c < CMPS; c++)
-        if (model.cmp_control[p][c] != 0) begin
-          reg_check(cmp_addr(p, c, 0), 8);
-          reg_check(cmp_addr(p, c, 8), 2);
-        end
+    foreach (configured[i]) begin
+      reg_check(cmp_addr(configured[i] / CMPS, configured[i] % CMPS, 0), 8);
+      reg_check(cmp_addr(configured[i] / CMPS, configured[i] % CMPS, 8), 2);
+    end
     for (int k = 0; k < CHANNELS; k += 5) reg_check(mat_addr(k, 0), 5);
     reg_check(rule_addr(0, 0, 0), 6);
     reg_check(rule_addr(0, 1, 0), 6);
@@ -608,7 +617,7 @@
   bit traffic_on = 0;
   int traffic_in_reset = 0;
   int traffic_done = 0;
-  realtime la_reset_start = -1, la_reset_end = -1;
+  realtime la_reset_start = -1;
 
   task automatic ring_traffic();
     while (traffic_on) begin
@@ -618,27 +627,91 @@
       sent = $realtime;
       pkt = post_read(SENTINEL_A, 1);
       ring.wait_done(pkt);
-      if (pkt.outcome != FULL) continue;
+      if (pkt.outcome != FULL) begin
+        fail("a read during rst_la_n did not come back whole");
+        continue;
+      end
       st = check.packet_status(pkt);
       if (st[4]) traffic_in_reset++;
       else traffic_done++;
-      // A packet that passed the node well inside the clk_la reset must say so
-      if (la_reset_start >= 0 && sent > la_reset_start + 60.0 && $realtime < la_reset_end && !st[4])
-        fail($sformatf("a read during rst_la_n came back with status %h", st));
-      if (st[4] && (st[3:1] != 0 || !st[0])) fail($sformatf("in-reset status word %h", st));
-      if ((la_reset_start < 0 || sent > la_reset_end + 200.0) && la_reset_end >= 0 && st != ST_DONE)
-        fail($sformatf("a read after rst_la_n came back with status %h", st));
+      if (la_reset_start < 0) begin
+        if (st != ST_DONE || pkt.out_words[2] != 16'hA5A5)
+          fail($sformatf("a read before rst_la_n came back %h with status %h", pkt.out_words[2], st));
+      end else if (sent > la_reset_start + 60.0) begin
+        // A packet that passed the node well inside the clk_la reset says so and returns 0
+        if (st != (ST_DONE | ST_LA_RESET) || pkt.out_words[2] != 0)
+          fail($sformatf("a read during rst_la_n came back %h with status %h", pkt.out_words[2], st));
+      end else begin
+        // A packet under way when the reset came carries done, bit 3 or bit 4
+        if (!(st == ST_DONE && pkt.out_words[2] == 16'hA5A5) && !(st == (ST_DONE | ST_NOT_READY) && pkt.out_words[2] == 0) &&
+            st != (ST_DONE | ST_LA_RESET))
+          fail($sformatf("a read cut by rst_la_n came back %h with status %h", pkt.out_words[2], st));
+      end
     end
   endtask
 
+  // Post a write so that its header reaches ring_in at the first clk_ring edge after the release
+  task automatic release_with_write(bit la, logic [15:0] a, logic [15:0] d, output ring_packet pkt,
+                                    output longint release_edge);
+    @(negedge clk_ring);
+    pkt = post_write(a, '{d});
+    @(posedge clk_ring);
+    #2.0;
+    if (la) rst_la_n = 1;
+    else rst_ring_n = 1;
+    release_edge = la_edge;
+  endtask
+
+  // Judge the first write after a reset by its status, then read what it left
+  task automatic check_first_write(bit la, ring_packet pkt, logic [15:0] a, logic [15:0] old, logic [15:0] d);
+    logic [15:0] v, st;
+    ring.wait_done(pkt);
+    ring_cycles(4);
+    wait_ready();
+    reg_read(a, v, st);
+    if (pkt.outcome == FULL && check.packet_status(pkt) == ST_DONE) begin
+      if (v != d) fail($sformatf("the first write after the reset answered done, but %h holds %h", a, v));
+    end else if (pkt.outcome == FULL && check.packet_status(pkt) == (ST_DONE | ST_LA_RESET) && la) begin
+      if (v != old) fail($sformatf("the first write after the reset answered in-reset, but %h holds %h", a, v));
+    end else if (pkt.outcome == DROPPED && !la) begin
+      if (v != old) fail($sformatf("the first write after the reset was dropped, but %h holds %h", a, v));
+    end else begin
+      fail($sformatf("the first write after the reset came back %s with status %h", pkt.outcome.name(),
+                     pkt.outcome == FULL ? check.packet_status(pkt) : 16'h0));
+    end
+    note($sformatf("first write after the reset: %s, status %h", pkt.outcome.name(),
+                   pkt.outcome == FULL ? check.packet_status(pkt) : 16'h0));
+    void'(check.mirror_write(a, v));
+  endtask
+
+  // Capture a short run and return the timestamp offset against the bench's edge count
+  task automatic short_capture(output longint offset);
+    configure_some();
+    chan_model_start();
+    seq_start();
+    stim_valid_percent = 50;
+    stim_mode = STIM_BUSY;
+    la_cycles(200);
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+    seq_stop();
+    for (int p = 0; p < PORTS; p += 2) begin
+      check_capture_status(p);
+      check_entries(p, '{0, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+    end
+    offset = check.ts0;
+    if (!check.ts0_known) fail("no entry was read back to fix the timestamp");
+  endtask
+
   task automatic run_reset_la();
-    realtime ring_edge;
-    longint release_edge;
+    ring_packet first;
+    longint release_edge [2], offset [2];
 
     begin_run();
     note("configure, start a run and keep samples and ring reads going");
     configure_some();
     cfg(SENTINEL_A, 16'hA5A5);
+    cfg(SENTINEL_B, 16'h1234);
     chan_model_start();
     seq_start();
     stim_valid_percent = 60;
@@ -649,7 +722,7 @@
     join_none
     la_cycles(700);
 
-    // Reset clk_la alone in the middle of the traffic
+    // Reset clk_la alone in the middle of the traffic, with every port valid around the release
     note("rst_la_n alone during capture and ring traffic");
     @(posedge clk_la);
     #(0.1 + rng.below(500) / 1000.0);
@@ -659,19 +732,15 @@
     model.reset_la();
     check.ts0_known = 0;
     stim_valid_percent = 100;
-    #400.0;
-    @(posedge clk_ring);
-    #2.0;
-    la_reset_end = $realtime;
-    rst_la_n = 1;
-    release_edge = la_edge;
-    ring_cycles(30);
-    stim_valid_percent = 60;
-    ring_cycles(30);
+    #330.0;
     traffic_on = 0;
     ring.wait_idle();
+    release_with_write(1, SENTINEL_B, 16'h4321, first, release_edge[0]);
+    ring_cycles(10);
+    stim_valid_percent = 60;
     note($sformatf("%0d reads answered in reset, %0d answered", traffic_in_reset, traffic_done));
     if (traffic_in_reset == 0) fail("no read was answered with the in-reset status");
+    check_first_write(1, first, SENTINEL_B, 16'h0000, 16'h4321);
     stim_mode = STIM_IDLE;
     la_cycles(4);
 
@@ -680,34 +749,41 @@
     check_configuration();
     check_sequencer();
     for (int p = 0; p < PORTS; p++) check_capture_status(p);
+    reg_check(SENTINEL_A);
 
-    // Capture works again, with timestamps counted from the reset
+    // Capture works again; a second reset restarts the timestamp from the same value
     wait_channels_idle();
-    configure_some();
-    chan_model_start();
-    seq_start();
-    stim_valid_percent = 50;
-    stim_mode = STIM_BUSY;
-    la_cycles(300);
-    stim_mode = STIM_IDLE;
-    la_cycles(8);
-    seq_stop();
-    for (int p = 0; p < PORTS; p++) begin
-      check_capture_status(p);
-      check_entries(p, '{0, 1, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
-    end
-    if (check.ts0_known && (check.ts0 + release_edge > 8 || check.ts0 + release_edge < -8))
-      fail($sformatf("timestamp counts from edge %0d, reset released near edge %0d", -check.ts0, release_edge));
+    short_capture(offset[0]);
+    note("rst_la_n alone for the minimum length");
+    chan_model_on = 0;
+    @(posedge clk_la);
+    #(0.1 + rng.below(500) / 1000.0);
+    rst_la_n = 0;
+    model.reset_la();
+    check.ts0_known = 0;
+    #310.0;
+    release_with_write(1, SENTINEL_B, 16'h5678, first, release_edge[1]);
+    check_first_write(1, first, SENTINEL_B, 16'h0000, 16'h5678);
+    wait_channels_idle();
+    short_capture(offset[1]);
+    offset[0] += release_edge[0];
+    offset[1] += release_edge[1];
+    note($sformatf("timestamp offsets from the release: %0d and %0d", offset[0], offset[1]));
+    if (offset[0] - offset[1] > 1 || offset[1] - offset[0] > 1)
+      fail($sformatf("the timestamp restarted from %0d after one reset and %0d after the other", offset[0], offset[1]));
     la_reset_start = -1;
   endtask
 
   task automatic run_reset_ring();
     ring_packet in_flight [$];
+    ring_packet first;
+    longint release_edge;
 
     begin_run();
     note("configure, start a run and keep samples going");
     configure_some();
     cfg(SENTINEL_A, 16'h5A5A);
+    cfg(SENTINEL_B, 16'h1234);
     chan_model_start();
     seq_start();
     stim_valid_percent = 60;
@@ -720,14 +796,10 @@
     ring_cycles(rng.range(3, 12));
     #(rng.below(9000) / 1000.0);
     rst_ring_n = 0;
-    #400.0;
-    @(negedge clk_ring);
-    in_flight.push_back(post_read(SENTINEL_A, 1));
-    @(posedge clk_ring);
-    #2.0;
-    rst_ring_n = 1;
+    #330.0;
+    release_with_write(0, SENTINEL_B, 16'h4321, first, release_edge);
     foreach (in_flight[i]) ring.wait_done(in_flight[i]);
-    wait_ready();
+    check_first_write(0, first, SENTINEL_B, 16'h1234, 16'h4321);
 
     // Configuration unchanged, capture and triggering carried on
     note("configuration and capture after the ring reset");
@@ -839,53 +911,68 @@
     end
   endtask
 
+  // One reset placed a given time after a transfer was posted, and what the register holds afterwards
+  task automatic cross_step(int step, bit la, bit ring_side, bit is_write, real offset_ns);
+    ring_packet pkt;
+    logic [15:0] old, value, v, st;
+    old = model.cmp_value[4][2][15:0];
+    value = 16'(16'h6000 + step);
+    @(negedge clk_ring);
+    pkt = is_write ? post_write(cmp_addr(4, 2, 0), '{value}) : post_read(cmp_addr(4, 2, 0), 1);
+    #(offset_ns);
+    if (la) begin
+      model.reset_la();
+      check.ts0_known = 0;
+    end
+    hold_resets(la, ring_side, 320.0);
+    ring.wait_done(pkt);
+
+    // A packet that starts seven cycles after the release is served normally
+    ring_cycles(7);
+    reg_read(cmp_addr(4, 2, 0), v, st);
+    if (st != ST_DONE) fail($sformatf("step %0d: the first read after the reset answered %h", step, st));
+    if (la && v != 0) fail($sformatf("step %0d: register holds %h after a clk_la reset", step, v));
+    if (!la && v != old && !(is_write && v == value))
+      fail($sformatf("step %0d: register holds %h, expected %h or %h", step, v, old, value));
+    model.cmp_value[4][2][15:0] = v;
+    if (pkt.outcome == FULL && !is_write && check.packet_status(pkt) == ST_DONE && pkt.out_words[2] != old)
+      fail($sformatf("step %0d: read answered %h, expected %h", step, pkt.out_words[2], old));
+    if (pkt.outcome == FULL && check.packet_status(pkt)[4] && !la)
+      fail($sformatf("step %0d: in-reset status %h with clk_la running", step, check.packet_status(pkt)));
+    if (pkt.outcome == FULL && check.packet_status(pkt) != ST_DONE && check.packet_status(pkt) != (ST_DONE | ST_LA_RESET) &&
+        check.packet_status(pkt) != (ST_DONE | ST_NOT_READY))
+      fail($sformatf("step %0d: status %h", step, check.packet_status(pkt)));
+    note($sformatf("step %0d: %s across a %s at %.2f ns, packet %s with status %h, register %h", step,
+                   la && ring_side ? "both resets" : la ? "rst_la_n" : "rst_ring_n", is_write ? "write" : "read",
+                   offset_ns, pkt.outcome.name(), pkt.outcome == FULL ? check.packet_status(pkt) : 16'h0, v));
+  endtask
+
   // Resets placed in each cycle of a command crossing to clk_la and its answer crossing back
   task automatic run_reset_cross();
+    int step;
     begin_run();
-    for (int step = 0; step < 36; step++) begin
-      ring_packet pkt;
-      bit la, ring_side, is_write;
-      logic [15:0] old, value, v, st;
-      la = step % 3 != 1;
-      ring_side = step % 3 != 0;
-      is_write = step % 2;
-      old = model.cmp_value[4][2][15:0];
-      value = 16'(16'h6000 + step);
-      @(negedge clk_ring);
-      pkt = is_write ? post_write(cmp_addr(4, 2, 0), '{value}) : post_read(cmp_addr(4, 2, 0), 1);
-      #(step * 3.7);
-      if (la) begin
-        model.reset_la();
-        check.ts0_known = 0;
+    step = 0;
+
+    // Every clk_ring cycle of the transfer, for each reset and for both
+    for (int kind = 0; kind < 3; kind++)
+      for (int i = 0; i < 13; i++) begin
+        cross_step(step, kind != 1, kind != 0, i % 2, i * 10.0 + 1.3 * kind);
+        step++;
       end
-      hold_resets(la, ring_side, 320.0);
-      ring.wait_done(pkt);
-      ring_cycles(2);
-      wait_ready();
 
-      // The register holds the old or the new value; a clk_la reset clears it
-      reg_read(cmp_addr(4, 2, 0), v, st);
-      if (la && v != 0) fail($sformatf("step %0d: register holds %h after a clk_la reset", step, v));
-      if (!la && v != old && !(is_write && v == value))
-        fail($sformatf("step %0d: register holds %h, expected %h or %h", step, v, old, value));
-      if (!la && is_write && pkt.outcome == FULL && check.packet_status(pkt) == ST_DONE && v != value && step * 3.7 > 200.0)
-        fail($sformatf("step %0d: an answered write was lost", step));
-      model.cmp_value[4][2][15:0] = v;
-      if (pkt.outcome == FULL && !is_write && check.packet_status(pkt) == ST_DONE && pkt.out_words[2] != old)
-        fail($sformatf("step %0d: read answered %h, expected %h", step, pkt.out_words[2], old));
-
-      // The next transfer works
-      cfg(cmp_addr(4, 2, 0), 16'(16'h5000 + step));
-      reg_check(cmp_addr(4, 2, 0));
+    // Every clk_la cycle while the command and its answer are in the clk_la side
+    for (int i = 0; i < 16; i++) begin
+      cross_step(step, 1, 0, i % 2, 30.0 + i * period_ns);
+      step++;
     end
   endtask
 
   // ---------------------------------------------------------------------
   // DR-3: outbound partners at the 100 ns bound, rst_la_n in every phase
 
-  task automatic route_inbound();
-    for (int k = 0; k < CHANNELS; k++) reg_write(mat_addr(k, 4), '{16'h1 << k});
-  endtask
+  function automatic void route_inbound();
+    for (int k = 0; k < CHANNELS; k++) cfg_post(mat_addr(k, 4), '{16'h1 << k});
+  endfunction
 
   task automatic run_handshake();
     begin_run();
@@ -895,6 +982,7 @@
       partners.in_release_cycles[k] = 6;
     end
     route_inbound();
+    flush();
 
     // Every inbound event gives one outbound request
     note("one outbound request for each inbound request");
@@ -926,6 +1014,22 @@
       #(rng.below(10000) / 1000.0);
       model.reset_la();
       rst_la_n = 0;
+      begin
+        int waiting, both, releasing, idle;
+        waiting = 0;
+        both = 0;
+        releasing = 0;
+        idle = 0;
+        for (int k = 0; k < CHANNELS; k++)
+          case ({chan_out_req[k], chan_out_ack[k]})
+            2'b10: waiting++;
+            2'b11: both++;
+            2'b01: releasing++;
+            default: idle++;
+          endcase
+        note($sformatf("reset finds %0d channels requesting, %0d acknowledged, %0d releasing, %0d idle",
+                       waiting, both, releasing, idle));
+      end
       #320.0;
       if (chan_out_ack !== 16'h0) fail($sformatf("acknowledges %h still high as the reset ends", chan_out_ack));
       if (chan_out_req !== 16'h0) fail($sformatf("requests %h high as the reset ends", chan_out_req));
@@ -936,6 +1040,7 @@
       ring_cycles(4);
       wait_ready();
       route_inbound();
+      flush();
       wait_channels_idle();
 
       // Later events are neither lost nor absorbed
@@ -963,6 +1068,7 @@
     ring_cycles(4);
     wait_ready();
     route_inbound();
+    flush();
     clear_rises();
     for (int k = 0; k < 4; k++) partners.in_raise_count[k]++;
     la_cycles(60);

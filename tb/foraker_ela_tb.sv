@@ -297,6 +297,7 @@ module foraker_ela_tb;
 
   // Start the model from the pins; the channel must be idle and settled
   task automatic chan_model_start();
+    flush();
     @(negedge clk_la);
     chan_model_restart();
   endtask
@@ -402,10 +403,39 @@ module foraker_ela_tb;
 
 
 
-  // A write of several words may answer late; its accesses get time to finish before the next packet
+  int late_reads = 0;
+
+  // Configuration writes go out back to back and are judged together at the next flush
+  ring_packet posted [$];
+  logic [15:0] posted_address [$];
+  logic [15:0] posted_expect [$];
+  int posted_words [$];
+
+  function automatic void cfg_post(logic [15:0] a, logic [15:0] data [$]);
+    posted_expect.push_back(check.write_expectation(a, data));
+    posted.push_back(post_write(a, data));
+    posted_address.push_back(a);
+    posted_words.push_back(data.size());
+  endfunction
+
+  // Wait for every posted write; a late one gets time to finish before the next packet
+  task automatic flush();
+    bit late;
+    late = 0;
+    while (posted.size() != 0) begin
+      ring_packet pkt;
+      pkt = posted.pop_front();
+      ring.wait_done(pkt);
+      if (check.write_result(pkt, posted_address.pop_front(), posted_words.pop_front(), posted_expect.pop_front(), 1))
+        late = 1;
+    end
+    if (late) ring_cycles(24);
+  endtask
+
   task automatic reg_write(logic [15:0] a, logic [15:0] data [$]);
     ring_packet pkt;
     logic [15:0] expect_status;
+    flush();
     expect_status = check.write_expectation(a, data);
     pkt = post_write(a, data);
     ring.wait_done(pkt);
@@ -416,9 +446,9 @@ module foraker_ela_tb;
     reg_write(a, '{d});
   endtask
 
-
   task automatic reg_check(logic [15:0] a, int n = 1);
     ring_packet pkt;
+    flush();
     pkt = post_read(a, n);
     ring.wait_done(pkt);
     check.read_result(pkt, a, n);
@@ -426,6 +456,7 @@ module foraker_ela_tb;
 
   task automatic reg_read(logic [15:0] a, output logic [15:0] value, output logic [15:0] status);
     ring_packet pkt;
+    flush();
     pkt = post_read(a, 1);
     ring.wait_done(pkt);
     value = '0;
@@ -439,33 +470,33 @@ module foraker_ela_tb;
   endtask
 
   // Configuration groups
-  task automatic cfg_comparator(int p, int c, logic [63:0] value, logic [63:0] mask,
-                                logic [7:0] tag_value, logic [7:0] tag_mask, logic [2:0] control);
+  function automatic void cfg_comparator(int p, int c, logic [63:0] value, logic [63:0] mask,
+                                         logic [7:0] tag_value, logic [7:0] tag_mask, logic [2:0] control);
     logic [15:0] words [$];
     for (int w = 0; w < 4; w++) words.push_back(value[16*w +: 16]);
-    reg_write(cmp_addr(p, c, 0), words);
+    cfg_post(cmp_addr(p, c, 0), words);
     words.delete();
     for (int w = 0; w < 4; w++) words.push_back(mask[16*w +: 16]);
-    reg_write(cmp_addr(p, c, 4), words);
-    reg_write(cmp_addr(p, c, 8), '{{tag_mask, tag_value}, {13'b0, control}});
-  endtask
+    cfg_post(cmp_addr(p, c, 4), words);
+    cfg_post(cmp_addr(p, c, 8), '{{tag_mask, tag_value}, {13'b0, control}});
+  endfunction
 
-  task automatic cfg_matrix(int k, logic [79:0] mask);
+  function automatic void cfg_matrix(int k, logic [79:0] mask);
     logic [15:0] words [$];
     for (int w = 0; w < 5; w++) words.push_back(mask[16*w +: 16]);
-    reg_write(mat_addr(k, 0), words);
-  endtask
+    cfg_post(mat_addr(k, 0), words);
+  endfunction
 
-  task automatic cfg_rule(int s, int r, logic [79:0] mask, logic [15:0] word);
+  function automatic void cfg_rule(int s, int r, logic [79:0] mask, logic [15:0] word);
     logic [15:0] words [$];
     for (int w = 0; w < 5; w++) words.push_back(mask[16*w +: 16]);
     words.push_back(word);
-    reg_write(rule_addr(s, r, 0), words);
-  endtask
+    cfg_post(rule_addr(s, r, 0), words);
+  endfunction
 
-  task automatic cfg_limit(int i, logic [31:0] value);
-    reg_write(limit_addr(i, 0), '{value[15:0], value[31:16]});
-  endtask
+  function automatic void cfg_limit(int i, logic [31:0] value);
+    cfg_post(limit_addr(i, 0), '{value[15:0], value[31:16]});
+  endfunction
 
   function automatic logic [15:0] rule(int next_state, bit go, bit arm, bit trig, bit stop_run,
                                        bit all_mode = 0, bit cond = 0, int cond_sel = 0,
@@ -506,11 +537,58 @@ module foraker_ela_tb;
 
 
 
+  // Read n words in one packet, or word by word when that packet comes back late
+  task automatic read_words(logic [15:0] a, int n, output logic [15:0] words [$], output logic [15:0] status);
+    ring_packet pkt;
+    flush();
+    pkt = post_read(a, n);
+    ring.wait_done(pkt);
+    words.delete();
+    status = pkt.outcome == FULL ? check.packet_status(pkt) : 16'h0;
+    if (pkt.outcome != FULL) fail($sformatf("read of %h: packet did not come back whole", a));
+    if (status[3]) begin
+      late_reads++;
+      ring_cycles(24);
+      status = ST_DONE;
+      for (int i = 0; i < n; i++) begin
+        logic [15:0] v, st;
+        reg_read(a + 16'(i), v, st);
+        words.push_back(v);
+        status |= st;
+      end
+    end else begin
+      for (int i = 0; i < n; i++) words.push_back(pkt.outcome == FULL ? pkt.out_words[2 + i] : 16'h0);
+    end
+  endtask
+
+  // Read an entry one word at a time, into the shape of an eight-word read packet
+  task automatic read_entry_words(int p, int e, output ring_packet whole);
+    whole = new();
+    whole.outcome = FULL;
+    whole.out_words = '{header(CMD_READ, NODE_ID, 8), buf_addr(p, e, 0)};
+    for (int w = 0; w < 8; w++) begin
+      ring_packet pkt;
+      pkt = post_read(buf_addr(p, e, w), 1);
+      ring.wait_done(pkt);
+      if (pkt.outcome != FULL) whole.outcome = pkt.outcome;
+      whole.out_words.push_back(pkt.outcome == FULL ? pkt.out_words[2] : 16'h0);
+    end
+    whole.out_words.push_back(ST_DONE);
+  endtask
+
+  // Entries are read back to back; one that comes back late is read again word by word
   task automatic check_entries(int p, int list [$]);
     ring_packet pkts [$];
+    flush();
     foreach (list[i]) pkts.push_back(post_read(buf_addr(p, list[i], 0), 8));
     foreach (list[i]) begin
       ring.wait_done(pkts[i]);
+      if (pkts[i].outcome == FULL && check.packet_status(pkts[i]) == (ST_DONE | ST_NOT_READY)) begin
+        late_reads++;
+        ring.wait_idle();
+        ring_cycles(24);
+        read_entry_words(p, list[i], pkts[i]);
+      end
       check.check_entry(p, list[i], pkts[i]);
     end
   endtask
@@ -528,6 +606,7 @@ module foraker_ela_tb;
   // Resets
 
   task automatic hold_resets(bit la, bit ring_side, real length_ns);
+    flush();
     if (la) rst_la_n = 0;
     if (ring_side) rst_ring_n = 0;
     #(length_ns);
@@ -549,6 +628,7 @@ module foraker_ela_tb;
 
   // Reset both domains for the minimum length, clear the mirror, wait for the ring
   task automatic reset_both();
+    flush();
     chan_model_on = 0;
     @(negedge clk_ring);
     rst_la_n = 0;
@@ -623,9 +703,9 @@ module foraker_ela_tb;
     endcase
     la_cycles(20);
     total = check.errors + ring.errors + partner_errors();
-    $display("[%0t] %s: %0d errors (bench %0d, ring %0d, channels %0d), %0d ring packets, %0d late writes, %0d sample cycles",
+    $display("[%0t] %s: %0d errors (bench %0d, ring %0d, channels %0d), %0d ring packets (%0d late writes, %0d late reads), %0d sample cycles",
              $realtime, test_name, total, check.errors, ring.errors, partner_errors(), ring.packets_sent, check.late_writes,
-             stim_cycles);
+             late_reads, stim_cycles);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -48,6 +48,7 @@
       "+test=cases +cases=capture_wrap,channels,comparators,registers,reset,sequencer",
       "+test=wrap",
       "+test=sequencer +seed=1",
+      "+test=registers",
       "+test=ring",
       "+test=reset_la",
       "+test=reset_ring",

@@ -23,7 +23,6 @@ module ela_ring_agent
   longint last_reset_low = -1000;
   longint last_reset_start = -1000;
   int packets_sent = 0;
-  int packets_full = 0;
 
 
   logic in_valid_log [HISTORY];
@@ -162,7 +161,6 @@ module ela_ring_agent
       if (out_length == length) pkt.outcome = FULL;
       else if (out_length == 0) pkt.outcome = DROPPED;
       else pkt.outcome = CUT;
-      if (pkt.outcome == FULL) packets_full++;
       pkt.done = 1;
     end
   endfunction

@@ -74,17 +74,6 @@ package ela_tb_pkg;
     return {cmd, node, 8'(n)};
   endfunction
 
-  // Status of a packet that the node acted on
-  function automatic logic [15:0] status_word(bit addr_error, bit busy, bit not_ready, bit la_reset);
-    logic [15:0] s;
-    s = ST_DONE;
-    if (addr_error) s |= ST_ADDR_ERROR;
-    if (busy) s |= ST_BUSY;
-    if (not_ready) s |= ST_NOT_READY;
-    if (la_reset) s |= ST_LA_RESET;
-    return s;
-  endfunction
-
   // Ring packet and its fate at the node
   typedef enum int {PENDING, FULL, CUT, DROPPED} outcome_t;
 

@@ -508,7 +508,7 @@
     seq_start();
     stim_valid_percent = 70;
     stim_mode = STIM_RANDOM;
-    for (int i = 0; i < 6; i++) reg_check(buf_addr(rng.below(PORTS), rng.below(ENTRIES), 0), rng.range(1, 8));
+    for (int p = 0; p < PORTS; p++) reg_check(buf_addr(p, rng.below(ENTRIES), 0), rng.range(1, 8));
     stim_mode = STIM_IDLE;
     la_cycles(8);
     seq_stop();
@@ -1082,4 +1082,110 @@
       partners.out_mode[k] = AUTO_NS;
     end
     wait_channels_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Every configuration word, then all 64 comparators at work
+
+  // Blocks of writable words, each within one register group
+  task automatic config_blocks(output logic [15:0] addresses [$], output int sizes [$]);
+    addresses.delete();
+    sizes.delete();
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CMPS; c++) begin
+        addresses.push_back(cmp_addr(p, c, 0));
+        sizes.push_back(8);
+        addresses.push_back(cmp_addr(p, c, 8));
+        sizes.push_back(2);
+      end
+    for (int k = 0; k < CHANNELS; k++) begin
+      addresses.push_back(mat_addr(k, 0));
+      sizes.push_back(5);
+    end
+    for (int st = 0; st < 4; st++)
+      for (int r = 0; r < 2; r++) begin
+        addresses.push_back(rule_addr(st, r, 0));
+        sizes.push_back(6);
+      end
+    addresses.push_back(limit_addr(0, 0));
+    sizes.push_back(8);
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back(cap_addr(p, 3));
+      sizes.push_back(1);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] addresses [$];
+    int sizes [$];
+    logic [15:0] pattern [$];
+    int next;
+
+    begin_run();
+    config_blocks(addresses, sizes);
+
+    // A random pattern in every word, then its complement, each read back
+    note("random pattern in every configuration word");
+    pattern.delete();
+    foreach (addresses[i]) begin
+      logic [15:0] words [$];
+      words.delete();
+      for (int w = 0; w < sizes[i]; w++) begin
+        words.push_back(rng.next64()[15:0]);
+        pattern.push_back(words[w]);
+      end
+      cfg_post(addresses[i], words);
+    end
+    check_reads(addresses, sizes);
+    note("its complement");
+    next = 0;
+    foreach (addresses[i]) begin
+      logic [15:0] words [$];
+      words.delete();
+      for (int w = 0; w < sizes[i]; w++) words.push_back(~pattern[next++]);
+      cfg_post(addresses[i], words);
+    end
+    check_reads(addresses, sizes);
+
+    // Keep the comparators as they are; route four comparators to each channel and arm from the start
+    note("all comparators at work, with near misses");
+    for (int k = 0; k < CHANNELS; k++) begin
+      logic [79:0] mask;
+      mask = '0;
+      for (int e = k; e < 64; e += CHANNELS) mask[e] = 1;
+      cfg_matrix(k, mask);
+    end
+    random_rules();
+    cfg_rule(0, 0, '0, rule(0, 0, 1, 0, 0, 1));
+    for (int i = 0; i < 4; i++) cfg_limit(i, rng.range(0, 6));
+    for (int p = 0; p < PORTS; p++) cfg_post(cap_addr(p, 3), '{16'h0001});
+    set_partners_cycles(1);
+    wait_channels_idle();
+    chan_model_start();
+    seq_start();
+    near_misses = 1;
+    stim_valid_percent = 30;
+    stim_mode = STIM_RANDOM;
+    la_cycles(2500);
+    stim_mode = STIM_IDLE;
+    near_misses = 0;
+    la_cycles(8);
+    seq_stop();
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) begin
+      check_capture_status(p);
+      check_entries(p, '{(model.wr_ptr[p] + ENTRIES - 2) % ENTRIES, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
+    end
+    wait_channels_idle();
+
+    // A clk_la reset returns every word to its reset value
+    note("every configuration word after rst_la_n");
+    chan_model_on = 0;
+    model.reset_la();
+    hold_resets(1, 0, 320.0);
+    ring_cycles(8);
+    wait_ready();
+    check_reads(addresses, sizes);
+    check_sequencer();
+    for (int p = 0; p < PORTS; p++) check_capture_status(p);
   endtask

@@ -120,7 +120,6 @@ module foraker_ela_tb;
     logic [63:0] data [PORTS];
     bit raise [CHANNELS];
     longint capture_edge;
-    bit applied;
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -129,7 +128,6 @@ module foraker_ela_tb;
         data[p] = '0;
       end
       for (int k = 0; k < CHANNELS; k++) raise[k] = 0;
-      applied = 0;
     endfunction
   endclass
 
@@ -172,17 +170,19 @@ module foraker_ela_tb;
     return h[7:0];
   endfunction
 
-  // Sample that probably matches one of the port's enabled comparators
+  // Sample that probably matches one of the port's enabled comparators, or misses it by one bit
+  bit near_misses = 0;
+
   function automatic void random_sample(int p, output logic [7:0] tag, output logic [63:0] data);
     int c;
     tag = rng.next64()[7:0];
     data = rng.next64();
-    if (rng.chance(60)) begin
+    if (rng.chance(near_misses ? 90 : 60)) begin
       c = rng.below(CMPS);
       for (int i = 0; i < 3 && !model.cmp_control[p][c][0]; i++) c = rng.below(CMPS);
       data = (model.cmp_value[p][c] & model.cmp_mask[p][c]) | (data & ~model.cmp_mask[p][c]);
       tag = (model.cmp_tag_value[p][c] & model.cmp_tag_mask[p][c]) | (tag & ~model.cmp_tag_mask[p][c]);
-      if (rng.chance(25)) data ^= 64'h1 << rng.below(64);
+      if (rng.chance(near_misses ? 50 : 25)) data ^= 64'h1 << rng.below(64);
       if (rng.chance(10)) tag ^= 8'h1 << rng.below(8);
     end
   endfunction
@@ -248,7 +248,6 @@ module foraker_ela_tb;
     event_log[capture_edge % EVENT_HISTORY] = events;
     event_edge[capture_edge % EVENT_HISTORY] = capture_edge;
     s.capture_edge = capture_edge;
-    s.applied = 1;
     if (s.valid[0] || s.valid[1] || s.valid[2] || s.valid[3] ||
         s.valid[4] || s.valid[5] || s.valid[6] || s.valid[7]) stim_cycles++;
   end
@@ -537,6 +536,24 @@ module foraker_ela_tb;
 
 
 
+  // Reads go out back to back; one that comes back late is read again word by word
+  task automatic check_reads(logic [15:0] addresses [$], int sizes [$]);
+    ring_packet pkts [$];
+    int again [$];
+    flush();
+    foreach (addresses[i]) pkts.push_back(post_read(addresses[i], sizes[i]));
+    foreach (addresses[i]) begin
+      ring.wait_done(pkts[i]);
+      if (pkts[i].outcome == FULL && check.packet_status(pkts[i])[3]) again.push_back(i);
+      else check.read_result(pkts[i], addresses[i], sizes[i]);
+    end
+    if (again.size() != 0) ring_cycles(24);
+    foreach (again[j]) begin
+      late_reads++;
+      for (int w = 0; w < sizes[again[j]]; w++) reg_check(addresses[again[j]] + 16'(w));
+    end
+  endtask
+
   // Read n words in one packet, or word by word when that packet comes back late
   task automatic read_words(logic [15:0] a, int n, output logic [15:0] words [$], output logic [15:0] status);
     ring_packet pkt;
@@ -699,6 +716,7 @@ module foraker_ela_tb;
       "ring": run_ring();
       "wrap": run_wrap();
       "sequencer": run_sequencer();
+      "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     la_cycles(20);

@@ -18,7 +18,7 @@ all: final views
 ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad eqcheck flow-gate flow-gate-bad
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/2_place.def --out $(SIGNOFF_OUT)/early

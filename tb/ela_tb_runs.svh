@@ -1115,6 +1115,42 @@
     end
   endtask
 
+  // Long reads outrun the ring; each slot holds its own word, or 0 when late with bit 3 in the status
+  task automatic long_reads();
+    ring_packet pkts [$];
+    logic [15:0] starts [$];
+    int lengths [$] = '{64, 32, 24, 24, 40};
+    flush();
+    note("long read packets");
+    for (int i = 0; i < lengths.size(); i++) begin
+      starts.push_back(cmp_addr(rng.below(PORTS), rng.below(CMPS), 0));
+      pkts.push_back(post_read(starts[i], lengths[i]));
+    end
+    for (int i = 0; i < lengths.size(); i++) begin
+      logic [15:0] expect_status, st, v, care, status;
+      int zeros;
+      ring.wait_done(pkts[i]);
+      if (pkts[i].outcome != FULL) begin
+        fail($sformatf("long read of %h: packet did not come back whole", starts[i]));
+        continue;
+      end
+      status = check.packet_status(pkts[i]);
+      expect_status = ST_DONE;
+      zeros = 0;
+      for (int w = 0; w < lengths[i]; w++) begin
+        check.mirror_read(starts[i] + 16'(w), v, st, care);
+        expect_status |= st;
+        if (pkts[i].out_words[2 + w] == 0 && v != 0 && status[3]) zeros++;
+        else if (((pkts[i].out_words[2 + w] ^ v) & care) != 0)
+          fail($sformatf("long read of %h: word %0d is %h, expected %h", starts[i], w, pkts[i].out_words[2 + w], v));
+      end
+      if (status != expect_status && status != (expect_status | ST_NOT_READY))
+        fail($sformatf("long read of %h (%0d words): status %h, expected %h", starts[i], lengths[i], status, expect_status));
+      note($sformatf("read of %0d words from %h: status %h, %0d words late", lengths[i], starts[i], status, zeros));
+    end
+    ring_cycles(24);
+  endtask
+
   task automatic run_registers();
     logic [15:0] addresses [$];
     int sizes [$];
@@ -1137,6 +1173,7 @@
       cfg_post(addresses[i], words);
     end
     check_reads(addresses, sizes);
+    long_reads();
     note("its complement");
     next = 0;
     foreach (addresses[i]) begin

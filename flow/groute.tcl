@@ -28,6 +28,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Repair slew and load again with scan_en free
+# Case analysis holds scan_en constant, and the timer gives a constant net no slew, so setup repair
+# sizes the scan_en tree unchecked (an INVx1 came to drive nine inverters at 0.35 ns). Sign-off
+# judges that tree against the Liberty limits in both modes.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $pnr_dir/reports/4_groute_congestion_final.rpt

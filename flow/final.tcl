@@ -18,15 +18,15 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 set antennas [check_antennas -report_file $pnr_dir/reports/6_final_antennas.rpt]
 log_step "$antennas antenna violations"
+set check_stage 6_final
 source flow/final_checks.tcl
 
-# Write the hand-off files before extraction
-write_db $pnr_dir/final.odb
-write_def $pnr_dir/final.def
-write_verilog $pnr_dir/final.v
-write_db $pnr_dir/6_final.odb
+# Write the routed block before extraction
+# The hand-off files final.odb, final.def and final.v come from the ECO step after this one.
 write_def $pnr_dir/6_final.def
-log_step "wrote final.odb, final.def and final.v"
+write_verilog $pnr_dir/6_final.v
+write_db $pnr_dir/6_final.odb
+log_step "wrote 6_final.odb, 6_final.def and 6_final.v"
 
 # Time the routed block on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

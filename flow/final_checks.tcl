@@ -193,7 +193,7 @@ record_check unrouted_nets [llength $unrouted] $unrouted
 
 # Write the report
 file mkdir $pnr_dir/reports
-set check_file [open $pnr_dir/reports/6_final_checks.txt w]
+set check_file [open $pnr_dir/reports/${check_stage}_checks.txt w]
 puts $check_file [join $check_text "\n"]
 close $check_file
-log_step "wrote reports/6_final_checks.txt"
+log_step "wrote reports/${check_stage}_checks.txt"

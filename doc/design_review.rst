@@ -5,7 +5,9 @@ Foraker-ELA design review
 The specification was reviewed against the block's requirements before
 design work began. Each finding is a concrete case that broke the first
 version, and the specification now carries the fix. A second reading of the
-reset design added DR-13 and DR-14. Runs named ``test=...`` are runs of the
+reset design added DR-13 and DR-14. The ring node was later changed to answer
+writes itself, and the review of that change added DR-15 to DR-21. DR-15 and
+DR-16 are still open, and DR-17 to DR-21 are cases that held. Runs named ``test=...`` are runs of the
 top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
 
 .. list-table::
@@ -186,3 +188,84 @@ top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
        whose tail is itself a well-formed write, and ``test=reset_ring``. The
        testbench's ring agent fails any run in which the tail of a packet
        leaves ``ring_out``.
+   * - DR-15
+     - A read packet for this node with ``N`` = 255 from 0x0008 was cut after
+       its first slot, as a reset upstream cuts it. The node went on issuing
+       its reads until its next packet arrived, and their replies waited
+       behind the cut packet, which stays open at the output because it has
+       no status word. Three short packets passed with 0x0009 while the
+       backlog drained, and the 2-bit packet number wrapped. A read of 0x0400
+       (holding 0xB000) in the fourth packet returned 0xC003, the word at
+       0x0013, with status 0x0001.
+     - high
+     - Open, because the fix is an RTL change in ``ela_ring_node``. The node
+       must stop issuing a packet's reads and close the packet at the output
+       when its run ends. A cut packet then leaves no more replies than the
+       words that arrived, and these are dropped as stale before the next
+       packet's slots.
+     - None yet. The length cases of ``test=ring`` cut reads of at most three
+       words and check no packet four places later.
+   * - DR-16
+     - ``rst_ring_n`` fell 5 to 25 ns after the end of an eight-word write
+       run whose closing entry had been sent. The reset cleared the held
+       writes on the ``clk_la`` side part-way through, so one, four or six of
+       the eight words were made, in address order, and the status was lost.
+       *Foraker-ELA interface* (Requests that meet) says only that such a
+       write may or may not have been made.
+     - low
+     - Open. The interface must state that any leading part of the packet's
+       writes may have been made, so you write the packet again after a ring
+       reset. The RTL cannot finish the writes through a reset that clears
+       both sides of the bridge.
+     - None yet. The reset positions of ``test=ring`` all lie inside the
+       packet.
+   * - DR-17
+     - The node's writable map against the decoding of each unit at every
+       region edge, with ``CMP_PER_PORT`` 8 and 2. This covers comparators at
+       or above ``CMP_PER_PORT``, comparator words 10 to 15, mask words 5 to
+       7, ``SEQ_STATUS``, counter values, rule words 6 and 7, 0x04E0 to
+       0x04FF, capture words other than 3, the buffers and 0x0540 to 0x7FFF.
+     - held
+     - None needed. Both give the same answer for every address. With
+       ``CMP_PER_PORT`` 2, a write to comparator 2 of a port answered 0x0003,
+       and one to comparator 1 answered 0x0001 and read back.
+     - ``test=registers`` and the error traffic of ``test=ring``, with
+       ``CMP_PER_PORT`` 8 only. No bench run uses 2.
+   * - DR-18
+     - An eight-word write into an empty queue at 740.7 ps. The last write
+       reached its unit 24 ns (32 ``clk_la`` cycles) before the status word
+       left ``ring_out``. That covers the two queued buffer reads (12 ns)
+       that a write may find without bit 3. At a 1.2 ns ``clk_la`` period
+       the margin is under 2 ns, and at 1.4 ns the last write lands after
+       the status word has left, so the rule holds only near the specified
+       period.
+     - held
+     - None needed.
+     - None yet. The testbench accepts bit 3 on every write of several words
+       and does not check when a write lands.
+   * - DR-19
+     - Four eight-word writes back to back, one idle cycle apart, then a
+       one-word write to 0x0000 and a read of 0x0000 in the next packet.
+     - held
+     - None needed. No earlier command was queued at any address word, every
+       status was 0x0001 with its writes made before it left, and the read
+       waited for the committed write and returned the new value.
+     - ``test=registers``, which posts configuration writes back to back
+       and reads them back
+   * - DR-20
+     - ``rst_ring_n`` or ``rst_la_n`` falling between the status word of an
+       eight-word write and its last write.
+     - held
+     - None needed. A ring reset that still lets the status word leave
+       reaches the ``clk_la`` side after the last write has been issued. A
+       ``clk_la`` reset that the node sees before the status word leaves
+       turns it into 0x0011, and the writes it cuts are cleared by the reset
+       in any case.
+     - ``test=reset_cross``, for one-word writes
+   * - DR-21
+     - A STOP packet followed at once by a buffer read packet.
+     - held
+     - None needed. The read is not taken until the committed STOP has been
+       issued and answered, and it returned 0x0001, not the buffer-busy
+       status.
+     - None yet. The bench waits 40 ``clk_la`` cycles after each STOP.

@@ -706,8 +706,10 @@ Requests that meet
      - Served in order. A later one can get bit 3.
    * - ``rst_ring_n`` asserted in the middle of a packet
      - Downstream sees the packet cut short and ignores it. Writes of a
-       packet whose run had not ended are not made. A write whose run had
-       ended may or may not have been made, and its status is lost.
+       packet whose run had not ended are not made. Of a write whose run
+       had ended, a leading part of the words, in address order, may have
+       been made, and its status is lost. Send such a packet again after
+       the ring reset.
    * - ``rst_ring_n`` released in the middle of a packet
      - The rest of that packet is discarded, not forwarded.
    * - ``rst_la_n`` asserted in the middle of a packet for this node

@@ -7,7 +7,6 @@ open_step 6_final
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 file mkdir $pnr_dir/reports
 
@@ -16,9 +15,12 @@ foreach name {final.odb final.def final.v final.gds} {
   file delete -force $pnr_dir/$name
 }
 
-# Read the final step's extraction at both corners
+# Read the final step's extraction at both corners, then the constraints
+# The constraints are read with the extracted wires in place, as sign-off reads them. Read before the
+# wires, they gave a fast-corner hold slack about 2 ps under sign-off's.
 read_spef -corner slow $pnr_dir/6_final.spef
 read_spef -corner fast $pnr_dir/6_final.spef
+read_constraints
 
 # Return the worst setup and hold slack of each corner in ps
 proc corner_slacks {} {

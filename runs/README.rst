@@ -22,6 +22,7 @@ r8    final         +45.6     0         +6.1      0         168     12,039      
 r9    final         +40.9     0         +7.4      0         162     12,158       `r9 <r9_port_buffers.rst>`_
 r10   final         +18.5     0         +8.4      0         162     12,009       `r10 <r10_notch_pins.rst>`_
 r11   final         +24.3     0         +4.9      0         162     12,210       `r11 <r11_decks.rst>`_
+r12   final         +32.9     0         +8.4      0         162     12,308       `r12 <r12_eco.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -31,4 +32,5 @@ router alone reports (see r10). Timing of r3 was read without wires and is
 left out. From r8 on, the rule report counts no violation of the three
 manufacturability rules on the routed block. From r9 on, make final also
 writes final.gds. The RTL and constraints changed between r10 and r11, so
-their slacks are not compared.
+their slacks are not compared. From r12 on, make final ends with the ECO
+step, which writes the hand-off files, and its slacks are the ones given.

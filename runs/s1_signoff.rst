@@ -2,8 +2,8 @@ Sign-off run s1
 ===============
 
 The first whole sign-off run on the frozen RTL (commit 018cd67), with the
-layout of run r12 (make final at commit 9b3c17b: synthesis, floorplan to
-detailed route, fill and GDS). It ran every check in both modes at SS, TT and
+layout that make final built at commit 9b3c17b (synthesis, floorplan to
+detailed route, fill and GDS), the one after r11 that run r12 then repaired. It ran every check in both modes at SS, TT and
 FF, with the sign-off command's own extraction and 5% derates.
 
 Verdict
@@ -27,9 +27,10 @@ Every function, logic, layout, decks and timing check passed except two:
 The ten pins lie on one net. Setup repair had left a single ``INVx1`` (R
 flavour) driving nine ``INVx2`` and ``INVx4`` inverters of a fan-out tree, and
 its slew at SS, with the sign-off extraction and derate, came to 350 ps
-against Liberty's 320 ps. The flow's own timing after extraction does not
-check slew, so the run reached sign-off with it. The fix is a scripted ECO
-stage on the routed database (see the next record). The record check needs a
+against Liberty's 320 ps. The net is a branch of the scan_en tree, which the
+flow's timer took as constant and gave no slew. The fix is a second design
+repair with scan_en free after global route, and a scripted ECO stage on the
+routed database (run r12). The record check needs a
 run with ``--record``, which CI cannot make.
 
 Figures

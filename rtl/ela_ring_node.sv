@@ -83,6 +83,7 @@ module ela_ring_node #(
   logic        run_write;
   logic [7:0]  run_length;
   logic [1:0]  in_pid;
+  logic        run_cut;
 
   logic        issue_active;
   logic [15:0] issue_addr;
@@ -182,10 +183,14 @@ module ela_ring_node #(
   end
 
   // Issue reads as soon as the address is known
-  assign issue_read = issue_active & cmd_room & ~close_pending;
+  // A read run that ends short stops issuing in its first idle cycle. Reads
+  // issued past the cut would all come back stale, and a long enough backlog
+  // of them outlives the two-bit packet number.
+  assign run_cut    = run_ours & ~accept & (run_pos < {1'b0, run_length} + 9'd2);
+  assign issue_read = issue_active & ~run_cut & cmd_room & ~close_pending;
 
   always_ff @(posedge clk) begin
-    if (rst || ours_in || la_in_reset) begin
+    if (rst || ours_in || la_in_reset || run_cut) begin
       issue_active <= 1'b0;
     end else if (accept && run_ours && !run_write && pos_in == 9'd1) begin
       issue_active <= 1'b1;
@@ -296,7 +301,8 @@ module ela_ring_node #(
   assign resp_take     = resp_current & ((out_taken != out_slot) | at_slot);
   assign resp_pop      = resp_stale | resp_take;
 
-  // Open a packet at its header
+  // Open a packet at its header, close it at its status slot or at the end
+  // of a cut run, whose later replies are then dropped as stale
   always_ff @(posedge clk) begin
     if (rst) begin
       out_open   <= 1'b0;
@@ -306,7 +312,7 @@ module ela_ring_node #(
       out_open   <= 1'b1;
       out_pid    <= out_pid + 2'd1;
       out_write  <= stage_data[LAST-1][15:12] == CMD_WRITE;
-    end else if (at_status) begin
+    end else if (at_status || !stage_valid[LAST-1]) begin
       out_open <= 1'b0;
     end
   end

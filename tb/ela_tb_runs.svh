@@ -443,10 +443,171 @@
     end
   endtask
 
+  // ---------------------------------------------------------------------
+  // DR-15: short reads after a cut read packet
+
+  localparam logic [15:0] CUT_FROM = 16'h0008;
+
+  // Give the cut packet's range and the followers' addresses values that differ from each other
+  task automatic fill_cut_range();
+    logic [15:0] words [$];
+    for (int c = 0; c < 3; c++) begin
+      words.delete();
+      for (int w = 0; w < 8; w++) words.push_back(16'hA000 + 16'(c * 16 + w));
+      cfg_post(cmp_addr(0, c, 0), words);
+      cfg_post(cmp_addr(0, c, 8), '{16'hA008 + 16'(c * 16), 16'h0000});
+    end
+    for (int k = 0; k < 2; k++) begin
+      words.delete();
+      for (int w = 0; w < 5; w++) words.push_back(16'hB000 + 16'(k * 16 + w));
+      cfg_post(mat_addr(k, 0), words);
+    end
+    flush();
+  endtask
+
+  // Judge one follower; returns 1 when its status flags the data as not to be trusted
+  function automatic bit judge_follower(ring_packet pkt, logic [15:0] a, int n, string label);
+    logic [15:0] expect_status, value, st, care;
+    if (pkt.outcome != FULL) begin
+      fail($sformatf("%s: read of %h did not come back whole", label, a));
+      return 0;
+    end
+    expect_status = ST_DONE;
+    for (int i = 0; i < n; i++) begin
+      check.mirror_read(a + 16'(i), value, st, care);
+      expect_status |= st;
+    end
+    st = check.packet_status(pkt);
+
+    // Only bit 3 may be added to the status that the addresses give
+    if (st != expect_status && st != (expect_status | ST_NOT_READY)) begin
+      fail($sformatf("%s: read of %h (%0d words) answered status %h, expected %h or %h", label, a, n, st,
+                     expect_status, expect_status | ST_NOT_READY));
+      return 1;
+    end
+    if (st != ST_DONE) return 1;
+
+    // Data under a clean status must be the data of this packet's own addresses
+    for (int i = 0; i < n; i++) begin
+      check.mirror_read(a + 16'(i), value, st, care);
+      if (((pkt.out_words[2 + i] ^ value) & care) != 0)
+        fail($sformatf("%s: read of %h returned %h with status 0001, expected %h", label, a + 16'(i),
+                       pkt.out_words[2 + i], value));
+    end
+    return 0;
+  endfunction
+
+  // Send a long read cut after some of its slots, then short reads back to back behind it
+  task automatic cut_read_step(int kept, int pause);
+    ring_packet cut;
+    ring_packet followers [$];
+    logic [15:0] words [$];
+    logic [15:0] targets [$];
+    int sizes [$];
+    int flagged;
+    string statuses;
+
+    targets = '{SEQ_STATUS, SEQ_STATUS, SEQ_STATUS, mat_addr(0, 0), mat_addr(0, 0), mat_addr(0, 1), mat_addr(0, 4),
+                mat_addr(1, 0)};
+    sizes = '{1, 1, 1, 1, 1, 1, 1, 3};
+    words = '{header(CMD_READ, NODE_ID, 255), CUT_FROM};
+    for (int j = 0; j < kept; j++) words.push_back(16'h0000);
+
+    ring.wait_idle();
+    ring_cycles(4);
+    cut = ring.post(words, pause);
+    foreach (targets[i]) followers.push_back(post_read(targets[i], sizes[i]));
+    ring.wait_done(cut);
+    if (cut.outcome != FULL) fail($sformatf("the cut read (%0d slots) did not pass the node whole", kept));
+
+    // Judge every follower as it comes back
+    flagged = 0;
+    statuses = "";
+    foreach (followers[i]) begin
+      ring.wait_done(followers[i]);
+      flagged += judge_follower(followers[i], targets[i], sizes[i],
+                                $sformatf("cut after %0d slots, %0d idle cycles, follower %0d", kept, pause, i + 1));
+      statuses = {statuses, $sformatf(" %h", followers[i].outcome == FULL ? check.packet_status(followers[i]) : 16'h0)};
+    end
+    note($sformatf("read of 255 from %h cut after %0d slots, followers %0d idle cycles later answered%s (%0d flagged)",
+                   CUT_FROM, kept, pause, statuses, flagged));
+
+    // Once the node is quiet a single read must come back clean
+    ring.wait_idle();
+    ring_cycles(24);
+    reg_check(mat_addr(0, 3));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // DR-16: rst_ring_n just after the run of an eight-word write
+
+  task automatic write_reset_step(real after_ns);
+    ring_packet pkt;
+    logic [15:0] a, value, st, care;
+    logic [15:0] old [8];
+    logic [15:0] data [$];
+    logic [15:0] words_read [$];
+    int made;
+    bit old_seen;
+    string pattern;
+
+    a = cmp_addr(5, 2, 0);
+    for (int w = 0; w < 8; w++) begin
+      check.mirror_read(a + 16'(w), old[w], st, care);
+      value = 16'hE000 + 16'($rtoi(after_ns) * 16 + w);
+      if (value == old[w]) value = ~value;
+      data.push_back(value);
+    end
+
+    // Assert rst_ring_n a set time after ring_in_valid falls at the end of the run. At 5, 15 and 25 ns
+    // the pin falls with a rising clk_ring edge, so either that edge or the next is the first to see it.
+    ring.wait_idle();
+    @(negedge clk_ring);
+    pkt = post_write(a, data);
+    @(negedge ring_in_valid);
+    #(after_ns);
+    rst_ring_n = 0;
+    #320.0;
+    rst_ring_n = 1;
+    ring.wait_done(pkt);
+    ring_cycles(4);
+    wait_ready();
+
+    // Every word is old or new, and the new words form a leading part in address order
+    read_words(a, 8, words_read, st);
+    made = 0;
+    old_seen = 0;
+    pattern = "";
+    for (int w = 0; w < 8; w++) begin
+      if (words_read[w] == data[w]) begin
+        pattern = {pattern, "n"};
+        if (old_seen)
+          fail($sformatf("reset %.1f ns after the write: word %0d was made after an unmade word", after_ns, w));
+        else
+          made++;
+      end else if (words_read[w] == old[w]) begin
+        pattern = {pattern, "o"};
+        old_seen = 1;
+      end else begin
+        pattern = {pattern, "x"};
+        fail($sformatf("reset %.1f ns after the write: word %0d holds %h, neither %h nor %h", after_ns, w,
+                       words_read[w], old[w], data[w]));
+      end
+      void'(check.mirror_write(a + 16'(w), words_read[w]));
+    end
+    if (st != ST_DONE) fail($sformatf("reset %.1f ns after the write: the read-back answered %h", after_ns, st));
+    if (pkt.outcome == FULL && check.packet_status(pkt) == ST_DONE && made != 8)
+      fail($sformatf("reset %.1f ns after the write: status 0001 came back, but %0d of 8 words were made", after_ns,
+                     made));
+    note($sformatf("reset %.1f ns after an eight-word write: packet %s, words %s, %0d made", after_ns,
+                   pkt.outcome.name(), pattern, made));
+  endtask
+
   task automatic run_ring();
     ring_packet pkt;
     logic [15:0] words [$];
     logic [15:0] v, st;
+    int pauses [$] = '{1, 8, 40};
 
     begin_run();
 
@@ -578,6 +739,17 @@
         reg_check(SENTINEL_A);
       end
     end
+
+    // A read of 255 words cut short, then short reads to this node
+    note("short reads after a cut read packet (DR-15)");
+    fill_cut_range();
+    foreach (pauses[i])
+      for (int kept = 0; kept < 3; kept++) cut_read_step(kept, pauses[i]);
+
+    // rst_ring_n soon after a committed eight-word write
+    note("rst_ring_n after the run of an eight-word write (DR-16)");
+    for (int k = 1; k <= 6; k++) write_reset_step(5.0 * k);
+    reg_check(SENTINEL_A);
   endtask
 
   // ---------------------------------------------------------------------

@@ -7,8 +7,8 @@ design work began. Each finding is a concrete case that broke the first
 version, and the specification now carries the fix. A second reading of the
 reset design added DR-13 and DR-14. The ring node was later changed to answer
 writes itself, and the review of that change added DR-15 to DR-21. DR-15 and
-DR-16 are still open, and DR-17 to DR-21 are cases that held. Runs named ``test=...`` are runs of the
-top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
+DR-16 are closed, and DR-17 to DR-21 are cases that held. Runs named ``test=...`` are runs of the
+top-level testbench, and layout runs (r1 to r12) are those of *Layout runs*.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +198,15 @@ top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
        (holding 0xB000) in the fourth packet returned 0xC003, the word at
        0x0013, with status 0x0001.
      - high
-     - Open, because the fix is an RTL change in ``ela_ring_node``. The node
-       must stop issuing a packet's reads and close the packet at the output
-       when its run ends. A cut packet then leaves no more replies than the
-       words that arrived, and these are dropped as stale before the next
-       packet's slots.
-     - None yet. The length cases of ``test=ring`` cut reads of at most three
-       words and check no packet four places later.
+     - Fixed in ``ela_ring_node``. The node stops issuing a packet's reads
+       in the first idle cycle after its run ends short, and closes the
+       packet at the output when the word behind it is not valid. A cut
+       packet then leaves no more replies than the words that arrived, and
+       these are dropped as stale before the next packet's slots.
+     - ``test=ring``, which cuts a 255-word read after 0, 1 or 2 slots and
+       follows it after 1, 8 or 40 idle cycles with eight short reads of
+       known values. It failed on the RTL before the fix (0xA012 to 0xA014
+       returned for 0x0400 with 0x0001) and passes after it.
    * - DR-16
      - ``rst_ring_n`` fell 5 to 25 ns after the end of an eight-word write
        run whose closing entry had been sent. The reset cleared the held
@@ -213,12 +215,14 @@ top-level testbench, and layout runs (r1 to r11) are those of *Layout runs*.
        *Foraker-ELA interface* (Requests that meet) says only that such a
        write may or may not have been made.
      - low
-     - Open. The interface must state that any leading part of the packet's
-       writes may have been made, so you write the packet again after a ring
-       reset. The RTL cannot finish the writes through a reset that clears
-       both sides of the bridge.
-     - None yet. The reset positions of ``test=ring`` all lie inside the
-       packet.
+     - None in the RTL, which cannot finish the writes through a reset that
+       clears both sides of the bridge. *Foraker-ELA interface* (Requests
+       that meet) now states that a leading part of the words, in address
+       order, may have been made, so you send the packet again after a ring
+       reset.
+     - ``test=ring``, which asserts ``rst_ring_n`` 5 to 30 ns after such a
+       write and checks that the words made are a leading part of the packet
+       in address order.
    * - DR-17
      - The node's writable map against the decoding of each unit at every
        region edge, with ``CMP_PER_PORT`` 8 and 2. This covers comparators at

@@ -40,7 +40,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

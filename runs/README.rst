@@ -23,6 +23,8 @@ r9    final         +40.9     0         +7.4      0         162     12,158      
 r10   final         +18.5     0         +8.4      0         162     12,009       `r10 <r10_notch_pins.rst>`_
 r11   final         +24.3     0         +4.9      0         162     12,210       `r11 <r11_decks.rst>`_
 r12   final         +32.9     0         +8.4      0         162     12,308       `r12 <r12_eco.rst>`_
+s1    sign-off      +38.9     0         +9.8      0         0       12,328       `s1 <s1_signoff.rst>`_
+s2    sign-off      +20.8     0         +5.5      0         0       12,248       `s2 <s2_signoff.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -34,3 +36,8 @@ manufacturability rules on the routed block. From r9 on, make final also
 writes final.gds. The RTL and constraints changed between r10 and r11, so
 their slacks are not compared. From r12 on, make final ends with the ECO
 step, which writes the hand-off files, and its slacks are the ones given.
+
+Rows s1 and s2 are whole sign-off runs, with the sign-off command's own
+extraction and timing at every mode and corner. Their DRC column counts the
+sign-off routing check's and deck's violations, not the router's markers.
+Run s2 gave SIGNOFF PASS and wrote runs/signoff.csv.

@@ -12,7 +12,7 @@ four-state sequencer. A register ring configures the block and reads the
 buffers after a stop.
 
 The block is closed on ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) and holds about
-64,000 cells and 16 SRAM macros as placed. Its ports, registers, ring packets
+65,000 cells and 16 SRAM macros as placed. Its ports, registers, ring packets
 and handshakes are specified in *Foraker-ELA interface*. This document gives
 the design behind them, its floorplan and clocking, and the sizes and margins
 that follow from them.
@@ -160,10 +160,11 @@ Every unit is one module in its own file. The cell estimates were made at
 
 The estimates total about 74,000 cells, against a planned size of 78,000.
 ``CMP_PER_PORT`` was to take the value from 2 to 8 whose count came nearest
-that size. Synthesis at ``CMP_PER_PORT = 8`` gave 54,232 cells, and layout
-run r8 placed about 64,000 (see Figures from the runs). Because 8 is already
-the maximum, ``CMP_PER_PORT`` stays at 8, and the planned size is corrected to
-about 64,000 cells as placed. Logic is never added to reach a size.
+that size. Synthesis at ``CMP_PER_PORT = 8`` gave about 55,000 cells, and the
+routed block holds about 65,000 as placed (see Figures from the runs).
+Because 8 is already the maximum, ``CMP_PER_PORT`` stays at 8, and the
+planned size is corrected to about 65,000 cells as placed. Logic is never
+added to reach a size.
 
 Observation ports and front-ends
 --------------------------------
@@ -916,8 +917,19 @@ Figures from the runs
 =====================
 
 Each figure below is entered with the run that produced it. Layout runs are
-named as in *Layout runs*. A figure marked pending has not been measured
-yet.
+named as in *Layout runs*, and s2 is the whole sign-off run that passed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 018cd67. One change followed, for design review
+finding DR-15 (commit 0f5a66b, ring node). At 61% utilization over the
+L-shaped core, the frozen design's 12,248 um2 of standard cells and
+22,472 um2 of macros need an L-shaped core of 56,918 um2, which is a bounding
+box of about 390 by 195 um. The outline is 393.12 by 196.56 um with arms
+98.28 um thick (57,954 um2 of L-shaped core), because the floorplan script
+sizes it from the synthesized area before the clock tree and repair and
+rounds it to the row and track grid.
 
 .. list-table::
    :header-rows: 1
@@ -927,54 +939,45 @@ yet.
      - Run
      - Value
    * - Cell count at ``CMP_PER_PORT = 8``
-     - synthesis of the RTL at commit 018cd67
-     - 54,232
+     - synthesis in sign-off run s2
+     - 55,216
    * - Chosen ``CMP_PER_PORT``
      - same synthesis
      - 8, the maximum
-   * - Standard-cell area before scan
-     - same synthesis
-     - 9,402 um2
-   * - Flop count and chain lengths
-     - synthesis, then scan stitching
-     - pending
+   * - Registers, and scan flops in chains
+     - s2, and the floorplan check on its layout
+     - 21,376, and 21,260 in 20 ``clk_la`` chains of 1,034 to 1,035 and
+       one ``clk_ring`` chain of 578
    * - Outline and core area
-     - layout run r8
-     - 388.8 by 194.4 um, arms 97.2 um thick, 56,687 um2 of L-shaped core
-   * -
-     - layout run r11
+     - layout of s2
      - 393.12 by 196.56 um, arms 98.28 um thick, 57,954 um2 of L-shaped
        core
    * - Cells in the routed block, without taps and fill
-     - layout run r8
-     - 63,971
-   * -
-     - layout run r11
-     - 66,157
+     - s2
+     - 65,297
    * - Standard-cell area of the routed block, and macro area
-     - layout run r8
-     - 12,039 um2, and 22,472 um2
-   * -
-     - layout run r11
-     - 12,210 um2, and 22,472 um2
+     - s2
+     - 12,248 um2, and 22,472 um2
    * - Utilization over the L
-     - layout run r8
-     - 61.4%
-   * -
-     - layout run r11
-     - 59.1%
-   * - Region densities
-     - first placement
-     - pending
-   * - Corridor and band track usage, overflow
-     - first global route
-     - pending
+     - block figures on the layout of s2
+     - 59.9%
+   * - Region densities after placement
+     - floorplan check on the layout of s2
+     - west front-end 34.0%, top logic room 37.8%, corridor 39.7%,
+       central region 27.6%, SRAM channels 27.8%
+   * - M6 and M7 use of the free tracks at global route
+     - layout of s2
+     - corridor 45.9% and 8.6%, top macro row 26.3% and 1.6%, bottom macro
+       row 26.4% and 1.8%, no overflow
    * - SLVT share
-     - first routed run
-     - pending
-   * - Power and static IR drop
-     - sign-off run
-     - pending
+     - block figures on the layout of s2
+     - 5.0%
+   * - ``clk_la`` insertion and skew at SS
+     - block figures on the layout of s2
+     - 304.8 ps and 39.0 ps over 20,790 sinks
+   * - Power of the workload run and static IR drop
+     - s2
+     - 129.4 mW (92.3 mW in the SRAMs), 1.41%
 
 Verification
 ============

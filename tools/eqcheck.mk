@@ -11,7 +11,10 @@ EQ_EMPTY :=
 EQ_COMMA := ,
 EQ_LIB_LIST := $(subst $(EQ_EMPTY) $(EQ_EMPTY),$(EQ_COMMA) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# Name the check by what it proves, for fragments outside this folder
+equivalence: eqcheck
 
 # Prove the netlist equal to the RTL in functional mode, with scan held off and its outputs left out
 # The checker refuses paths through links and inputs in its own folder, so it runs in the resolved

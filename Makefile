@@ -15,7 +15,7 @@ include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 all: final views
 
 # Check every landing: function, the flow through detailed routing, constraints, floorplan, equivalence
-ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad eqcheck flow-gate flow-gate-bad
+ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

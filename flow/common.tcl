@@ -92,7 +92,7 @@ proc save_step {name} {
   log_step "saved $name"
 }
 
-# Write JSON for the helper scripts
+# Write JSON for the Python scripts
 proc json_string {value} {
   return "\"[string map {\\ \\\\ \" \\\"} $value]\""
 }

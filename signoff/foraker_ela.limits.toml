@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 156000
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.5
@@ -57,3 +57,7 @@ min = 1024
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 75900

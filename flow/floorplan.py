@@ -7,13 +7,17 @@ import re
 import sys
 
 UTILIZATION = 0.61
-GROWTH = 0.10
+# Standard cells, taps and endcaps of the routed block in sign-off run s2, on the frozen netlist.
+# The outline is sized from this measured area, and the scan netlist must stay within 2% of the
+# area that s2 started from, or the figure no longer holds.
+FINAL_CELL_AREA = 12247.8
+FROZEN_SCAN_AREA = 11127.0
+FROZEN_TOLERANCE = 0.02
 FRONT_END = 60.0
 CHANNEL = 12.0
 # Gap between back-to-back macros of neighbouring pairs. Their M1 to M4 obstructions are wide
 # metal, which needs 0.072 um of spacing, so abutted macros leave router markers between them.
 BACK_GAP = 0.3
-TAP_DISTANCE = 25.0
 
 # Die and macro grids in microns. The height must hold whole row pairs in each arm
 # and put the north macros' M4 pins on track, so it moves in steps of 2.16 um.
@@ -45,23 +49,15 @@ def scan_area(query):
     return total
 
 
-def tap_area(query, width, height):
-    rows = 1.5 * height / query["row_height"]
-    per_row = (width / 2.0) / TAP_DISTANCE + 2
-    return rows * per_row * query["tap_area"]
-
-
 def outline(query):
-    cells = scan_area(query)
+    scan = scan_area(query)
+    if abs(scan / FROZEN_SCAN_AREA - 1.0) > FROZEN_TOLERANCE:
+        sys.exit(f"floorplan: scan netlist area {scan:.0f} um2 is more than 2% from the frozen "
+                 f"{FROZEN_SCAN_AREA:.0f} um2, so the measured final area does not apply")
     macros = sum(m["width"] * m["height"] for m in query["macros"])
-    height = 0.0
-    taps = 0.0
-    for _ in range(5):
-        core = (cells * (1.0 + GROWTH) + taps + macros) / UTILIZATION
-        height = math.sqrt(core / 1.5)
-        taps = tap_area(query, 2.0 * height, height)
-    height = snap(height, HEIGHT_STEP)
-    return cells, macros, taps, height
+    core = (FINAL_CELL_AREA + macros) / UTILIZATION
+    height = snap(math.sqrt(core / 1.5), HEIGHT_STEP)
+    return scan, macros, height
 
 
 def pairs(query):
@@ -116,10 +112,10 @@ def main():
     with open(sys.argv[1]) as text:
         query = json.load(text)
 
-    cells, macro_area, taps, height = outline(query)
+    cells, macro_area, height = outline(query)
     width = 2.0 * height
     arm = height / 2.0
-    print(f"floorplan: cells {cells:.0f} um2 after scan, macros {macro_area:.0f} um2, taps {taps:.0f} um2")
+    print(f"floorplan: cells {cells:.0f} um2 after scan, {FINAL_CELL_AREA:.0f} um2 routed, macros {macro_area:.0f} um2")
     print(f"floorplan: bounding box {width:.2f} x {height:.2f} um, arms {arm:.2f} um")
 
     ports = pairs(query)
@@ -134,7 +130,7 @@ def main():
     die = [0, 0, width, 0, width, arm, width / 2, arm, width / 2, height, 0, height]
     core_area = 1.5 * height * height
     print(f"floorplan: L-shaped core {core_area:.0f} um2, planned utilization "
-          f"{(cells * (1 + GROWTH) + taps + macro_area) / core_area:.3f}")
+          f"{(FINAL_CELL_AREA + macro_area) / core_area:.3f}")
 
     channels = []
     for row in (top, bottom):

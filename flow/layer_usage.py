@@ -32,7 +32,9 @@ def main():
     if not guides:
         sys.exit("layer_usage: no M6 or M7 guides read")
 
-    regions = {"corridor": plan["regions"]["corridor"]}
+    # Split the corridor at the notch, since its east part is half as tall
+    west, east = plan["regions"]["corridor"]
+    regions = {"corridor_west": [west], "corridor_east": [east]}
     for row, name in ((plan["height"] - 1, "top_macro_row"), (1, "bottom_macro_row")):
         boxes = []
         for macro in plan["macros"]:

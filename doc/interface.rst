@@ -321,11 +321,22 @@ pointer advances modulo 512. The wrapped flag is set when the pointer wraps
 from 511 to 0. In the trigger cycle, every port sets trigger valid and takes
 as its trigger index the entry that its sample of that cycle takes, or, if
 that sample is not written, the entry that its next written sample will take.
-This holds for a port whose capture enable is 0 too, because the enable
-only gates writes. Trigger overwritten is set when the entry named by the
-trigger index is written for the second time, counting the writes from the
-trigger cycle on. With a written trigger sample this is the 512th write
-after it. After a wrap the oldest entry is the one at the write pointer.
+This holds for a port whose capture enable is 0 too, because the enable only
+gates writes. Trigger written is set when the entry named by the trigger
+index has been written since the trigger cycle, by the sample of that cycle
+or by a later one. Trigger overwritten is set when that entry is written for
+the second time, counting the writes from the trigger cycle on. With a
+written trigger sample this is the 512th write after it, and without one the
+513th. START and a ``clk_la`` reset clear both bits. After a wrap the oldest
+entry is the one at the write pointer.
+
+The trigger entry holds the port's first sample written from the trigger
+cycle on only while trigger written is 1 and trigger overwritten is 0. While
+trigger written is 0 the entry holds data from before the trigger, or data
+that was never written. The bit matters for a port with no written sample in
+the trigger cycle. With no written sample after the trigger, and with exactly
+512, such a port can end with the same write pointer, trigger index, wrapped
+and trigger valid, and only trigger written tells the two apart.
 
 The buffers can be read over the ring only while the status is not running,
 and they cannot be written over the ring. A ``clk_la`` reset clears the
@@ -425,7 +436,8 @@ Capture status
      - trigger index in [8:0]
      - R
    * - 2
-     - trigger overwritten in [2], trigger valid in [1], wrapped in [0]
+     - trigger written in [3], trigger overwritten in [2], trigger valid in
+       [1], wrapped in [0]
      - R
    * - 3
      - capture enable in [0]

@@ -299,7 +299,8 @@ class Capture:
         if word == 1:
             return self.trigger_index
         if word == 2:
-            return ((self.trigger_overwritten << 2) | (self.trigger_valid << 1)
+            return ((self.trigger_entry_written << 3)
+                    | (self.trigger_overwritten << 2) | (self.trigger_valid << 1)
                     | self.wrapped)
         return self.enable
 

@@ -537,7 +537,7 @@ def case_capture_wrap():
         overwritten = after >= ela.ENTRIES
         wrapped = total > ela.ENTRIES - 1
         expected = (total % ela.ENTRIES, before % ela.ENTRIES,
-                    (int(overwritten) << 2) | 2 | int(wrapped))
+                    8 | (int(overwritten) << 2) | 2 | int(wrapped))
         if (pointer, index, flags) != expected:
             raise CaseError("capture_wrap: run %d status %s"
                             % (number + 1, (pointer, index, flags)))
@@ -557,6 +557,107 @@ def case_capture_wrap():
             if len(written) > 1 and data[written[-2]] | value == value:
                 raise CaseError("capture_wrap: entry %d cannot tell an OR of "
                                 "old and new" % entry)
+    return case
+
+
+# Trigger entry of a port with no sample in the trigger cycle
+
+def case_trigger_entry():
+    case = CaseWriter("trigger_entry",
+                      "Trigger index and trigger written on ports with no "
+                      "sample in the trigger cycle")
+    rng = random.Random(0x7E1)
+    case.reset()
+
+    case.comment("Trigger on word 3 of port 0, capture from the start")
+    word_match(case, 0, 0, 3, TRIGGER_WORD)
+    case.rule(0, 0, 0, rule_word(arm=True, all_mode=True))
+    case.rule(0, 1, event_bit(0, 0), rule_word(trigger=True))
+
+    def port1_data():
+        value = rng.getrandbits(64)
+        if (value >> 48) == TRIGGER_WORD:
+            value ^= 1 << 48
+        return value
+
+    # Runs as (port 1 samples before the trigger, samples after it). The
+    # runs with 512 samples after the trigger and with none end with the same
+    # status words 0 and 1 and the same wrapped and trigger valid bits, so
+    # only trigger written tells whether the trigger entry holds a sample
+    # from after the trigger.
+    runs = [(10, 1), (3, 511), (8, 512), (520, 0), (5, 513)]
+    for before, after in runs:
+        trigger = before
+        samples = [(trigger, 0, 0x00, set_word(rng.getrandbits(64), 3,
+                                               TRIGGER_WORD))]
+        cycles = [c for c in range(before + 1 + after) if c != trigger]
+        written = []
+        for cycle in cycles:
+            data = port1_data()
+            tag = rng.getrandbits(8)
+            samples.append((cycle, 1, tag, data))
+            written.append((cycle, data))
+
+        case.comment("Port 1: %d samples before the trigger cycle, none in it, %d after"
+                     % (before, after))
+        case.command(START)
+        case.run_block(before + after + 9, samples)
+        case.command(STOP)
+        status = case.capture_status(1)
+
+        # Check the status against a count of the writes
+        index = before % ela.ENTRIES
+        expected = ((before + after) % ela.ENTRIES, index,
+                    (int(after >= 1) << 3) | (int(after > ela.ENTRIES) << 2)
+                    | 2 | int(before + after >= ela.ENTRIES))
+        if tuple(status) != expected:
+            raise CaseError("trigger_entry: %d before, %d after: status %s, "
+                            "expected %s" % (before, after, status, expected))
+        # Read the trigger entry and the entry before it
+        contents = {number % ela.ENTRIES: sample
+                    for number, sample in enumerate(written)}
+        for entry in (index, (index - 1) % ela.ENTRIES):
+            got, _, _, tsrel = case.entry(1, entry)
+            if (tsrel, got) != contents[entry]:
+                raise CaseError("trigger_entry: entry %d holds the wrong "
+                                "sample" % entry)
+
+        # Name the sample that the trigger entry must hold
+        if after == 0:
+            expected_cycle = index
+        elif after <= ela.ENTRIES:
+            expected_cycle = trigger + 1
+        else:
+            expected_cycle = trigger + 1 + ela.ENTRIES
+        if contents[index][0] != expected_cycle:
+            raise CaseError("trigger_entry: trigger entry holds the sample "
+                            "of cycle %d" % contents[index][0])
+
+    # Inbound channel 5 triggers in a cycle in which port 1 has no sample.
+    # Port 2 has a sample in every cycle, and port 3 is not enabled.
+    case.comment("Trigger from inbound channel 5, port 2 valid in every "
+                 "cycle, port 3 not enabled")
+    case.wr(rule_address(0, 1, 0), 0)
+    case.rule(0, 1, inbound_bit(5), rule_word(trigger=True))
+    case.wr(capture_address(3, 3), 0)
+    trigger = 6
+    samples = []
+    for cycle in range(13):
+        if cycle != trigger:
+            samples.append((cycle, 1, 0x51, 0x5100 + cycle))
+        samples.append((cycle, 2, 0x52, 0x5200 + cycle))
+        samples.append((cycle, 3, 0x53, 0x5300 + cycle))
+    case.command(START)
+    case.run_block(20, samples, [(trigger, 5)])
+    case.command(STOP)
+    statuses = [case.capture_status(port) for port in (1, 2, 3)]
+    if statuses != [[12, 6, 0xA], [13, 6, 0xA], [0, 0, 0x2]]:
+        raise CaseError("trigger_entry: inbound trigger status %s" % statuses)
+    if case.entry(2, 6)[0] != 0x5200 + trigger:
+        raise CaseError("trigger_entry: port 2 trigger entry")
+    if case.entry(1, 6)[0] != 0x5100 + trigger + 1:
+        raise CaseError("trigger_entry: port 1 trigger entry")
+    case.entry(1, 5)
     return case
 
 
@@ -736,6 +837,7 @@ CASES = [
     case_channels,
     case_sequencer,
     case_capture_wrap,
+    case_trigger_entry,
     case_registers,
     case_reset,
 ]

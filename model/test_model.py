@@ -223,7 +223,7 @@ def test_trigger_overwrite():
         model = capture_run(post)
         flags = model.read(capture_address(0, 2))[0]
         assert model.read(capture_address(0, 1))[0] == 10
-        assert flags == (overwritten << 2) | 0x3, (post, flags)
+        assert flags == 0x8 | (overwritten << 2) | 0x3, (post, flags)
         assert model.read(capture_address(0, 0))[0] == (11 + post) % 512
         trigger_entry, _ = model.read_entry(0, 10)
         if overwritten:
@@ -231,6 +231,50 @@ def test_trigger_overwrite():
         else:
             assert trigger_entry >> 64 == 0x7A7A << 48
     print("  trigger_overwritten after 511/512/1000 entries: 0/1/1")
+
+
+def trigger_gap_run(before, after):
+    """Port 0 triggers in a cycle in which port 1 has no sample."""
+    model = ela.ElaModel()
+    model.write(comparator_address(0, 0, 3), 0x7A7A)
+    model.write(comparator_address(0, 0, 7), 0xFFFF)
+    model.write(comparator_address(0, 0, 9), 1)
+    model.write(rule_address(0, 0, 5), rule_word(arm=True, all_mode=True))
+    model.write(rule_address(0, 1, 0), 1)
+    model.write(rule_address(0, 1, 5), rule_word(trigger=True))
+    model.write(SEQ_CTRL, 1)
+    run(model, 10)
+    samples = {cycle: {1: (0, 0x100 + cycle)} for cycle in range(before)}
+    samples[before] = {0: (0, 0x7A7A << 48)}
+    for cycle in range(before + 1, before + 1 + after):
+        samples[cycle] = {1: (0, 0x100 + cycle)}
+    run(model, before + after + 20, samples)
+    model.write(SEQ_CTRL, 2)
+    return model
+
+
+def test_trigger_written():
+    before = 20
+    for after in (0, 1, 511, 512, 513):
+        model = trigger_gap_run(before, after)
+        pointer = model.read(capture_address(1, 0))[0]
+        index = model.read(capture_address(1, 1))[0]
+        flags = model.read(capture_address(1, 2))[0]
+        written = int(after >= 1)
+        overwritten = int(after >= 513)
+        wrapped = int(before + after >= 512)
+        assert index == before and pointer == (before + after) % 512, (after, pointer, index)
+        assert flags == (written << 3) | (overwritten << 2) | 0x2 | wrapped, (after, flags)
+
+        # The trigger entry holds the first sample after the trigger only while written is 1
+        value, _ = model.read_entry(1, index)
+        if after == 0:
+            assert value is None
+        elif after <= 512:
+            assert value >> 64 == 0x100 + before + 1, (after, hex(value))
+        else:
+            assert value >> 64 == 0x100 + before + 513, (after, hex(value))
+    print("  trigger_written after 0/1/511/512/513 entries with no trigger sample: 0/1/1/1/1")
 
 
 def test_buffer_busy_and_enable():
@@ -303,6 +347,7 @@ TESTS = [
     test_goto_priority_and_actions,
     test_arm_trigger_stop_writes,
     test_trigger_overwrite,
+    test_trigger_written,
     test_buffer_busy_and_enable,
     test_register_map,
     test_reset,

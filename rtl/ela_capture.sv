@@ -210,7 +210,7 @@ module ela_capture #(
     case (status_word)
       3'd0:    status_data = {7'd0, wr_ptr};
       3'd1:    status_data = {7'd0, trigger_index};
-      3'd2:    status_data = {13'd0, trigger_overwritten, trigger_valid, wrapped};
+      3'd2:    status_data = {12'd0, trigger_written, trigger_overwritten, trigger_valid, wrapped};
       3'd3:    status_data = {15'd0, capture_enable};
       default: status_data = 16'd0;
     endcase

@@ -205,10 +205,17 @@ You write the commands to ``SEQ_CTRL``.
    * - both bits
      - START.
 
-A command is applied in one ``clk_la`` cycle and takes effect at the edge
-that ends it. In that cycle no rule is evaluated and no sample is written,
-so a START during a run, or a STOP, costs the sample of that cycle. A read
-of ``SEQ_CTRL`` returns 0 with the status 0x0001.
+A command is applied in one ``clk_la`` cycle, the command cycle, and takes
+effect at the edge that ends it. In that cycle no rule is evaluated, so no
+counter advances, and no sample is written. The sample of the command cycle
+is the one whose decisions fall in it, which its port captured four edges
+before the edge that ends the command cycle (see Latencies). A START during a
+run, or a STOP, costs that one sample on every port. Samples of earlier
+cycles belong to the old run. After a START during a run the last of them can
+still be written at the old write pointer, the entries of the old run are
+kept, and the writes of the new run start at entry 0 with the samples from
+the cycle after the command cycle on. A read of ``SEQ_CTRL`` returns 0 with
+the status 0x0001.
 
 Rules
 -----

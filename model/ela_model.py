@@ -27,6 +27,10 @@ IDLE = 0
 RUNNING = 1
 STOPPED = 2
 
+# SEQ_CTRL commands
+START = 1
+STOP = 2
+
 # Register map
 MATRIX_BASE = 0x0400
 SEQ_CTRL = 0x0480
@@ -341,11 +345,13 @@ class Sequencer:
         self.triggered = 0
         self.counts = [0] * COUNTERS
         self.flags = [0] * COUNTERS
+        self.command = None
 
     def snapshot(self):
         return (tuple(map(tuple, self.masks)), tuple(map(tuple, self.words)),
                 tuple(self.limits), self.run, self.state, self.armed,
-                self.triggered, tuple(self.counts), tuple(self.flags))
+                self.triggered, tuple(self.counts), tuple(self.flags),
+                self.command)
 
     def status_word(self):
         return ((self.triggered << 5) | (self.armed << 4) | (self.state << 2)
@@ -375,8 +381,24 @@ class Sequencer:
             return False
         return term
 
+    def apply_command(self):
+        """Run the command cycle. No rule fires and no sample is written."""
+        command = self.command
+        self.command = None
+        if command == START:
+            self.start()
+            return
+
+        # Flags keep following the counts through a STOP
+        self.flags = [int(self.counts[i] >= self.limits[i])
+                      for i in range(COUNTERS)]
+        self.stop()
+
     def clock(self, events):
         """Evaluate one cycle of events; return (write, trigger)."""
+        if self.command is not None:
+            self.apply_command()
+            return 0, 0
         running = self.run == RUNNING
         armed_before = self.armed
         fired = [self.rule_fires(events, self.state, r) for r in range(2)]
@@ -497,9 +519,12 @@ class ElaModel:
         for k, channel in enumerate(self.outbound):
             if channel.clock(int((self.event_reg & channel.mask) != 0)):
                 rises.append(k)
+        starting = self.sequencer.command == START
         write, trigger = self.sequencer.clock(self.event_reg)
         for p in range(PORTS):
             self.captures[p].clock(write, trigger, self.capture_delay[1][p])
+            if starting:
+                self.captures[p].clear()
 
         # Edge 4: event register
         events = 0
@@ -582,8 +607,18 @@ class ElaModel:
             return ("buffer", (port, entry), word, False)
         return None
 
+    def finish_command(self):
+        # The hardware takes the next access in a later cycle, so a command
+        # still waiting for its cycle gets an idle one first.
+        if self.sequencer.command is not None:
+            self.clock()
+
     def write(self, address, data):
-        """Write one word over the ring; return the status word."""
+        """Write one word over the ring; return the status word.
+
+        A START or STOP is applied in the cycle that the next clock() ends.
+        """
+        self.finish_command()
         target = self.decode(address)
         if target is None or not target[3]:
             return DONE | ADDRESS_ERROR
@@ -597,12 +632,10 @@ class ElaModel:
             shift = 16 * word
             channel.mask = (channel.mask & ~(0xFFFF << shift)) | (data << shift)
         elif unit == "control":
-            if data & 1:
-                self.sequencer.start()
-                for capture in self.captures:
-                    capture.clear()
-            elif data & 2:
-                self.sequencer.stop()
+            if data & START:
+                self.sequencer.command = START
+            elif data & STOP:
+                self.sequencer.command = STOP
         elif unit == "limit":
             shift = 16 * word
             limits = self.sequencer.limits
@@ -625,6 +658,7 @@ class ElaModel:
 
         data is None for a buffer word that no write has defined.
         """
+        self.finish_command()
         target = self.decode(address)
         if target is None:
             return 0, DONE | ADDRESS_ERROR

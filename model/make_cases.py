@@ -661,6 +661,79 @@ def case_trigger_entry():
     return case
 
 
+# START and STOP
+
+def case_commands():
+    case = CaseWriter("commands",
+                      "START and STOP from every run status, with samples "
+                      "in the first and last cycles of the blocks around them")
+    rng = random.Random(0xC3D)
+    case.reset()
+
+    def samples(cycles, count, port=4):
+        edges = list(range(count)) + list(range(cycles - count, cycles))
+        return [(cycle, port, rng.getrandbits(8), rng.getrandbits(64))
+                for cycle in edges]
+
+    case.comment("Arm from the start of every run, trigger on an inbound event")
+    case.rule(0, 0, 0, rule_word(arm=True, all_mode=True))
+    case.rule(0, 1, inbound_bit(9), rule_word(trigger=True))
+
+    case.comment("STOP while idle, then a block that writes nothing")
+    case.command(STOP)
+    case.rd(SEQ_STATUS)
+    case.run_block(12, samples(12, 3))
+    case.capture_status(4, (0, 2))
+
+    case.comment("Both command bits start a run")
+    case.command(START | STOP)
+    case.rd(SEQ_STATUS)
+    case.run_block(12, samples(12, 3), [(4, 9)])
+    case.command(STOP)
+    case.rd(SEQ_STATUS)
+    pointer, index, flags = case.capture_status(4)
+    if (pointer, index, flags) != (6, 3, 0xA):
+        raise CaseError("commands: first run status %s" % [pointer, index, flags])
+    for entry in (0, 2, 3, 5):
+        case.entry(4, entry)
+
+    case.comment("A block after STOP writes nothing")
+    case.run_block(12, samples(12, 3))
+    case.capture_status(4, (0,))
+    for word in range(3, 8):
+        case.rd(buffer_address(4, 5, word))
+
+    case.comment("Bits other than START and STOP are no command")
+    case.wr(SEQ_CTRL, 0xFFFC)
+    case.rd(SEQ_STATUS)
+
+    case.comment("START from stopped clears the pointer and the trigger status")
+    case.command(START)
+    case.capture_status(4)
+    case.run_block(10, samples(10, 2))
+    case.rd(capture_address(4, 0))
+
+    case.comment("START while running restarts the run and keeps the old entries")
+    case.command(START)
+    case.rd(SEQ_STATUS)
+    case.capture_status(4)
+    case.run_block(6, samples(6, 1))
+    case.command(STOP)
+    pointer, index, flags = case.capture_status(4)
+    if (pointer, index, flags) != (2, 0, 0):
+        raise CaseError("commands: restarted run status %s" % [pointer, index, flags])
+    case.entry(4, 0)
+    case.entry(4, 1)
+    for word in range(3, 8):
+        case.rd(buffer_address(4, 3, word))
+
+    case.comment("STOP while stopped changes nothing")
+    case.command(STOP)
+    case.rd(SEQ_STATUS)
+    case.capture_status(4, (0,))
+    return case
+
+
 # Register map
 
 def case_registers():
@@ -838,6 +911,7 @@ CASES = [
     case_sequencer,
     case_capture_wrap,
     case_trigger_entry,
+    case_commands,
     case_registers,
     case_reset,
 ]

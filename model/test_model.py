@@ -291,6 +291,101 @@ def test_buffer_busy_and_enable():
     assert model.read(capture_address(3, 0)) == (1, DONE)
 
 
+# Commands
+
+def command_run(commands, cycles):
+    """Port 0 presents its cycle number as data in every cycle.
+
+    commands maps a cycle to the SEQ_CTRL word written just before it.
+    Returns the model, the write pointer of port 0 after every edge, and
+    port 0's entries by data just before each command.
+    """
+    model = ela.ElaModel()
+    model.write(rule_address(0, 0, 5), rule_word(arm=True, all_mode=True,
+                                                 increment=0))
+    pointers = []
+    before = {}
+    for cycle in range(cycles):
+        if cycle in commands:
+            before[cycle] = entries_by_data(model, 0)
+            assert model.write(SEQ_CTRL, commands[cycle]) == DONE
+        model.clock({0: (0, cycle)})
+        pointers.append(model.captures[0].wr_ptr)
+    run(model, 10)
+    return model, pointers, before
+
+
+def entries_by_data(model, port):
+    found = {}
+    for entry in range(ela.ENTRIES):
+        value = model.captures[port].memory[entry]
+        if value is not None:
+            found.setdefault(value >> 64, []).append(entry)
+    return found
+
+
+def test_command_cycle():
+    # A sample reaches the sequencer four edges after the port captures it
+    decided = 4
+    start, restart, stop = 10, 30, 40
+    model, pointers, before = command_run({start: 1, restart: 3, stop: 2}, 60)
+    found = entries_by_data(model, 0)
+
+    # START from idle: the first sample decided after the command cycle goes to entry 0
+    assert pointers[start] == 0 and pointers[start + 1] == 1, pointers[start:start + 2]
+    first_run = before[restart]
+    assert first_run[start - decided + 1] == [0]
+    assert first_run[start - decided + 2] == [1]
+    assert all(start - decided + k not in first_run for k in (-2, -1, 0))
+
+    # START while running: the sample before the command cycle stays in the old run
+    old_last = restart - decided - 1
+    old_pointer = old_last - (start - decided + 1) + 1
+    assert pointers[restart - 1] == old_pointer, pointers[restart - 1]
+    assert pointers[restart] == 0 and pointers[restart + 1] == 1
+    assert found[old_last - 1] == [old_pointer - 2]
+    assert found[old_last] == [old_pointer - 1]
+    assert restart - decided not in found
+    assert found[restart - decided + 1] == [0]
+    assert found[restart - decided + 2] == [1]
+
+    # STOP: the sample of the command cycle and every later one are dropped
+    last = stop - decided - 1
+    assert found[last - 1] == [last - 1 - (restart - decided + 1)]
+    assert found[last] == [last - (restart - decided + 1)]
+    assert all(stop - decided + k not in found for k in range(0, 20))
+    assert pointers[stop - 1] == pointers[-1] == last - (restart - decided + 1) + 1
+    assert model.read(capture_address(0, 0)) == (pointers[-1], DONE)
+    assert model.read(SEQ_STATUS) == (0x12, DONE)
+
+    # The counter skips the command cycles of both the restart and the STOP
+    assert model.read(count_address(0, 0)) == (stop - restart - 1, DONE)
+
+    # Timestamps follow the port edge of each sample
+    first, _ = model.read_entry(0, 0)
+    second, _ = model.read_entry(0, 1)
+    assert (second & 0xFFFFFFFFFFFF) - (first & 0xFFFFFFFFFFFF) == 1
+    print("  START at %d and STOP at %d drop the samples of cycles %d and %d"
+          % (restart, stop, restart - decided, stop - decided))
+
+
+def test_command_words():
+    model = ela.ElaModel()
+    model.write(SEQ_CTRL, 2)
+    assert model.read(SEQ_STATUS) == (0x02, DONE)
+    model.write(SEQ_CTRL, 3)
+    assert model.read(SEQ_STATUS) == (0x01, DONE)
+    model.write(SEQ_CTRL, 0xFFFC)
+    assert model.read(SEQ_STATUS) == (0x01, DONE)
+
+    # The command waits for an edge, and an access before it gives it one
+    model.write(SEQ_CTRL, 2)
+    assert model.sequencer.run == ela.RUNNING
+    edge = model.edge
+    assert model.read(SEQ_STATUS) == (0x02, DONE)
+    assert model.edge == edge + 1
+
+
 # Register map
 
 def test_register_map():
@@ -349,6 +444,8 @@ TESTS = [
     test_trigger_overwrite,
     test_trigger_written,
     test_buffer_busy_and_enable,
+    test_command_cycle,
+    test_command_words,
     test_register_map,
     test_reset,
 ]

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
 # Directed case generator
 
+import contextlib
+import filecmp
+import io
+import json
 import os
 import random
+import shutil
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -917,10 +923,7 @@ CASES = [
 ]
 
 
-def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
-        os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-        "tests", "cases")
+def write_cases(folder):
     os.makedirs(folder, exist_ok=True)
     for build in CASES:
         case = build()
@@ -930,5 +933,100 @@ def main():
         print("wrote %s (%d lines)" % (path, len(case.lines)))
 
 
+def bench_case_lists(folder, design):
+    """Return the case names that each case run of the bench reads."""
+    with open(design) as handle:
+        runs = json.load(handle)["bench"]["plusargs"]
+
+    # The testbench takes the list from index.txt before any +cases=
+    index = os.path.join(folder, "index.txt")
+    indexed = None
+    if os.path.exists(index):
+        indexed = []
+        with open(index) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    indexed.append(line[:-5] if line.endswith(".case") else line)
+
+    lists = {}
+    for run in runs:
+        words = run.split()
+        if "+test=cases" not in words:
+            continue
+        if indexed is not None:
+            lists[run] = indexed
+            continue
+        names = []
+        for word in words:
+            if word.startswith("+cases="):
+                names += [name for name in word[len("+cases="):].split(",") if name]
+        lists[run] = names
+    return lists
+
+
+def check_cases(folder, design):
+    """Compare a case folder with the generator and the bench's case runs."""
+    errors = []
+    scratch = tempfile.mkdtemp()
+    try:
+        with contextlib.redirect_stdout(io.StringIO()):
+            write_cases(scratch)
+        generated = sorted(n for n in os.listdir(scratch) if n.endswith(".case"))
+        committed = sorted(n for n in os.listdir(folder) if n.endswith(".case"))
+        if not generated:
+            errors.append("the generator wrote no case")
+
+        # Compare every file with the generator
+        for name in sorted(set(generated) | set(committed)):
+            if name not in committed:
+                errors.append("%s is generated but missing from %s" % (name, folder))
+            elif name not in generated:
+                errors.append("%s is not written by the generator" % name)
+            elif not filecmp.cmp(os.path.join(scratch, name),
+                                 os.path.join(folder, name), shallow=False):
+                errors.append("%s differs from the generator" % name)
+    finally:
+        shutil.rmtree(scratch)
+
+    # Every case must be read by a case run, and every listed name must exist
+    lists = bench_case_lists(folder, design)
+    if not lists:
+        errors.append("%s has no +test=cases run" % design)
+    listed = set()
+    for run, names in lists.items():
+        if not names:
+            errors.append("%s: run '%s' names no case" % (design, run))
+        for name in names:
+            listed.add(name)
+            if name + ".case" not in committed:
+                errors.append("%s lists case %s, which has no file in %s"
+                              % (design, name, folder))
+    for name in sorted(set(generated) | set(committed)):
+        if name[:-5] not in listed:
+            errors.append("%s is read by no bench run in %s" % (name, design))
+
+    for error in errors:
+        print("cases-check: " + error)
+    if errors:
+        print("cases-check: FAIL, %d problem%s" % (len(errors), "s" if len(errors) > 1 else ""))
+        return 1
+    print("cases-check: %d cases in %s match the generator and the case runs of %s"
+          % (len(committed), folder, design))
+    return 0
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    arguments = sys.argv[1:]
+    if arguments and arguments[0] == "--check":
+        if len(arguments) != 3:
+            print("usage: make_cases.py --check CASE_FOLDER DESIGN_JSON")
+            return 2
+        return check_cases(arguments[1], arguments[2])
+    write_cases(arguments[0] if arguments else os.path.join(root, "tests", "cases"))
+    return 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

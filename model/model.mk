@@ -1,6 +1,7 @@
 # Reference model and directed cases
 
 CASE_DIR := tests/cases
+CASE_DESIGN := design.json
 
 .PHONY: cases cases-check model-test
 
@@ -8,22 +9,9 @@ CASE_DIR := tests/cases
 cases:
 	python3 model/make_cases.py $(CASE_DIR)
 
-# Regenerate into a scratch folder and compare with the committed cases
+# Compare the cases with the generator and with the bench's case runs
 cases-check:
-	@scratch=$$(mktemp -d) || exit 1; \
-	python3 model/make_cases.py $$scratch > /dev/null || { rm -rf $$scratch; exit 1; }; \
-	names=$$( { ls $$scratch; ls $(CASE_DIR); } | grep '\.case$$' | sort -u ); \
-	status=0; \
-	if [ -z "$$names" ]; then echo "cases-check: no cases generated"; status=1; fi; \
-	for name in $$names; do \
-		if ! cmp -s $$scratch/$$name $(CASE_DIR)/$$name; then \
-			echo "cases-check: $$name differs from the generator"; \
-			status=1; \
-		fi; \
-	done; \
-	rm -rf $$scratch; \
-	if [ $$status -eq 0 ]; then echo "cases-check: $(CASE_DIR) matches the generator"; fi; \
-	exit $$status
+	python3 model/make_cases.py --check $(CASE_DIR) $(CASE_DESIGN)
 
 # Run the model's self-test
 model-test:

@@ -572,6 +572,27 @@ status without bit 3. A packet sent before the status of an earlier packet
 to the same node has returned can find its accesses queued behind the
 earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
 
+A packet that this node would act on but that is cut after its header
+passes as that one word. When a read packet for this node follows it after
+exactly one idle cycle, the reply of its first address is back before the
+cut header has left the node, and it is discarded. The read is answered with
+bit 3 set (0x0009 when nothing else is reported). With ``N = 1`` its slot
+holds 0. With a larger ``N`` each later reply moves up one slot, so slot
+``i`` holds the word at ``A + i + 1`` and the last slot holds 0. Unlike a
+late reply elsewhere, a slot here can hold the data of another address. Use
+no read data under a status with bit 3, and send the read again. A write in that
+place is served normally, and so is any packet that follows after two or
+more idle cycles. For example, with 0xB000 at 0x0400 and 0xA002 at 0x0489,
+and one idle cycle (``-``) after each cut header:
+
+.. code-block:: text
+
+   ring_in    2001  -  2001 0400 0000 0000
+   ring_out   2001  -  2001 0400 0000 0009
+
+   ring_in    2001  -  2002 0488 0000 0000 0000
+   ring_out   2001  -  2002 0488 a002 0000 0009
+
 Latencies
 =========
 

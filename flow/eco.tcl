@@ -165,17 +165,47 @@ for {set round 1} {$round <= 2 && [llength $violations]} {incr round} {
 }
 record_violations "pins over their limits after $swaps threshold swaps" $violations
 
-# Upsize or buffer what the swaps left, then place and route the changed cells alone
+# Find the hold margin left on the extracted wires
+# Detailed routing shortens some wires that global routing had detoured, so observation input
+# paths that left global route with 10 ps of hold came out of the router with about 5.
+set hold_margin 10.0
+proc worst_hold {} {
+  set worst {}
+  foreach corner {slow fast} {
+    lappend worst [expr {[sta::worst_slack_scene [sta::find_corner $corner] min] * 1e12}]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+read_constraints
+read_spef -corner slow $pnr_dir/6_final.spef
+read_spef -corner fast $pnr_dir/6_final.spef
+set hold_before [worst_hold]
+set repair_hold [expr {$hold_before < $hold_margin}]
+log_step [format "worst hold slack %.1f ps on the extracted wires, margin %.1f ps" $hold_before $hold_margin]
+unset_case_analysis [get_ports scan_en]
+
+# Upsize or buffer what the swaps left, add hold buffers, then place and route the changed cells alone
 set rerouted 0
-if {[llength $violations]} {
-  log_step "repairing [llength $violations] pins by sizing and buffering"
+if {[llength $violations] || $repair_hold} {
+  log_step "repairing [llength $violations] pins over their limits, and hold: $repair_hold"
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
   global_route -start_incremental
-  repair_design
+  if {[llength $violations]} {
+    repair_design
+  }
+
+  # Repair hold in functional mode, with scan_en held as sign-off holds it
+  if {$repair_hold} {
+    read_constraints
+    read_spef -corner slow $pnr_dir/6_final.spef
+    read_spef -corner fast $pnr_dir/6_final.spef
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    unset_case_analysis [get_ports scan_en]
+  }
 
   # Lock the unchanged cells, so that only new and resized ones move
   set locked {}

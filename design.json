@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=cases +cases=capture_wrap,channels,comparators,registers,reset,sequencer",
+      "+test=cases +cases=capture_wrap,channels,commands,comparators,registers,reset,sequencer,trigger_entry",
       "+test=wrap",
       "+test=sequencer +seed=1",
       "+test=registers",

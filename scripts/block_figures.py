@@ -13,15 +13,16 @@ from concurrent.futures import ThreadPoolExecutor
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 
-# The plan sizes the core for 61%, which no layout meets exactly, so the routed block is held within
-# two points of it. Two points are about 1,100 um2 of cells, roughly twice what the clock tree and
-# timing repair add after placement, so a miss means that the netlist or the outline has changed.
-UTILIZATION_BAND = (59.0, 63.0)
+# The outline moves on a grid, so no layout meets 61% exactly. The routed block must sit on the grid
+# outline nearest the target: it may stand off 61% by at most half the change that one outline step
+# toward the target would make, for the same cell and macro area.
+UTILIZATION_TARGET = 61.0
 SLVT_MAX_PCT = 32.0
 SKEW_MAX_PS = 60.0
 INSERTION_MAX_PS = 380.0
 
-LAYOUT_FIGURES = ("core_area_um2", "cell_area_um2", "macro_area_um2", "utilization_pct", "cells",
+LAYOUT_FIGURES = ("outline_width_um", "outline_height_um", "core_area_um2", "core_area_smaller_um2",
+                  "core_area_larger_um2", "cell_area_um2", "macro_area_um2", "utilization_pct", "cells",
                   "slvt_cells", "slvt_pct")
 SESSION_FIGURES = (
     "clk_la_other_loads_{s}", "clk_la_sinks_{s}", "clk_la_macro_sinks_{s}", "clk_la_untimed_sinks_{s}",
@@ -70,6 +71,28 @@ def read_figures(path, faults):
             name, value = match.groups()
             figures[name] = value
     return figures
+
+
+def check_utilization(number, faults):
+    names = ("utilization_pct", "outline_width_um", "outline_height_um", "core_area_smaller_um2",
+             "core_area_larger_um2", "cell_area_um2", "macro_area_um2")
+    values = [number(name) for name in names]
+    if None in values or min(values[3:5]) <= 0:
+        faults.append("utilization_pct cannot be judged without the outline and its neighbours")
+        return
+    utilization, width, height, smaller, larger, cells, macros = values
+    used = cells + macros
+    at_smaller = 100 * used / smaller
+    at_larger = 100 * used / larger
+    low = UTILIZATION_TARGET - (at_smaller - utilization) / 2
+    high = UTILIZATION_TARGET + (utilization - at_larger) / 2
+    say(f"utilization {utilization:.2f}% on the {width:.2f} x {height:.2f} um outline, "
+        f"{at_smaller:.2f}% one step smaller and {at_larger:.2f}% one step larger")
+    say(f"utilization band {low:.2f} to {high:.2f}% around {UTILIZATION_TARGET:g}%")
+    if not low <= utilization <= high:
+        nearer = "smaller" if utilization < low else "larger"
+        faults.append(f"utilization_pct {utilization:.2f} is outside {low:.2f} to {high:.2f}, "
+                      f"so the next {nearer} outline comes nearer {UTILIZATION_TARGET:g}%")
 
 
 def main():
@@ -128,10 +151,7 @@ def main():
         if value is not None and value > limit:
             faults.append(f"{name} {value:g} is above {limit:g}")
 
-    utilization = number("utilization_pct")
-    low, high = UTILIZATION_BAND
-    if utilization is not None and not low <= utilization <= high:
-        faults.append(f"utilization_pct {utilization:g} is outside {low:g} to {high:g} (target 61)")
+    check_utilization(number, faults)
     at_most("slvt_pct", SLVT_MAX_PCT)
     for mode in MODES:
         for corner in CORNERS:

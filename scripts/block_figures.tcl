@@ -85,6 +85,29 @@ for {set i 0} {$i < [$polygon_points size]} {incr i} {
 set core [$block getCoreArea]
 set core_area [expr {[clipped_area $die_points [$core xMin] [$core yMin] [$core xMax] [$core yMax]] / double($dbu * $dbu)}]
 
+# Measure the L one outline step smaller and one larger
+# The height moves by eight rows and the width by twice that. The die's corners scale with the box, and
+# the rows keep their margins from the die.
+set outline_step [expr {round(2.16 * $dbu)}]
+set die_box [$block getDieArea]
+set x0 [$die_box xMin]
+set y0 [$die_box yMin]
+set width [expr {[$die_box xMax] - $x0}]
+set height [expr {[$die_box yMax] - $y0}]
+foreach {label steps} {smaller -1 larger 1} {
+  set new_width [expr {$width + 2 * $steps * $outline_step}]
+  set new_height [expr {$height + $steps * $outline_step}]
+  set scaled {}
+  foreach point $die_points {
+    lassign $point x y
+    lappend scaled [list [expr {$x0 + double($x - $x0) * $new_width / $width}] \
+                        [expr {$y0 + double($y - $y0) * $new_height / $height}]]
+  }
+  set area [clipped_area $scaled [$core xMin] [$core yMin] \
+                [expr {[$core xMax] + $new_width - $width}] [expr {[$core yMax] + $new_height - $height}]]
+  set step_core_area($label) [expr {$area / double($dbu * $dbu)}]
+}
+
 # Sum the cell and macro areas and count the threshold flavours
 set cell_area 0.0
 set macro_area 0.0
@@ -109,7 +132,11 @@ foreach inst [$block getInsts] {
 if {$cells == 0 || $core_area <= 0} {
   error "block_figures: no standard cells or no core area in $::env(FIGURE_DEF)"
 }
+figure outline_width_um [format %.2f [expr {double($width) / $dbu}]]
+figure outline_height_um [format %.2f [expr {double($height) / $dbu}]]
 figure core_area_um2 [format %.1f $core_area]
+figure core_area_smaller_um2 [format %.1f $step_core_area(smaller)]
+figure core_area_larger_um2 [format %.1f $step_core_area(larger)]
 figure cell_area_um2 [format %.1f $cell_area]
 figure macro_area_um2 [format %.1f $macro_area]
 figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -10,8 +10,12 @@ VIEW_CONSTRAINTS ?= constraints/$(TOP).sdc
 VIEW_THREADS ?= 3
 VIEW_RUN = $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF)
+VIEW_NOTE := Generated from the routed block by make handoff-views, do not edit
+HANDOFF_DIR ?= views
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views gds lef liberty netlist spef sdc reserved-track-drc reserved-track-drc-planted pictures layout-picture
+.PHONY: views gds lef liberty netlist spef sdc handoff-views reserved-track-drc reserved-track-drc-planted \
+    pictures layout-picture
 
 views: gds lef liberty netlist spef sdc
 
@@ -30,7 +34,7 @@ $(PNR_DIR)/final.gds: $(VIEW_DEF) flow/merge_gds.py
 # Write the abstract with the notch and the reserved tracks free
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DEF) flow/write_abstract.py scripts/layout_reader.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/write_abstract.py $(VIEW_DEF) $@
+	$(PYTHON_EXE) flow/write_abstract.py --note "$(VIEW_NOTE)" $(VIEW_DEF) $@
 
 # Leave out the port drivers, which the timing model would count into every arc
 $(VIEW_DIR)/$(TOP)_views.sdc: $(VIEW_CONSTRAINTS)
@@ -38,9 +42,11 @@ $(VIEW_DIR)/$(TOP)_views.sdc: $(VIEW_CONSTRAINTS)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # Extract and model each corner in a session of its own
+# The model's first line becomes the hand-off note, so that a fresh model compares equal to the committed copy.
 $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DEF) $(VIEW_DIR)/$(TOP)_views.sdc flow/views.tcl
 	$(VIEW_ENV) VIEW_SDC=$(VIEW_DIR)/$(TOP)_views.sdc VIEW_CORNER=$* VIEW_STEP=timing MODE=func \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
+	sed -i -e '1i /* $(VIEW_NOTE) */' -e '1{/^\/\* generated-by:/d}' $(VIEW_DIR)/$(TOP)_$*.lib
 
 # Write the netlist and each mode's constraints on the slow corner's parasitics
 $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_func.sdc &: $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_CONSTRAINTS) flow/views.tcl
@@ -51,6 +57,16 @@ $(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_CONSTRAINTS) f
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_CORNER=slow VIEW_STEP=constraints MODE=shift \
 	    $(VIEW_RUN) -log $(VIEW_DIR)/views_shift.log flow/views.tcl
+
+# Copy the abstract and both timing models into the checkout, where sign-off compares them with fresh ones
+handoff-views: $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS))
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in $(HANDOFF_VIEWS); do \
+	    head -n 1 $(VIEW_DIR)/$$view | grep -qxF -e "# $(VIEW_NOTE)" -e "/* $(VIEW_NOTE) */" || \
+	    { echo "handoff-views: $(VIEW_DIR)/$$view lacks the note on its first line"; exit 1; }; \
+	    cp $(VIEW_DIR)/$$view $(HANDOFF_DIR)/$$view; \
+	    echo "handoff-views: $(VIEW_DIR)/$$view to $(HANDOFF_DIR)/$$view"; \
+	done
 
 # Check that wires on the reserved tracks add no violation
 reserved-track-drc: $(VIEW_DEF) flow/reserved_track_drc.tcl

@@ -13,6 +13,7 @@ import layout_reader as layout  # noqa: E402
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 RESERVED_LAYERS = ("M6", "M7")
 SUPPLY_LAYER = "M9"
+PIN_LAYERS = {"west": "M4", "notch_vertical": "M4", "south": "M5", "notch_horizontal": "M5"}
 
 
 def region_of(rects):
@@ -35,6 +36,7 @@ def main():
     parser.add_argument("def_path")
     parser.add_argument("lef_path")
     parser.add_argument("--top", default="foraker_ela")
+    parser.add_argument("--note", help="comment for the first line")
     args = parser.parse_args()
 
     print(f"write_abstract: reading {args.def_path}", flush=True)
@@ -97,7 +99,8 @@ def main():
     def um(value):
         return f"{value / units:.3f}"
 
-    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", f"MACRO {args.top}",
+    lines = [f"# {args.note}"] if args.note else []
+    lines += ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", f"MACRO {args.top}",
              "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  FOREIGN {args.top} 0 0 ;",
              f"  SIZE {um(outline.x_max - x0)} BY {um(outline.y_max - y0)} ;"]
     for name in sorted(pins):
@@ -144,9 +147,22 @@ def main():
             if layout.covers_track(low, high, first, pitch, last, half):
                 faults += 1
                 print(f"write_abstract: {name} obstruction {box} covers a reserved track")
+
+    # Check that every signal pin lies on an edge of the L, on that edge's layer
+    sides = {}
+    for name in pins:
+        for layer_name, rect in macro["pins"][name]["shapes"]:
+            box = layout.Rect(rect.x1 * scale + x0, rect.y1 * scale + y0, rect.x2 * scale + x0, rect.y2 * scale + y0)
+            edge = outline.edge_of(box, tolerance=2)
+            if PIN_LAYERS.get(edge) != layer_name:
+                faults += 1
+                print(f"write_abstract: pin {name} on {layer_name} lies on the {edge or 'inside'} edge")
+            sides[(edge, layer_name)] = sides.get((edge, layer_name), 0) + 1
+    print("write_abstract: pin shapes by edge, " +
+          ", ".join(f"{edge} {layer_name} {count}" for (edge, layer_name), count in sorted(sides.items(), key=str)))
     if faults:
         sys.exit(f"write_abstract: {faults} faults in the abstract")
-    print("write_abstract: the notch and every reserved M6 and M7 track are free in the abstract")
+    print("write_abstract: every pin is on its edge, and the notch and every reserved M6 and M7 track are free")
 
 
 if __name__ == "__main__":

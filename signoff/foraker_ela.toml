@@ -77,3 +77,69 @@ scheme = "reset"
 modes = ["func"]
 from = ["u_ring_bridge.ring_side_ready"]
 reason = "the ring side's ready flag clears the clk_la pointers of the bridge through a reset synchronizer, asserted asynchronously and released synchronously"
+
+# Faults of the project's own checks
+# A command that reads the layout names its input with make's -o, so that make takes the built file as it
+# is and does not rebuild the layout, whose databases the copy leaves out.
+[[fault]]
+name = "unreset_channel_request"
+patch = "tests/faults/unreset_channel_request.patch"
+command = "make xprop"
+says = "xprop: RTL run FAILED"
+needs = ["build/synth/foraker_ela.v"]
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py build/pnr/final.v build/pnr/scan_chains.txt"
+command = "make -o build/pnr/final.v scan-sim"
+says = "scan: 1 of 21 chains failed"
+needs = ["build/pnr/final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "planted_rule_violations"
+build = "python3 tests/cases/plant_rule_faults.py build/pnr/final.def build/pnr/final.def"
+command = "make rule-report"
+says = "rule_report: FAIL"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/reserved_track_wire.py build/pnr/final.def"
+command = "make -o build/pnr/final.def reserved-track-drc"
+says = "reserved_track_drc: FAIL, wires on the reserved tracks add 1 violations"
+needs = ["build/pnr/final.def"]
+
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/turn_macro.py build/pnr/2_place.def"
+command = "make check-floorplan"
+says = "check_floorplan: FAIL in macros"
+needs = ["build/pnr/2_place.def", "build/pnr/scan_chains.txt", "build/pnr/floorplan.json"]
+
+[[fault]]
+name = "extra_sram"
+build = "python3 tests/faults/extra_macro.py build/pnr/final.def"
+command = "make block-figures"
+says = "block_figures: FAIL utilization_pct"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/faults/route_violation.py build/pnr signoff/pending"
+command = "make -o build/pnr/7_eco.odb -o build/pnr/final.gds flow-gate"
+says = "flow_gate: FAIL router DRC violations"
+needs = ["build/pnr/reports/5_route_drc.rpt", "build/pnr/reports/6_final_summary.txt", "build/pnr/reports/6_final_checks.txt"]
+
+# Hand-off views, compared with the ones that make views has just built
+[[rebuilt]]
+committed = "views/foraker_ela.lef"
+built = "build/views/foraker_ela.lef"
+
+[[rebuilt]]
+committed = "views/foraker_ela_slow.lib"
+built = "build/views/foraker_ela_slow.lib"
+
+[[rebuilt]]
+committed = "views/foraker_ela_fast.lib"
+built = "build/views/foraker_ela_fast.lib"

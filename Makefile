@@ -33,4 +33,10 @@ signoff: all own-checks signoff-run
 signoff-run: all
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 
-own-checks: xprop scan-sim rule-report rule-report-planted reserved-track-drc check-floorplan block-figures
+own-checks: xprop scan-sim rule-report rule-report-planted reserved-track-drc check-floorplan block-figures flow-gate
+
+.PHONY: release
+
+# Rebuild everything, run the project's own checks, then the sign-off command with the release bars
+release: all own-checks
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release

@@ -363,6 +363,10 @@ package ela_tb_pkg;
       if (!trig_valid[p]) return 0;
       return writes_after[p] >= 512 ? 1 : 0;
     endfunction
+
+    function bit trig_written(int p);
+      return trig_valid[p] && writes_after[p] >= 0;
+    endfunction
   endclass
 
   // Register mirror and result checks, kept in a class so that the simulator compiles them once
@@ -427,7 +431,8 @@ package ela_tb_pkg;
           0: value = 16'(model.wr_ptr[p]);
           1: value = 16'(model.trig_index[p]);
           2: begin
-            value = {13'b0, model.trig_overwritten(p) == 1, model.trig_valid[p], model.wrapped[p]};
+            value = {12'b0, model.trig_written(p), model.trig_overwritten(p) == 1, model.trig_valid[p],
+                     model.wrapped[p]};
           end
           3: value = {15'b0, model.capture_enable[p]};
           default: status |= ST_ADDR_ERROR;

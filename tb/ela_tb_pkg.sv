@@ -319,7 +319,7 @@ package ela_tb_pkg;
 
     // One clk_la cycle of samples; returns the events that reach the matrix
     function logic [79:0] cycle(bit valid [PORTS], logic [7:0] tag [PORTS], logic [63:0] data [PORTS],
-                                longint edge_number);
+                                longint edge_number, logic [15:0] inbound = '0);
       logic [79:0] events;
       logic [7:0] hits [PORTS];
       bit write, trigger;
@@ -328,6 +328,7 @@ package ela_tb_pkg;
         hits[p] = port_hits(p, valid[p], tag[p], data[p]);
         events[p*8 +: 8] = hits[p];
       end
+      events[64 +: 16] = inbound;
       seq_step(events, write, trigger);
       for (int p = 0; p < PORTS; p++) begin
         bit stored;

@@ -216,6 +216,137 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Trigger entry of ports without a written sample in the trigger cycle
+
+  // Random sample, never with the trigger tag on port 0
+  function automatic void entry_sample(sample_set s, int p);
+    s.valid[p] = 1;
+    s.data[p] = rng.next64();
+    s.tag[p] = rng.next64()[7:0];
+    if (p == 0 && s.tag[p] == 8'hA5) s.tag[p] = 8'hA4;
+  endfunction
+
+  // Data written before and from the trigger cycle, oldest first
+  logic [63:0] entry_before [PORTS][$];
+  logic [63:0] entry_after [PORTS][$];
+
+  // Push samples until every port has had its count, keeping the queue a few cycles ahead
+  task automatic push_counted(int counts [PORTS], bit from_trigger);
+    int left [PORTS];
+    bit busy;
+    sample_set s;
+    left = counts;
+    busy = 0;
+    for (int p = 0; p < PORTS; p++) if (left[p] > 0) busy = 1;
+    while (busy) begin
+      s = new();
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (left[p] > 0 && rng.chance(85)) begin
+          entry_sample(s, p);
+          if (from_trigger) entry_after[p].push_back(s.data[p]);
+          else entry_before[p].push_back(s.data[p]);
+          left[p]--;
+        end
+        if (left[p] > 0) busy = 1;
+      end
+      push_samples(s);
+      if (stim_queue.size() > 8) @(negedge clk_la);
+    end
+  endtask
+
+  // Capture around one trigger, from tag A5 on port 0 or from an inbound channel when channel is 0 or more,
+  // then judge each port's status and trigger entry from its own counts and against the model
+  task automatic trigger_entry_round(string source, int channel, int leading [PORTS], int trailing [PORTS],
+                                     bit in_trigger [PORTS]);
+    sample_set s;
+
+    note($sformatf("trigger from %s; ports with no sample in the trigger cycle", source));
+    if (channel >= 0) cfg_rule(0, 1, 80'h1 << (64 + channel), rule(0, 0, 0, 1, 0));
+    else cfg_rule(0, 1, 80'h1, rule(0, 0, 0, 1, 0));
+    seq_start();
+
+    // Leading samples, the trigger cycle, trailing samples
+    for (int p = 0; p < PORTS; p++) begin
+      entry_before[p].delete();
+      entry_after[p].delete();
+    end
+    push_counted(leading, 0);
+    s = new();
+    for (int p = 0; p < PORTS; p++) begin
+      if (in_trigger[p]) begin
+        entry_sample(s, p);
+        entry_after[p].push_back(s.data[p]);
+      end
+    end
+    if (channel >= 0) s.raise[channel] = 1;
+    else s.tag[0] = 8'hA5;
+    push_samples(s);
+    push_counted(trailing, 1);
+    wait_samples_done();
+    la_cycles(8);
+    seq_stop();
+
+    for (int p = 0; p < PORTS; p++) begin
+      logic [15:0] status [$], st;
+      logic [15:0] expect_word [3];
+      int written, index, pointer;
+      ring_packet pkt;
+
+      // Pointer and index from the counts; the entry at the index is written again at every 512th write
+      written = entry_after[p].size();
+      index = leading[p] % ENTRIES;
+      pointer = (leading[p] + written) % ENTRIES;
+      expect_word[0] = 16'(pointer);
+      expect_word[1] = 16'(index);
+      expect_word[2] = {12'b0, written > 0, written > ENTRIES, 1'b1, leading[p] + written >= ENTRIES};
+      read_words(cap_addr(p, 0), 3, status, st);
+      note($sformatf("port %0d: %0d before, %0d in the trigger cycle, %0d after: status %h %h %h", p, leading[p],
+                     in_trigger[p], trailing[p], status[0], status[1], status[2]));
+      for (int w = 0; w < 3; w++)
+        if (status[w] != expect_word[w])
+          fail($sformatf("port %0d after %0d writes from the trigger on: status word %0d is %h, expected %h", p,
+                         written, w, status[w], expect_word[w]));
+      if (written == 0 && status[0] != status[1])
+        fail($sformatf("port %0d with no write after the trigger: index %h differs from the write pointer %h", p,
+                       status[1], status[0]));
+      if (written == ENTRIES && !in_trigger[p] && status[0] != status[1])
+        fail($sformatf("port %0d with 512 writes after the trigger: index %h differs from the write pointer %h", p,
+                       status[1], status[0]));
+
+      // Trigger entry: the last write that reached it, or the leading sample that it kept
+      read_words(buf_addr(p, index, 0), 8, status, st);
+      pkt = new();
+      pkt.outcome = FULL;
+      pkt.out_words = '{header(CMD_READ, NODE_ID, 8), buf_addr(p, index, 0)};
+      foreach (status[w]) pkt.out_words.push_back(status[w]);
+      pkt.out_words.push_back(st);
+      begin
+        logic [63:0] expect_data;
+        bit known;
+        known = 1;
+        if (written > 0) expect_data = entry_after[p][((written - 1) / ENTRIES) * ENTRIES];
+        else if (leading[p] >= ENTRIES) expect_data = entry_before[p][index];
+        else known = 0;
+        if (known && check.entry_from(pkt)[127:64] != expect_data)
+          fail($sformatf("port %0d trigger entry %0d after %0d writes from the trigger on holds %h, expected %h", p,
+                         index, written, check.entry_from(pkt)[127:64], expect_data));
+      end
+
+      // The same through the model
+      check_capture_status(p);
+      check_entries(p, '{index, (pointer + ENTRIES - 1) % ENTRIES});
+    end
+  endtask
+
+  task automatic run_trigger_entry();
+    trigger_entry_round("tag A5 on port 0", -1, '{40, 520, 3, 600, 530, 515, 700, 10},
+                        '{0, 0, 1, 511, 512, 513, 511, 512}, '{1, 0, 0, 0, 0, 0, 1, 1});
+    trigger_entry_round("inbound channel 5", 5, '{520, 530, 5, 515, 600, 100, 0, 50},
+                        '{0, 1, 511, 512, 513, 0, 512, 3}, '{0, 0, 0, 0, 0, 0, 0, 1});
+  endtask
+
+  // ---------------------------------------------------------------------
   // Wrap every buffer; trigger with 511, 512 and 1,000 entries after it
 
   task automatic run_wrap();
@@ -296,6 +427,9 @@
       note($sformatf("port %0d: write pointer %0d, trigger entry %0d, %0d entries after it", p, w, t, trailing[p]));
       check_entries(p, list);
     end
+
+    // Trigger entries after 0, 1, 511, 512 and 513 writes, from a comparator and from an inbound channel
+    run_trigger_entry();
   endtask
 
   // ---------------------------------------------------------------------

@@ -231,6 +231,7 @@ module foraker_ela_tb;
   always @(negedge clk_la) begin
     sample_set s;
     logic [79:0] events;
+    logic [15:0] inbound;
     longint capture_edge;
     capture_edge = la_edge + 1;
     if (stim_queue.size() != 0) s = stim_queue.pop_front();
@@ -243,7 +244,10 @@ module foraker_ela_tb;
     if (stim_queue.size() != 0)
       for (int k = 0; k < CHANNELS; k++)
         if (stim_queue[0].raise[k]) raise_next[k] = 1;
-    events = model.cycle(s.valid, s.tag, s.data, capture_edge);
+    // An idle partner's request for this set reaches the first synchronizer stage at the set's capture edge,
+    // so its event shares the cycle of the samples
+    for (int k = 0; k < CHANNELS; k++) inbound[k] = s.raise[k];
+    events = model.cycle(s.valid, s.tag, s.data, capture_edge, inbound);
     if (events != 0) event_cycles++;
     event_log[capture_edge % EVENT_HISTORY] = events;
     event_edge[capture_edge % EVENT_HISTORY] = capture_edge;

@@ -673,6 +673,64 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // DR-21: a buffer read right behind a STOP packet
+
+  // Capture, then send STOP and a read of the last entries with only the idle cycle that ends a packet
+  // between them. The read's accesses follow the STOP, so it answers without the busy bit and sees the run.
+  task automatic stop_read_step(int p, int entries);
+    ring_packet stop, read;
+    logic [15:0] expect_status, status;
+    int first;
+
+    seq_start();
+    stim_valid_percent = 70;
+    stim_mode = STIM_RANDOM;
+    la_cycles(300);
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+    ring.wait_idle();
+
+    expect_status = check.write_expectation(SEQ_CTRL, '{SEQ_STOP});
+    first = model.wr_ptr[p] >= entries ? model.wr_ptr[p] - entries : 0;
+    stop = post_write(SEQ_CTRL, '{SEQ_STOP});
+    read = post_read(buf_addr(p, first, 0), 8 * entries);
+    ring.wait_done(stop);
+    void'(check.write_result(stop, SEQ_CTRL, 1, expect_status));
+    ring.wait_done(read);
+    if (read.start - stop.start != 5)
+      fail($sformatf("the read started %0d ring cycles after the STOP, not right behind it", read.start - stop.start));
+    if (read.outcome != FULL) begin
+      fail($sformatf("read of %0d entries behind STOP came back %s", entries, read.outcome.name()));
+      return;
+    end
+
+    // Bit 3 is allowed behind an unanswered packet; those entries are read again
+    status = check.packet_status(read);
+    note($sformatf("STOP answered %h, the read of entries %0d to %0d of port %0d right behind it %h", check.packet_status(stop),
+                   first, first + entries - 1, p, status));
+    if (status == (ST_DONE | ST_NOT_READY)) begin
+      int list [$];
+      late_reads++;
+      for (int i = 0; i < entries; i++) list.push_back(first + i);
+      ring_cycles(24);
+      check_entries(p, list);
+    end else if (status != ST_DONE) begin
+      fail($sformatf("read of %0d entries right behind STOP answered %h, expected 0001", entries, status));
+    end else begin
+      for (int i = 0; i < entries; i++) begin
+        ring_packet part;
+        part = new();
+        part.outcome = FULL;
+        part.out_words = '{header(CMD_READ, NODE_ID, 8), buf_addr(p, first + i, 0)};
+        for (int w = 0; w < 8; w++) part.out_words.push_back(read.out_words[2 + 8 * i + w]);
+        part.out_words.push_back(status);
+        check.check_entry(p, first + i, part);
+      end
+    end
+    check_capture_status(p);
+  endtask
+
+  // ---------------------------------------------------------------------
   // DR-16: rst_ring_n just after the run of an eight-word write
 
   task automatic write_reset_step(real after_ns);
@@ -811,6 +869,12 @@
       check_capture_status(p);
       check_entries(p, '{0, (model.wr_ptr[p] + ENTRIES - 1) % ENTRIES});
     end
+
+    // Buffer reads of one, two and four entries right behind STOP
+    note("buffer reads right behind a STOP packet (DR-21)");
+    stop_read_step(1, 1);
+    stop_read_step(4, 2);
+    stop_read_step(7, 4);
 
     // rst_ring_n asserted at each word of one packet and released at each word of the next
     note("rst_ring_n at every word position of write and read packets");

@@ -1596,3 +1596,87 @@
     check_sequencer();
     for (int p = 0; p < PORTS; p++) check_capture_status(p);
   endtask
+
+  // ---------------------------------------------------------------------
+  // DR-18: every write of a packet is made before its status word leaves
+
+  // Eight-word write that ends in a command: words 1 to 4 of channel 15's mask, kept at 0, three unmapped
+  // words, then SEQ_CTRL. Writes are made in address order, so the command is the last to land. Returns
+  // the number of clk_la edges before the clk_ring edge that drives the status word onto ring_out.
+  task automatic command_last_write(logic [15:0] command, output longint launch_edges);
+    ring_packet pkt;
+    logic [15:0] words [$];
+    logic [15:0] status;
+    words = '{header(CMD_WRITE, NODE_ID, 8), mat_addr(15, 1), 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+              junk(), junk(), junk(), command, junk()};
+    ring.wait_idle();
+    ring_cycles(4);
+    pkt = ring.post(words);
+    ring.wait_done(pkt);
+
+    // The header is sampled at ring edge start + 1 and the status slot ten words later, which the node
+    // drives onto ring_out seven edges after that
+    launch_edges = la_edge_at_ring[(pkt.start + 18) % RING_HISTORY];
+    status = pkt.outcome == FULL ? check.packet_status(pkt) : 16'h0000;
+    if (status != (ST_DONE | ST_ADDR_ERROR))
+      fail($sformatf("DR-18: eight-word write ending in command %h came back %s with status %h, expected 0003",
+                     command, pkt.outcome.name(), status));
+  endtask
+
+  // Capture edge of a workload sample held in an entry
+  task automatic entry_edge(int p, int e, output longint edge_number);
+    logic [15:0] words [$], status;
+    logic [63:0] data;
+    read_words(buf_addr(p, e, 4), 4, words, status);
+    data = {words[3], words[2], words[1], words[0]};
+    edge_number = longint'(data[31:0]);
+    if (status != ST_DONE || data != workload_data(p, edge_number))
+      fail($sformatf("DR-18: entry %0d of port %0d holds %h with status %h, not a workload sample", e, p, data, status));
+  endtask
+
+  // Each run ends with START and STOP as the last words of eight-word writes while every port samples each
+  // cycle. The first and last samples written give the edges at which the commands took effect, and both
+  // must come before the edge that drives the command's status word onto ring_out.
+  task automatic run_landing_probe();
+    longint launch [2], effect [2], first_edge, last_edge;
+    logic [15:0] words [$], status;
+    string command_name [2] = '{"START", "STOP"};
+    int pointer;
+
+    note("DR-18: START and STOP as the last words of eight-word writes, with every port sampling");
+    reset_both();
+    cfg(rule_addr(0, 0, 5), rule(0, 0, 1, 0, 0, 1));
+    stim_mode = STIM_WORKLOAD;
+    la_cycles(4);
+    command_last_write(SEQ_START, launch[0]);
+    command_last_write(SEQ_STOP, launch[1]);
+    la_cycles(16);
+    stim_mode = STIM_IDLE;
+    la_cycles(8);
+
+    // First and last samples written on port 0
+    read_words(cap_addr(0, 0), 3, words, status);
+    pointer = words[0];
+    if (status != ST_DONE || words[2][0] || pointer == 0) begin
+      fail($sformatf("DR-18: port 0 capture status %h %h %h (%h) leaves no first and last sample", words[0],
+                     words[1], words[2], status));
+      return;
+    end
+    entry_edge(0, 0, first_edge);
+    entry_edge(0, pointer - 1, last_edge);
+
+    // A command takes effect at the edge that ends its cycle, and a sample is decided four edges after its
+    // capture. The first sample written is decided in the cycle after START's, so it was captured three
+    // edges before START took effect. STOP drops the sample decided in its own cycle, so the last sample
+    // written was captured five edges before STOP took effect.
+    effect[0] = first_edge + 3;
+    effect[1] = last_edge + 5;
+    for (int i = 0; i < 2; i++) begin
+      note($sformatf("%s took effect at clk_la edge %0d, and its status word left after edge %0d: %0d edges (%.1f ns) to spare",
+                     command_name[i], effect[i], launch[i], launch[i] - effect[i],
+                     real'(launch[i] - effect[i]) * period_ns));
+      if (effect[i] > launch[i])
+        fail($sformatf("DR-18: %s of an eight-word write took effect at clk_la edge %0d, %0d edges after its status word left ring_out (edge %0d)",
+                       command_name[i], effect[i], effect[i] - launch[i], launch[i]));
+    end
+  endtask

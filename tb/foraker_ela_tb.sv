@@ -380,6 +380,16 @@ module foraker_ela_tb;
   // ---------------------------------------------------------------------
   // Ring transfers
 
+  // Count the clk_la edges before each clk_ring edge; ring edge r is the r-th since time 0, as the agent counts
+  localparam int RING_HISTORY = 256;
+  longint ring_edge = 0;
+  longint la_edge_at_ring [RING_HISTORY];
+
+  always @(posedge clk_ring) begin
+    ring_edge++;
+    la_edge_at_ring[ring_edge % RING_HISTORY] = la_edge;
+  end
+
   function automatic logic [15:0] junk();
     return rng.next64()[15:0];
   endfunction
@@ -723,6 +733,7 @@ module foraker_ela_tb;
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    run_landing_probe();
     la_cycles(20);
     total = check.errors + ring.errors + partner_errors();
     $display("[%0t] %s: %0d errors (bench %0d, ring %0d, channels %0d), %0d ring packets (%0d late writes, %0d late reads), %0d sample cycles",

@@ -516,6 +516,18 @@ no status is written into it.
 - The status slot of every packet that the node acts on is overwritten with
   the status word. Each error bit is the OR over all accesses of the packet.
 
+The rule that every write of a packet without bit 3 has been made before its
+status word leaves ``ring_out`` holds for a ``clk_la`` period shorter than
+1.2 ns, with ``clk_ring`` at 10 ns. The status word leaves six ``clk_ring``
+periods (60 ns) after the run ends. The closing entry crosses to ``clk_la``
+in one to two periods, the first write reaches the register bus two cycles
+later, each further write follows six cycles after the one before, and a
+write has taken effect four cycles after its bus cycle. The last write of an
+eight-word packet thus takes effect up to 50 ``clk_la`` periods after the
+run ends, which must be less than 60 ns. At the specified 740.7 ps it takes
+effect 23.0 to 23.7 ns (31 or 32 cycles) before the status word leaves. At a
+slower ``clk_la``, read a register back before you rely on a write to it.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 25 65

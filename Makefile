@@ -6,6 +6,7 @@ TOP := foraker_ela
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 
@@ -30,8 +31,9 @@ flow-gate: final
 # Rebuild everything, run the sign-off command and the project's own checks
 signoff: all own-checks signoff-run
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 signoff-run: all
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 own-checks: xprop scan-sim rule-report rule-report-planted reserved-track-drc check-floorplan block-figures flow-gate
 

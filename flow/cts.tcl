@@ -45,6 +45,22 @@ foreach pin $sram_clocks {
 # Keep the tree nets that drive buffers or gates free of register loads
 isolate_register_loads
 set_propagated_clock [all_clocks]
+
+# Keep four free sites beside every buffer of the tree
+# The router joins the input pins of two abutting buffers on one tree net by an M2 jumper, which
+# rule 1 forbids, even with the net held to M5-M7.
+set tree_buffers {}
+foreach net [clock_tree_nets] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      lappend tree_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set tree_buffers [lsort -unique $tree_buffers]
+set_placement_padding -instances [get_cells $tree_buffers] -left 4 -right 4
+log_step "four free sites beside each of [llength $tree_buffers] tree buffers"
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival

@@ -273,6 +273,71 @@ if {[llength $violations] || $repair_hold} {
   }
 }
 
+# List the rule 1 faults in a DEF as {net layer x1 y1 x2 y2}, as the project's rule report counts them
+proc clock_layer_faults {def} {
+  set list $::pnr_dir/reports/7_eco_clock_faults.txt
+  file delete -force $list
+  catch {exec python3 scripts/rule_report.py --def $def --clock-faults $list} text
+  if {![file exists $list]} {
+    error "eco: the rule report did not judge rule 1 on $def: $text"
+  }
+  set stream [open $list]
+  set faults [split [string trim [read $stream]] "\n"]
+  close $stream
+  return [lsearch -all -inline -not $faults {}]
+}
+
+# Route a clock tree net again where the router left metal off M5-M7 away from its pins
+# Between clock buffers placed side by side, the router joins two input pins by a short M2 jumper,
+# which rule 1 forbids, and it takes the same jumper when the net alone is routed again. A routing
+# obstruction over the jumper, kept only for that route, makes it reach each pin by its own via stack.
+write_def $pnr_dir/7_eco_route.def
+set clock_faults [clock_layer_faults $pnr_dir/7_eco_route.def]
+set clock_rounds 0
+while {[llength $clock_faults]} {
+  incr clock_rounds
+  if {$clock_rounds > 3} {
+    error "eco: clock tree nets still break rule 1 after three routes: $clock_faults"
+  }
+  set fault_nets [lsort -unique [lmap fault $clock_faults {lindex $fault 0}]]
+  log_step "round $clock_rounds: routing [llength $fault_nets] clock tree nets again for rule 1: $fault_nets"
+  puts $eco_report "round $clock_rounds of clock tree nets routed again: $clock_faults"
+  global_route -start_incremental
+  foreach name $fault_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set jumper_blocks {}
+  foreach fault $clock_faults {
+    lassign $fault name layer x1 y1 x2 y2
+    lappend jumper_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  global_route -end_incremental
+  if {![info exists ::env(PNR_CLOCK_LAYER_HOOK)] || $::env(PNR_CLOCK_LAYER_HOOK) eq ""} {
+    error "eco: no hook holds single nets to layers, so clock tree nets cannot be routed again on M5-M7"
+  }
+  set clock_tree_net_names [lmap net [clock_tree_nets] {$net getName}]
+  source $::env(PNR_CLOCK_LAYER_HOOK)
+  detailed_route -output_drc $pnr_dir/reports/7_eco_clock_drc.rpt -top_routing_layer M7 -verbose 1
+  foreach obstruction $jumper_blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set text [open $pnr_dir/reports/5_route_drc.rpt]
+  set route_markers [regexp -all -line {^\s*violation type:} [read $text]]
+  close $text
+  set text [open $pnr_dir/reports/7_eco_clock_drc.rpt]
+  set clock_markers [regexp -all -line {^\s*violation type:} [read $text]]
+  close $text
+  if {$clock_markers > $route_markers} {
+    error "eco: routing clock tree nets again added router markers ($route_markers -> $clock_markers)"
+  }
+  write_def $pnr_dir/7_eco_route.def
+  set clock_faults [clock_layer_faults $pnr_dir/7_eco_route.def]
+}
+file delete -force $pnr_dir/7_eco_route.def
+
 # Extract the edited block afresh and read it at both corners
 log_step "extraction after the ECO"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build", "pnr", "final.def"))
     parser.add_argument("--out", help="write the report here as well")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--clock-faults", help="write each rule 1 fault here as net, layer and box in DEF units")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_path):
@@ -177,6 +178,10 @@ def main():
         say("rule 1: no clock tree net found from clk_la or clk_ring, so the rule cannot be judged")
         return 1
     bad_nets = len({net for net, _, _ in faults})
+    if args.clock_faults:
+        with open(args.clock_faults, "w") as out:
+            out.writelines(f"{net} {layer} {round(rect.x1)} {round(rect.y1)} {round(rect.x2)} {round(rect.y2)}\n"
+                           for net, layer, rect in faults)
     show(1, len(faults), f"{len(nets)} clock tree nets, {bad_nets} with metal off M5 to M7 away from pins",
          faults, lambda f: f"{f[0]}: {f[1]} at {where(f[2])}")
 

@@ -15,7 +15,7 @@ HANDOFF_DIR ?= views
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
 .PHONY: views gds lef liberty netlist spef sdc handoff-views reserved-track-drc reserved-track-drc-planted \
-    pictures layout-picture
+    pictures
 
 views: gds lef liberty netlist spef sdc
 
@@ -94,9 +94,3 @@ $(VIEW_DIR)/$(TOP)_congestion.png: $(PNR_DIR)/4_groute.def flow/congestion_map.t
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/congestion_map.tcl
-
-# Draw the small picture of the routed block that the README shows
-layout-picture: doc/layout.png
-doc/layout.png: $(VIEW_DEF) flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VIEW_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/picture.tcl

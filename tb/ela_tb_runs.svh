@@ -673,6 +673,83 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // DR-24: a packet one or two idle cycles behind a header cut after one word
+
+  // Send a lone header for this node and, pause idle cycles behind it, a read or a write, then compare every
+  // word that comes back. One idle cycle behind, a read answers with bit 3, each reply one slot early and 0
+  // in its last slot. A write there, and any packet further behind, is served normally.
+  task automatic cut_header_step(logic [3:0] cut_command, bit is_write, int n, int pause, int lead);
+    ring_packet cut, follower;
+    logic [15:0] a, value, st, care, expect_status;
+    logic [15:0] data [$], expect_words [$];
+    string sent, expected, got, label;
+    bit wrong;
+
+    a = is_write ? mat_addr(1, 2) : mat_addr(0, 0);
+    if (is_write) label = $sformatf("write of %0d to %h", n, a);
+    else label = $sformatf("read of %0d from %h", n, a);
+    if (pause == 1) label = {label, " one idle cycle behind a cut "};
+    else label = {label, $sformatf(" %0d idle cycles behind a cut ", pause)};
+    if (cut_command == CMD_WRITE) label = {label, "write header"};
+    else label = {label, "read header"};
+
+    // Expected reply, from the mirror before a write changes it
+    if (is_write) begin
+      expect_words = '{header(CMD_WRITE, NODE_ID, n), a};
+      for (int i = 0; i < n; i++) begin
+        check.mirror_read(a + 16'(i), value, st, care);
+        data.push_back(~value);
+        expect_words.push_back(~value);
+      end
+    end else begin
+      expect_words = '{header(CMD_READ, NODE_ID, n), a};
+      expect_status = pause == 1 ? ST_DONE | ST_NOT_READY : ST_DONE;
+      for (int i = 0; i < n; i++) begin
+        check.mirror_read(a + 16'(i), value, st, care);
+        expect_status |= st;
+        check.mirror_read(a + 16'(pause == 1 ? i + 1 : i), value, st, care);
+        expect_words.push_back(pause == 1 && i == n - 1 ? 16'h0000 : value);
+      end
+    end
+
+    ring.wait_idle();
+    ring_cycles(lead);
+    cut = ring.post('{header(cut_command, NODE_ID, 1)}, pause);
+    if (is_write) begin
+      expect_words.push_back(check.write_expectation(a, data));
+      follower = post_write(a, data);
+    end else begin
+      expect_words.push_back(expect_status);
+      follower = post_read(a, n);
+    end
+    ring.wait_done(cut);
+    ring.wait_done(follower);
+
+    if (cut.outcome != FULL || cut.out_words.size() != 1 || cut.out_words[0] != cut.words[0])
+      fail($sformatf("DR-24: %s: the cut header did not pass as one word", label));
+    if (follower.start - cut.start != 1 + pause)
+      fail($sformatf("DR-24: %s: it started %0d ring cycles after the cut header", label, follower.start - cut.start));
+
+    // Every word of the reply
+    wrong = follower.outcome != FULL || follower.out_words.size() != expect_words.size();
+    sent = "";
+    expected = "";
+    got = "";
+    foreach (expect_words[i]) begin
+      sent = {sent, $sformatf(" %h", follower.words[i])};
+      expected = {expected, $sformatf(" %h", expect_words[i])};
+      if (i < follower.out_words.size()) begin
+        got = {got, $sformatf(" %h", follower.out_words[i])};
+        if (follower.out_words[i] !== expect_words[i]) wrong = 1;
+      end
+    end
+    if (wrong)
+      fail($sformatf("DR-24: %s: sent%s, came back %s%s, expected%s", label, sent, follower.outcome.name(), got,
+                     expected));
+    note($sformatf("%s: sent%s, came back%s", label, sent, got));
+  endtask
+
+  // ---------------------------------------------------------------------
   // DR-21: a buffer read right behind a STOP packet
 
   // Capture, then send STOP and a read of the last entries with only the idle cycle that ends a packet
@@ -943,6 +1020,16 @@
     fill_cut_range();
     foreach (pauses[i])
       for (int kept = 0; kept < 3; kept++) cut_read_step(kept, pauses[i]);
+
+    // Reads and a write one idle cycle behind a header cut after one word, and a read two idle cycles behind
+    note("packets behind a header cut after one word (DR-24)");
+    for (int lead = 4; lead < 6; lead++) begin
+      cut_header_step(lead == 4 ? CMD_READ : CMD_WRITE, 0, 1, 1, lead);
+      cut_header_step(lead == 4 ? CMD_READ : CMD_WRITE, 0, 2, 1, lead);
+    end
+    cut_header_step(CMD_READ, 1, 1, 1, 4);
+    reg_check(mat_addr(1, 2));
+    cut_header_step(CMD_READ, 0, 2, 2, 4);
 
     // rst_ring_n soon after a committed eight-word write
     note("rst_ring_n after the run of an eight-word write (DR-16)");

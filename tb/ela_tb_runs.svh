@@ -1710,55 +1710,121 @@
                      command, pkt.outcome.name(), status));
   endtask
 
-  // Capture edge of a workload sample held in an entry
-  task automatic entry_edge(int p, int e, output longint edge_number);
+  // Capture edges and timestamps of consecutive entries, with edge -1 for an entry that holds no workload sample
+  task automatic workload_entries(int p, int e, int n, output longint edges [$], output longint stamps [$]);
     logic [15:0] words [$], status;
-    logic [63:0] data;
-    read_words(buf_addr(p, e, 4), 4, words, status);
-    data = {words[3], words[2], words[1], words[0]};
-    edge_number = longint'(data[31:0]);
-    if (status != ST_DONE || data != workload_data(p, edge_number))
-      fail($sformatf("DR-18: entry %0d of port %0d holds %h with status %h, not a workload sample", e, p, data, status));
+    read_words(buf_addr(p, e, 0), 8 * n, words, status);
+    if (status != ST_DONE)
+      fail($sformatf("command cycle: read of entries %0d to %0d of port %0d answered %h", e, e + n - 1, p, status));
+    edges.delete();
+    stamps.delete();
+    for (int i = 0; i < n; i++) begin
+      logic [63:0] data;
+      logic [7:0] tag;
+      longint edge_number;
+      data = {words[8 * i + 7], words[8 * i + 6], words[8 * i + 5], words[8 * i + 4]};
+      tag = words[8 * i + 3][15:8];
+      edge_number = longint'(data[31:0]);
+      if ($isunknown({data, tag}) || data != workload_data(p, edge_number) || tag != workload_tag(p, edge_number))
+        edge_number = -1;
+      edges.push_back(edge_number);
+      stamps.push_back(longint'({words[8 * i + 2], words[8 * i + 1], words[8 * i]}));
+    end
   endtask
 
-  // Each run ends with START and STOP as the last words of eight-word writes while every port samples each
-  // cycle. The first and last samples written give the edges at which the commands took effect, and both
-  // must come before the edge that drives the command's status word onto ring_out.
+  // Each run ends with START, a second START during the run and STOP, each the last word of an eight-word
+  // write, while every port samples each cycle with its capture edge in the data.
+  //
+  // The command cycle itself is not seen at the pins, only what it leaves in the entries, pointers and
+  // counters. A START during a run shows as a gap of two edges and two timestamps between the first run's
+  // last entry and the second run's entry 0, because the sample of the command cycle is written nowhere.
+  // A STOP ends the writes, so dropping its cycle's sample looks the same as applying it one cycle earlier.
+  // What is seen there is the last entry before the pointer, an entry at the pointer left to the first run,
+  // and counter 0, which a rule advances in every cycle with rule evaluation and must equal the number of
+  // samples written. A START from idle writes nothing in any case, and the second run overwrites its first
+  // entry, so its first sample is found from the first run's entry at the second run's pointer.
   task automatic run_landing_probe();
-    longint launch [2], effect [2], first_edge, last_edge;
-    logic [15:0] words [$], status;
-    string command_name [2] = '{"START", "STOP"};
-    int pointer;
+    longint launch [3], effect [3], edges [$], stamps [$];
+    longint first_edge, first_stamp, old_first;
+    logic [15:0] words [$], count [$], run_status, status;
+    string command_name [3] = '{"START", "START during the run", "STOP"};
+    int p, pointer, old_last;
 
-    note("DR-18: START and STOP as the last words of eight-word writes, with every port sampling");
+    p = rng.below(PORTS);
+    note($sformatf("DR-18 and command cycle: START, START again and STOP in eight-word writes, read back on port %0d", p));
     reset_both();
-    cfg(rule_addr(0, 0, 5), rule(0, 0, 1, 0, 0, 1));
+    cfg(rule_addr(0, 0, 5), rule(0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0));
     stim_mode = STIM_WORKLOAD;
     la_cycles(4);
     command_last_write(SEQ_START, launch[0]);
-    command_last_write(SEQ_STOP, launch[1]);
+
+    // Let the first run outlast the second, so that its last entry lies beyond the second run's pointer
+    la_cycles(32);
+    command_last_write(SEQ_START, launch[1]);
+    command_last_write(SEQ_STOP, launch[2]);
     la_cycles(16);
     stim_mode = STIM_IDLE;
     la_cycles(8);
 
-    // First and last samples written on port 0
-    read_words(cap_addr(0, 0), 3, words, status);
+    // Run status, capture status and counter 0
+    read_words(SEQ_STATUS, 1, words, status);
+    run_status = words[0];
+    if (status != ST_DONE || run_status !== 16'h0012)
+      fail($sformatf("command cycle: SEQ_STATUS reads %h (%h) after STOP, expected 0012", run_status, status));
+    read_words(cap_addr(p, 0), 3, words, status);
     pointer = words[0];
-    if (status != ST_DONE || words[2][0] || pointer == 0) begin
-      fail($sformatf("DR-18: port 0 capture status %h %h %h (%h) leaves no first and last sample", words[0],
-                     words[1], words[2], status));
+    if (status != ST_DONE || words[1] !== 16'h0 || words[2] !== 16'h0 || pointer < 2 || pointer > ENTRIES - 2) begin
+      fail($sformatf("command cycle: port %0d capture status %h %h %h (%h), expected a pointer from 2 to 510, then 0 0",
+                     p, words[0], words[1], words[2], status));
       return;
     end
-    entry_edge(0, 0, first_edge);
-    entry_edge(0, pointer - 1, last_edge);
+    read_words(count_addr(0, 0), 2, count, status);
+    if (status != ST_DONE || {count[1], count[0]} !== 32'(pointer))
+      fail($sformatf("command cycle: counter 0 advanced in %0d cycles of the second run (%h), which wrote %0d samples",
+                     {count[1], count[0]}, status, pointer));
+
+    // Entry 0 and the entries before and at the pointer
+    workload_entries(p, 0, 1, edges, stamps);
+    first_edge = edges[0];
+    first_stamp = stamps[0];
+    if (first_edge < 0) begin
+      fail($sformatf("command cycle: entry 0 of port %0d holds no workload sample", p));
+      return;
+    end
+    workload_entries(p, pointer - 1, 2, edges, stamps);
+    if (edges[0] != first_edge + pointer - 1 || stamps[0] !== first_stamp + pointer - 1)
+      fail($sformatf("command cycle: STOP: entry %0d of port %0d, the last written, holds edge %0d ts %0d, expected edge %0d ts %0d",
+                     pointer - 1, p, edges[0], stamps[0], first_edge + pointer - 1, first_stamp + pointer - 1));
+    if (edges[1] < 0 || edges[1] >= first_edge || stamps[1] !== first_stamp - (first_edge - edges[1])) begin
+      fail($sformatf("command cycle: entry %0d of port %0d at the pointer holds edge %0d ts %0d, not a sample of the first run",
+                     pointer, p, edges[1], stamps[1]));
+      return;
+    end
+    old_first = edges[1] - pointer;
+
+    // The first run ends two edges before the second begins
+    old_last = int'(first_edge - 2 - old_first);
+    if (old_last < pointer || old_last > ENTRIES - 2) begin
+      fail($sformatf("command cycle: the first run would end at entry %0d of port %0d, not from the pointer %0d to 510",
+                     old_last, p, pointer));
+      return;
+    end
+    workload_entries(p, old_last, 2, edges, stamps);
+    if (edges[0] != first_edge - 2 || stamps[0] !== first_stamp - 2 || edges[1] == first_edge - 1)
+      fail($sformatf("command cycle: START during the run: entries %0d and %0d of port %0d hold edges %0d and %0d (ts %0d), expected the first run to end with edge %0d (ts %0d), two before entry 0",
+                     old_last, old_last + 1, p, edges[0], edges[1], stamps[0], first_edge - 2, first_stamp - 2));
+    note($sformatf("first run in entries 0 to %0d with edges %0d to %0d, second in entries 0 to %0d with edges %0d to %0d, counter 0 at %0d",
+                   old_last, old_first, edges[0], pointer - 1, first_edge, first_edge + pointer - 1,
+                   {count[1], count[0]}));
 
     // A command takes effect at the edge that ends its cycle, and a sample is decided four edges after its
-    // capture. The first sample written is decided in the cycle after START's, so it was captured three
-    // edges before START took effect. STOP drops the sample decided in its own cycle, so the last sample
-    // written was captured five edges before STOP took effect.
-    effect[0] = first_edge + 3;
-    effect[1] = last_edge + 5;
-    for (int i = 0; i < 2; i++) begin
+    // capture. The first sample written after a START is decided in the cycle after the command cycle, so it
+    // was captured three edges before START took effect. STOP drops the sample decided in its own cycle, so
+    // the last sample written was captured five edges before STOP took effect.
+    effect[0] = old_first + 3;
+    effect[1] = first_edge + 3;
+    effect[2] = first_edge + pointer - 1 + 5;
+    for (int i = 0; i < 3; i++) begin
       note($sformatf("%s took effect at clk_la edge %0d, and its status word left after edge %0d: %0d edges (%.1f ns) to spare",
                      command_name[i], effect[i], launch[i], launch[i] - effect[i],
                      real'(launch[i] - effect[i]) * period_ns));

@@ -7,8 +7,12 @@ design work began. Each finding is a concrete case that broke the first
 version, and the specification now carries the fix. A second reading of the
 reset design added DR-13 and DR-14. The ring node was later changed to answer
 writes itself, and the review of that change added DR-15 to DR-21. DR-15 and
-DR-16 are closed, and DR-17 to DR-21 are cases that held. Runs named ``test=...`` are runs of the
-top-level testbench, and layout runs (r1 to r12) are those of *Layout runs*.
+DR-16 are closed, and DR-17 to DR-21 are cases that held. A reading of the
+ring and capture status after the first full layout added DR-22 to DR-24.
+DR-22 held, DR-23 is closed by a change after RTL freeze, and DR-24 is a
+weakness that the interface states. Runs named ``test=...`` are runs of the
+top-level testbench, and layout and sign-off runs (r1 to r12, s1 to s3) are
+those of *Layout runs*.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +249,14 @@ top-level testbench, and layout runs (r1 to r12) are those of *Layout runs*.
        period.
      - held
      - None needed.
-     - None yet. The testbench accepts bit 3 on every write of several words
-       and does not check when a write lands.
+     - *Foraker-ELA interface* (Node behaviour) now gives the range: a
+       ``clk_la`` period below 1.2 ns. Every bench run ends with two
+       eight-word writes whose last word is START and then STOP, with every
+       port sampling each cycle, and fails if a command takes effect at a
+       ``clk_la`` edge after the one at which its status word leaves
+       ``ring_out``. It passes at 740.7 ps with 31 to 32 cycles to spare,
+       and fails at a 1.4 ns period. Only the last word of the packet is
+       measured, since the writes are made in address order.
    * - DR-19
      - Four eight-word writes back to back, one idle cycle apart, then a
        one-word write to 0x0000 and a read of 0x0000 in the next packet.
@@ -272,4 +282,55 @@ top-level testbench, and layout runs (r1 to r12) are those of *Layout runs*.
      - None needed. The read is not taken until the committed STOP has been
        issued and answered, and it returned 0x0001, not the buffer-busy
        status.
-     - None yet. The bench waits 40 ``clk_la`` cycles after each STOP.
+     - ``test=ring``, in which three captures end with a one-word STOP and,
+       one idle cycle behind it, a read of 1, 2 or 4 entries. One idle cycle
+       is the least that separates two packets, since without it the two
+       form one run whose length does not match the header. Each read
+       answered 0x0001 with the right entries.
+   * - DR-22
+     - A read packet for this node is cut after its address word or after
+       one or two slots. Its reads were issued as the words arrived, and the
+       slots left the node before the run's length was known.
+     - held
+     - None needed. Writes are made only after the length check, so a cut
+       write changes nothing. A read slot may be filled before the check, a
+       cut packet carries no status word, and replies that come back after
+       the packet has gone are discarded by their packet number (DR-15).
+     - ``test=ring``, which cuts a 255-word read after 0, 1 or 2 slots and
+       follows it after 1, 8 or 40 idle cycles with eight short reads of
+       known values
+   * - DR-23
+     - A port with no written sample in the trigger cycle takes as its
+       trigger index the entry that its next sample will take. Capture stops
+       with no sample after the trigger on that port in one run, and with
+       exactly 512 in another. Status words 0 to 2 were the same in both
+       (index equal to the write pointer, not overwritten), while the entry
+       held old or unwritten data in the first and the first sample after
+       the trigger in the second.
+     - medium
+     - Fixed in ``ela_capture`` after RTL freeze. Bit 3 of capture status
+       word 2, trigger written, is set once the entry at the trigger index
+       has been written since the trigger, and START and reset clear it.
+       *Foraker-ELA interface* (Capture) defines it, and the model follows.
+     - ``test=wrap``, which ends with a capture triggered by a tag on port 0
+       and one triggered by inbound channel 5, with ports that get 0, 1,
+       511, 512 and 513 samples after a trigger cycle without a sample, and
+       the generated case ``trigger_entry`` of ``test=cases``. Both fail
+       with the status word as it was before the fix.
+   * - DR-24
+     - A packet for this node is cut after its header, and a read packet
+       for this node follows after exactly one idle cycle. The reply of the
+       read's first address comes back while the cut header is still in the
+       node, and it is discarded as stale. With ``N`` of 1 the slot holds 0.
+       With a larger ``N`` every later reply moves up one slot, so slot
+       ``i`` holds the word at ``A + i + 1``.
+     - low
+     - None in the RTL. The status word of that read has bit 3, so the
+       reply is marked as failed, and the sender has already broken the
+       protocol by cutting the packet. *Foraker-ELA interface* (Node
+       behaviour) gives the exact words and says that read data under bit 3
+       is not to be used. A write, or any packet two or more idle cycles
+       behind, is served normally.
+     - ``test=ring``, which checks these words for reads with ``N`` of 1
+       and 2, a write one idle cycle behind and a read two idle cycles
+       behind

@@ -3,64 +3,87 @@ Foraker-ELA integration notes
 =============================
 
 ``foraker_ela`` is a hardened block, placed once on every compute die beside
-the trace port controller, in the notch of its L-shaped outline. These notes
-give what you need to place it, connect it and hand it off at chip level.
-The ports, registers, ring packets and handshakes are specified in
-*Foraker-ELA interface*, and the design in *Foraker-ELA specification*.
+the trace port controller, which fills the notch of its L-shaped outline.
+These notes give what you need to place it, connect it, time it and hand it
+off at chip level. The ports, registers, ring packets and handshakes are
+specified in *Foraker-ELA interface*, and the design in *Foraker-ELA
+specification*. Every figure below comes from the routed block of run s3
+and from the views built from it, and the run is named where it matters.
 
 Outline and pins
 ================
 
-The outline is an L whose bounding box is twice as wide as it is tall, with
-the northeast quarter removed. The trace port controller goes in that
-quarter. If the chip database takes a rectilinear block, the block is the L.
-Otherwise the abstract gives the bounding box with the L as an overlap
-polygon, and the notch holds no metal of the block. The first estimate of the
-bounding box is given in *Foraker-ELA specification*, section Outline. The
-LEF abstract of the final layout is the reference.
+The LEF abstract is the reference for the outline. It gives a bounding box
+of 388.80 by 194.40 um (``SIZE 388.800 BY 194.400``, class ``BLOCK``). The
+northeast quarter, from (194.40, 97.20) to (388.80, 194.40), is the notch.
+The kit's technology LEF defines no overlap layer, so the abstract draws the
+L with its obstructions, which cover both arms on M1 to M7 and leave the
+notch empty. Place the trace port controller in the notch. The abstract
+holds 729 signal pins and the two supply pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 10 10 58
 
    * - Edge
+     - Layer
      - Pins
+     - Order
    * - West
-     - ``obs0_*`` to ``obs7_*``, port 0 at the north end
-   * - South, east part
-     - ``chan_out_req``, ``chan_out_ack``, ``chan_in_req``, ``chan_in_ack``,
-       the four pins of each channel together, channel 0 at the west end
-   * - Vertical notch edge
-     - ``ring_in_valid``, ``ring_in_data``
-   * - Horizontal notch edge
-     - ``clk_la``, ``clk_ring``, ``rst_la_n``, ``rst_ring_n`` next to the
-       inner corner, then the scan pins, then ``ring_out_valid`` and
-       ``ring_out_data`` at the east end
+     - M4
+     - 584
+     - ``obs0_*`` to ``obs7_*`` from north to south, each port in its own
+       band of 24.3 um, and in each band ``valid``, ``tag[7:0]`` and
+       ``data[63:0]`` from north to south
+   * - South, below the central region
+     - M5
+     - 64
+     - channels 0 to 15 from west to east, and for each channel
+       ``chan_in_req``, ``chan_in_ack``, ``chan_out_req``, ``chan_out_ack``
+   * - Vertical notch edge (x = 194.40)
+     - M4
+     - 17
+     - from the inner corner northward, ``ring_in_valid``, then
+       ``ring_in_data[0]`` to ``[15]``
+   * - Horizontal notch edge (y = 97.20)
+     - M5
+     - 64
+     - from the inner corner eastward, ``clk_la``, ``clk_ring``,
+       ``rst_la_n``, ``rst_ring_n``, ``scan_en``, ``scan_in[0]`` to
+       ``[20]``, ``scan_out[0]`` to ``[20]``, and at the east end
+       ``ring_out_valid`` and ``ring_out_data[0]`` to ``[15]``
 
-The pin order within each edge is given in *Foraker-ELA specification*,
-section Central region and pin sides. Signal pins are on M4 (west and vertical
-notch edges) and M5 (south and horizontal notch edges). The observation ports
-face the fabric's debug mux, and the channels face the cluster domains.
+The observation ports face the fabric's debug mux, the channels face the
+cluster domains, and the ring enters and leaves on the notch edges, next to
+the trace port controller.
 
 Routes over the block
 =====================
 
 Every fourth M6 and M7 track (index 0 mod 4, counted from the lower-left
-corner of the block's bounding box) is kept free across the whole outline,
-and the abstract shows these tracks free. The chip may route its own debug
-and trace wires there at minimum width (0.032 um). A wider wire on these
-tracks breaks the spacing rules against the block's wires. Every other track
-on M1 to M7 is blocked, and M8 and M9 carry only the block's supply.
+corner of the bounding box) is kept free across the whole outline, and the
+abstract shows these tracks free. You may route the chip's own debug and
+trace wires there at minimum width (0.032 um). A wider wire on these tracks
+breaks the spacing rules against the block's wires. Every other track on M1
+to M7 is blocked, and M8 and M9 carry only the block's supply. The project's
+reserved-track DRC puts a minimum-width wire on every reserved track of the
+final layout and finds no new violation.
 
-Supply
-======
+Supply and IR drop
+==================
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide, one strap
-of each net every 21.6 um. The chip grid must connect to every strap. The
-block's own static IR drop is at most 2.5% of the supply on each rail,
-measured from these pins at the workload's power with 2 mW for each SRAM
-macro. The chip's drop down to the pins adds to it, so the chip budget must
-leave room for the block's share.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, one strap of each
+net every 21.6 um (262 rectangles of each net in the abstract). Connect the
+chip's M9 or the bumps to every strap. Inside the block the M9 straps feed an
+M8 mesh (1.0 um at a 10.8 um pitch), M5 straps and the M1 and M2 rails, with
+via stacks whose M6 and M7 landings sit on free tracks.
+
+The block's static drop, measured from its M9 pins at the workload's power
+with 2 mW for each SRAM, is 1.06% (7.4 mV) of the 0.63 V supply in run s3, against
+the specification's 2.5% for each rail. The chip's own drop down to the M9
+pins adds to it, so the chip budget must leave room for the block's share.
+The figure rests on the SRAM's stated power, not on a model of the macro,
+so it is an estimate.
 
 Clocks
 ======
@@ -79,13 +102,38 @@ Clocks
      - 10 ns
      - asynchronous to ``clk_la``, the same in both modes
 
-Both clock pins are near the inner corner, where the ``clk_la`` tree has its
-root. The block's insertion delay is at most 380 ps at SS, and the timing
-models include it. The observation inputs and ``chan_out_req`` are timed
-against the mean arrival of ``clk_la`` at the block's port registers. Your
-``clk_la`` source must therefore be balanced against that arrival, so that the
-debug mux's registers and the block's port registers see the same edge. The
-block needs both clocks running during reset.
+Both clock pins are next to the inner corner, where the ``clk_la`` tree has
+its root. The block needs both clocks running during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ``clk_la`` figure, run s3
+     - SS
+     - FF
+   * - Mean arrival over all registers, the reference of the port budgets
+     - 256.0 ps
+     - 161.7 ps
+   * - Insertion delay, latest register
+     - 300.7 ps
+     - 189.6 ps
+   * - Skew over all 20,790 sinks
+     - 48.8 ps
+     - 29.9 ps
+   * - Port registers (600), mean arrival
+     - 277.7 ps
+     - 175.7 ps
+   * - Port registers, farthest from their mean
+     - 18.6 ps
+     - 12.5 ps
+
+Balance the chip's ``clk_la`` so that the debug mux's launching registers
+and the cluster-side receivers of ``chan_out_req`` see the edge at the
+block's mean arrival. The block's port budgets count from that arrival, as
+described under Port budgets. The SS and FF figures come from the project's
+block figures on the routed layout. ``clk_ring`` has a small tree in the
+central region, with a mean arrival of 105.9 ps at SS and 70.7 ps at FF.
 
 Resets
 ======
@@ -94,22 +142,131 @@ Resets
 asynchronously. Each must stay low for at least 32 ``clk_ring`` periods
 (320 ns), with both clocks running. The block synchronizes the release
 itself, so you can release them at any time and in either order. At power-up,
-assert both with the clocks running. After ``rst_ring_n`` the block can drop a
-packet that starts within 6 ``clk_ring`` cycles of the release, and after
+assert both with the clocks running. After ``rst_ring_n`` the block can drop
+a packet that starts within 6 ``clk_ring`` cycles of the release, and after
 ``rst_la_n`` it can answer such a packet with the in-reset status. The ring
 master should therefore wait that long before its first packet.
+
+The reset length rests on the channel partners. Each partner must answer
+every edge of a handshake within 100 ns. A ``clk_la`` reset withdraws a
+request that the partner may already have taken, and 320 ns covers that
+partner's acknowledge rising and falling. A partner that can be slower than
+100 ns can lose or merge an event across a reset.
 
 Register ring
 =============
 
 The block is one node of the daisy-chained register ring. Its node ID is the
-4-bit top parameter ``NODE_ID``, which is fixed when the block is synthesized.
-The hand-off views are built with the default, 0, and a ring that needs
-another ID for this block needs the views rebuilt with that value. Every node
-on a ring must have its own ID. The node passes every word with a fixed
-latency of 8 ``clk_ring`` cycles, and never inserts or removes a word except
-after its own reset. The ring ports have 4 ns of input and output delay
-against ``clk_ring``.
+4-bit top parameter ``NODE_ID``, which is fixed when the block is
+synthesized. The hand-off views are built with the default, 0, and a ring
+that needs another ID for this block needs the views rebuilt with that
+value. The node passes every word with a fixed latency of 8 ``clk_ring``
+cycles, and never inserts or removes a word except after its own reset.
+
+Port budgets
+============
+
+The constraints give each port a budget against its clock's mean arrival at
+the block's registers. The models are built without the SDC's driving cells,
+because a timing model counts the clock port's driver into every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 30 35
+
+   * - Ports
+     - Mode
+     - Budget
+     - What it assumes of the chip
+   * - ``obs*``
+     - ``func``
+     - 330 ps input delay (max), 0 ps (min), against ``clk_la``
+     - the debug mux launches from registers on the same ``clk_la`` edge,
+       driven as by a ``BUFx2_ASAP7_75t_R``, and its data changes no
+       earlier than the mean arrival
+   * - ``chan_out_req``
+     - ``func``
+     - 370 ps output delay (max), 0 ps (min), against ``clk_la``, 5 fF
+     - the cluster side synchronizes the request, so the budget only keeps
+       it clean within the cycle
+   * - ``ring_in*``, ``ring_out*``
+     - both
+     - 4 ns input and output delay, 0 ps (min), against ``clk_ring``, 5 fF
+     - the neighbouring ring nodes launch and capture on ``clk_ring``
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 20% of the period of the chain's clock on each side
+     - the tester drives and samples at the shift clock, 10 ns
+   * - ``chan_out_ack``, ``chan_in_req``, ``rst_la_n``, ``rst_ring_n``
+     - both
+     - no clock budget, the wire to the first synchronizer stage is bounded
+       to 740.7 ps
+     - these change at any time
+   * - ``chan_in_ack``
+     - both
+     - no clock budget, the wire from its register is bounded to 740.7 ps
+     - the partner synchronizes it
+
+The Liberty models were read as a chip would read them. A wrapper that
+instantiates the block was timed in OpenSTA with one model loaded at a time,
+``clk_la`` at 740.7 ps and ``clk_ring`` at 10 ns with propagated clocks,
+22 ps and 8 ps of setup and hold uncertainty, 20 ps input and clock
+transitions, 5 fF on each output and external delays of 0, so that each
+figure is a time at the pin from the edge at the block's clock pin. The
+budget column adds the mean arrival of the clock to the port budget, as the
+chip sees it when it is balanced as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Arc, with the worst bit at SS
+     - SS model
+     - FF model
+     - Against the budget, SS and FF
+   * - Observation input, latest arrival allowed (setup),
+       ``obs5_data[1]``
+     - 718.1 ps
+     - 721.6 ps
+     - arrives by 586.0 and 491.7 ps, 132.1 and 229.9 ps to spare
+   * - Observation input, held until (hold), ``obs3_data[30]``
+     - 200.7 ps
+     - 136.8 ps
+     - changes no earlier than 256.0 and 161.7 ps, 55.3 and 24.9 ps to spare
+   * - ``chan_out_req[4]``, clock to output, latest
+     - 447.2 ps
+     - 250.2 ps
+     - needed by 604.7 and 510.4 ps, 157.5 and 260.2 ps to spare
+   * - ``chan_out_req[15]``, clock to output, earliest
+     - 362.2 ps
+     - 216.7 ps
+     - must hold until 264.0 and 169.7 ps, 98.2 and 47.0 ps to spare
+   * - ``ring_in_valid``, latest arrival allowed (setup)
+     - 8,799.8 ps
+     - 9,431.5 ps
+     - arrives by 4,105.9 and 4,070.7 ps, 4,693.9 and 5,360.8 ps to spare
+   * - ``ring_in_data[13]``, held until (hold)
+     - 53.8 ps
+     - 49.5 ps
+     - changes no earlier than 105.9 and 70.7 ps, 52.1 and 21.2 ps to spare
+   * - ``ring_out_data[0]``, clock to output, latest
+     - 617.2 ps
+     - 299.7 ps
+     - needed by 6,083.9 and 6,048.7 ps, 5,466.7 and 5,749.0 ps to spare
+   * - ``ring_out_data[8]``, clock to output, earliest
+     - 357.6 ps
+     - 202.2 ps
+     - must hold until 113.9 and 78.7 ps, 243.7 and 123.5 ps to spare
+
+Every arc meets its budget at both corners. The tightest are the holds of
+the observation and ring inputs at FF. The model leaves out exceptions that
+name a ``-through`` or ``-to`` point, so it can only be tighter than the
+block's own timing. The models carry no OCV, while sign-off times the block
+itself with 5% derates. In run s3 it found +9.7 ps as the worst hold at FF,
+between two comparator registers, and no observation input among the ten
+worst hold paths, whose slacks reach +10.4 ps.
+Paths through the SRAMs use the macro's typical-only timing, derated by
+10%, so the capture paths are estimates.
 
 Channels
 ========
@@ -118,71 +275,89 @@ Each of the 16 outbound and 16 inbound channels is a four-phase handshake,
 asynchronous to both clocks. The block synchronizes ``chan_out_ack`` and
 ``chan_in_req`` with two flops, and drives ``chan_out_req`` and
 ``chan_in_ack`` from registers, so they never glitch. The partner in the
-cluster domain must synchronize them on its side.
-
-The partner must answer each edge of a handshake within 100 ns. This bound is
-what makes a reset safe. A ``clk_la`` reset withdraws a request that the
-partner may already have taken, and the reset length covers that partner's
-acknowledge rising and falling. A partner that can be slower than 100 ns can
-lose or merge an event across a reset.
-
-The observation inputs have 330 ps of input delay and ``chan_out_req`` has
-370 ps of output delay against ``clk_la``. Every input is timed with a
-``BUFx2_ASAP7_75t_R`` as its driver, and every output with a 5 fF load.
+cluster domain must synchronize them on its side and answer each edge within
+100 ns (see Resets).
 
 Scan
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 22 50
 
-   * - Port
-     - Use
+   * - Ports
+     - Clock
+     - Chains
    * - ``scan_en``
+     - none
      - 0 in ``func``, held at 1 in ``shift``
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - chains 0 to 19, on ``clk_la``
+     - ``clk_la``
+     - chains 0 to 19, 1,034 or 1,035 flops each (9 and 19 have 1,035)
    * - ``scan_in[20]``, ``scan_out[20]``
-     - chain 20, on ``clk_ring``
+     - ``clk_ring``
+     - chain 20, 578 flops
 
-The block has two modes. In ``func`` the clocks run at their functional
-periods and ``scan_en`` is 0. In ``shift`` both clocks run at 10 ns
-(100 MHz) and ``scan_en`` is held at 1, which also opens every clock gate.
-The chains invert at every flop, and falling-edge flops come first in their
-chains. The chain lengths come from the stitching and are listed in
-*Foraker-ELA specification*, section Figures from the runs. After a scan
-load, assert both resets before functional use.
+In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at
+1, which also opens every clock gate. The chains invert at every flop, and
+falling-edge flops come first in their chains. The chain files are written
+by the flow (``build/pnr/scan_chains.txt``), with each flop's position, edge
+and clock. After a scan load, assert both resets before functional use.
+
+Estimates
+=========
+
+These figures rest on the SRAM's typical-only model or stated power, and are
+estimates: every timing path into or out of ``fakeram_256x128`` (derated by
+10% at both corners), the power of the workload run and the IR drop, which
+take 2 mW for each SRAM.
 
 Hand-off views
 ==============
 
+``make views`` builds every view from the final routed database
+(``build/pnr/final.odb`` and ``final.def``), and ``make handoff-views`` copies
+the abstract and the two timing models into ``views/``, where they are
+committed. Each committed view starts with a line that says it is generated
+and by which target, and sign-off rebuilds them and compares them with the
+committed copies. The GDS, netlist, SPEF and databases are not committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 22 48 30
 
    * - View
      - Content
-     - Make target
+     - Make target and file
    * - GDS
      - final layout, standard cells and SRAM macros merged
-     - pending
+     - ``make gds``, ``build/pnr/final.gds``
    * - LEF abstract
-     - L outline, pins, blockages with the reserved tracks free, M9 supply
-       pins
-     - pending
+     - the L by its obstructions, pins on their edges and layers, the
+       reserved M6 and M7 tracks free, every other track on M1 to M7
+       blocked, M9 supply pins
+     - ``make lef``, ``build/views/foraker_ela.lef``, committed as
+       ``views/foraker_ela.lef``
    * - Liberty, SS and FF
-     - timing models of the block at both corners
-     - pending
+     - timing models in ``func``, each written in a session with one corner
+     - ``make liberty``, ``build/views/foraker_ela_slow.lib`` and
+       ``_fast.lib``, committed in ``views/``
    * - Netlist
      - final Verilog netlist with scan chains
-     - pending
-   * - SPEF
-     - extracted parasitics of the final layout
-     - pending
+     - ``make netlist``, ``build/views/foraker_ela.v``
+   * - SPEF, SS and FF
+     - extracted parasitics of the final layout (the kit has one set of
+       extraction rules, so both come from the same rules)
+     - ``make spef``, ``build/views/foraker_ela_slow.spef`` and
+       ``_fast.spef``
    * - SDC
      - constraints of ``func`` and ``shift``
-     - pending
-
-The rule report of the final routed block comes with these views and shows
-zero violations of each of the three manufacturability rules.
+     - ``make sdc``, ``build/views/foraker_ela_func.sdc`` and
+       ``_shift.sdc``
+   * - Rule report
+     - the count of each of the three manufacturability rules on the final
+       routed block, with the padded cell list from the kit's Liberty
+     - ``make rule-report``, ``build/checks/rule_report.md``
+   * - Routed database
+     - the final block after the ECO stage
+     - ``make final``, ``build/pnr/final.odb``

@@ -559,12 +559,16 @@ abstract gives the L as an overlap polygon. The core fills the die, because
 the grid has no ring.
 
 The size follows from the area at 61% utilization, counted as standard-cell
-and macro area over the L-shaped core (see Sizes and margins). The height is
-rounded to a multiple of 2.16 um (eight rows), so each arm holds whole row
-pairs and the pins of the north macros fall on M4 tracks. The figures below
-are the first estimate. The floorplan script repeats the calculation from the
-synthesized area, with 10% growth for repair and tree buffers and with the
-tap cells, so the final outline is among the figures from the runs.
+and macro area over the L-shaped core. The standard-cell area is the one
+measured on the routed block of sign-off run s2 (12,248 um2 with taps and
+endcaps), not the synthesized area with a growth guess, because the design
+is frozen and its routed area is known. With 22,472 um2 of macros this needs
+56,918 um2 of L-shaped core, three quarters of a bounding box of 75,891 um2.
+The height is rounded to a multiple of 2.16 um (eight rows), so each arm
+holds whole row pairs and the pins of the north macros fall on M4 tracks.
+The floorplan script makes this calculation, and it stops if the scan
+netlist's area moves more than 2% from the one that s2 started from, since
+the measured figure would then no longer apply.
 
 .. list-table::
    :header-rows: 1
@@ -573,16 +577,17 @@ tap cells, so the final outline is among the figures from the runs.
    * - Dimension
      - Value
    * - Bounding box
-     - 393.12 by 196.56 um (728 rows)
+     - 388.80 by 194.40 um (720 rows), 75,583 um2
    * - Arm thickness
-     - 98.28 um (364 rows)
+     - 97.20 um (360 rows)
    * - Inner corner of the L
-     - (196.56, 98.28)
+     - (194.40, 97.20)
    * - L-shaped core area
-     - 57,954 um2
+     - 56,687 um2, 61.2% at the area of s2
 
-Coordinates, in um from the lower-left corner of the die, are those of the
-first estimate.
+One step of the height grid changes the utilization by about 1.3 points
+(61.2% at 194.40 um, 59.9% at 196.56 um), so 61% is met to within one step.
+Coordinates below are in um from the lower-left corner of the die.
 
 Regions
 -------
@@ -595,27 +600,48 @@ Regions
      - Place
      - Contents
    * - West front-end
-     - x 0 to 60.48, full height
+     - x 0 to 60, full height
      - ports 0 to 3 in the top arm and 4 to 7 in the bottom arm, top to
-       bottom, each in its own band of 24.57 um (91 rows) beside its pins
+       bottom, each in its own band of 24.3 um (90 rows) beside its pins
    * - Top SRAM row
-     - x 60.48 to 151.36, y 112.56 to 196.56
+     - x 60 to 151.59, y 110.40 to 194.40
      - pairs of ports 0 and 1, west to east, against the north edge
    * - Top logic room
-     - x 151.36 to 196.56, y 98.28 to 196.56
+     - x 151.59 to 194.40, y 97.20 to 194.40
      - register and timestamp branches of the top arm, repeaters
    * - Bottom SRAM row
-     - x 60.48 to 333.12, y 0 to 84
+     - x 60 to 334.76, y 0 to 84
      - pairs of ports 7, 6, 5, 4, 3, 2, west to east, against the south edge
    * - Corridor
-     - y 84 to 112.56 from x 60.48 to 196.56, then y 84 to 98.28 up to the
+     - y 84 to 110.40 from x 60 to 194.40, then y 84 to 97.20 up to the
        central region
      - buses of ports 2 and 3, events of ports 0 to 3, register tree,
        timestamp copies, sequencer decisions, transport registers
    * - Central region
-     - x 333.12 to 393.12, y 0 to 98.28
+     - x 334.76 to 388.80, y 0 to 97.20
      - matrix, sequencer, channels, ring node and bridge, register hub,
        timestamp
+
+The outline is 4.32 um narrower and 2.16 um lower than that of s2, and the
+regions take the cut where the layout of s2 had room. At global route s2
+had these densities (cell area over free area): west front-end 36.3%, top
+logic room 39.4%, corridor 46.7%, central region 28.9% and channels 29.5%.
+
+- The west front-end keeps 60 um. Its 4,290 um2 of cells at the block's
+  mean density of 37% need 59.6 um over the full height, and its width sets
+  where every macro column stands.
+- The pair channels keep 12 um. Each holds a capture unit and the hold and
+  repeater buffers of both macros' pins, which all sit on one long macro
+  edge, so a narrower channel would crowd the pin access rather than the
+  cells.
+- The central region takes the whole 4.32 um, since it was the least dense
+  region of s2 and the matrix and channels there have short, local paths.
+  It is 54.04 um wide.
+- The corridor loses 2.16 um of height west of the notch and 1.08 um east of
+  it, where it is now 13.20 um above the bottom macros. Its cells cannot
+  move elsewhere, because they carry the buses of ports 2 and 3 and the
+  event and register wires, so its density rises. The M6 use of its free
+  tracks east of the notch is given with the figures from the runs.
 
 Macro pairs
 -----------
@@ -826,25 +852,26 @@ Area
 
    * - Item
      - Figure
-   * - Standard-cell area, with scan and the tree (estimate)
-     - 13,000 um2
+   * - Standard-cell area with taps and endcaps, routed block of s2
+     - 12,248 um2
    * - Macro area, 16 x 16.72 x 84 um
      - 22,472 um2
    * - Total
-     - 35,472 um2
+     - 34,720 um2
    * - L-shaped core at 61%
-     - 58,151 um2
-   * - Chosen core, rounded to rows
-     - 57,954 um2, 61.2%
+     - 56,918 um2
+   * - Chosen core, rounded to the height grid
+     - 56,687 um2, 61.2%
    * - Bounding box, at four thirds of the core
-     - 393.12 by 196.56 um
+     - 388.80 by 194.40 um
    * - Padding of the scan flops alone, about 20,000 x 2 sites x 0.0146 um2
      - 583 um2 of placement room, not counted in utilization
 
-The standard-cell estimate takes 0.36 um2 for each of about 20,000 scan
-flops and about 0.1 um2 for each other cell. With about 1,300 flops in each
-front-end, 570 in each capture unit and 3,700 in the central region, the
-regions come to these densities before placement:
+Before the first layout, the standard-cell area was estimated at 0.36 um2
+for each of about 20,000 scan flops and about 0.1 um2 for each other cell.
+With about 1,300 flops in each front-end, 570 in each capture unit and 3,700
+in the central region, the regions came to the densities below on the first
+outline. The measured densities are among the figures from the runs.
 
 .. list-table::
    :header-rows: 1
@@ -892,20 +919,20 @@ events of ports 0 to 3 (32), one branch of the register tree (34 request and
      - 89
      - 36%
    * - Band over a top-row macro, M6
-     - 24.57
-     - 287 of 383
+     - 24.30
+     - 284 of 379
      - 89
      - 31%
    * - Corridor under the top row, M4 and M6
-     - 28.56
-     - 595 + 334 = 929
+     - 26.40
+     - 550 + 309 = 859
      - 299
-     - 32%
+     - 35%
    * - Corridor beside the notch, M4 and M6
-     - 14.28
-     - 297 + 167 = 464
+     - 13.20
+     - 275 + 154 = 429
      - 299
-     - 64%
+     - 70%
 
 The narrow part of the corridor is the tightest place, and the free M6 band
 of port 4 east of its channel relieves it. The reserved tracks take 25% of M6

@@ -3,16 +3,16 @@ foraker_ela,bench_capture_bits_per_cycle,1024
 foraker_ela,bench_capture_end_ns,9146
 foraker_ela,bench_capture_start_ns,6109
 foraker_ela,bench_trigger_latency_cycles,5
-foraker_ela,cell_area_um2,12247.8
-foraker_ela,core_area_um2,77271.7
-foraker_ela,die_area_um2,77271.7
+foraker_ela,cell_area_um2,12369
+foraker_ela,core_area_um2,75582.7
+foraker_ela,die_area_um2,75582.7
 foraker_ela,excepted_endpoints,1612
 foraker_ela,exceptions,9
-foraker_ela,hold_slack_ns,0.005468
+foraker_ela,hold_slack_ns,0.009655
 foraker_ela,max_delays_ns,0.7407
 foraker_ela,period_ns,0.7407
-foraker_ela,power_mw,129.434
-foraker_ela,setup_slack_ns,0.020788
-foraker_ela,synth_cells,55216
+foraker_ela,power_mw,129.331
+foraker_ela,setup_slack_ns,0.033703
+foraker_ela,synth_cells,55202
 foraker_ela,timed_endpoints,91466
-foraker_ela,wire_length_um,718417
+foraker_ela,wire_length_um,709925

@@ -586,8 +586,11 @@ the measured figure would then no longer apply.
      - 56,687 um2, 61.2% at the area of s2
 
 One step of the height grid changes the utilization by about 1.3 points
-(61.2% at 194.40 um, 59.9% at 196.56 um), so 61% is met to within one step.
-Coordinates below are in um from the lower-left corner of the die.
+(61.2% at 194.40 um, 59.9% at 196.56 um). The outline is the one of the
+grid that comes nearest 61%, and the project's block figures hold the
+routed block to that: the utilization must lie within half the change of
+one step of 61%, which 59.9% on the outline of s2 misses. Coordinates below
+are in um from the lower-left corner of the die.
 
 Regions
 -------
@@ -944,19 +947,20 @@ Figures from the runs
 =====================
 
 Each figure below is entered with the run that produced it. Layout runs are
-named as in *Layout runs*, and s2 is the whole sign-off run that passed.
+named as in *Layout runs*, and s3 is the whole sign-off run on the final
+outline.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 018cd67. One change followed, for design review
-finding DR-15 (commit 0f5a66b, ring node). At 61% utilization over the
-L-shaped core, the frozen design's 12,248 um2 of standard cells and
-22,472 um2 of macros need an L-shaped core of 56,918 um2, which is a bounding
-box of about 390 by 195 um. The outline is 393.12 by 196.56 um with arms
-98.28 um thick (57,954 um2 of L-shaped core), because the floorplan script
-sizes it from the synthesized area before the clock tree and repair and
-rounds it to the row and track grid.
+The RTL is frozen at commit 018cd67. Two changes followed, each for a
+design review finding: DR-15 (commit 0f5a66b, ring node) and DR-23 (commit
+befa64e, capture status bit 3, trigger written). The outline joined the
+targets at freeze: at 61% utilization over the L-shaped core, the frozen
+design's 12,248 um2 of routed standard cells (s2) and 22,472 um2 of macros
+need 56,918 um2 of L-shaped core, a bounding box of 75,891 um2, which is
+388.80 by 194.40 um on the height grid. The locked limits hold the die area
+to at most 75,900 um2.
 
 .. list-table::
    :header-rows: 1
@@ -966,45 +970,49 @@ rounds it to the row and track grid.
      - Run
      - Value
    * - Cell count at ``CMP_PER_PORT = 8``
-     - synthesis in sign-off run s2
-     - 55,216
+     - synthesis in sign-off run s3
+     - 55,202
    * - Chosen ``CMP_PER_PORT``
      - same synthesis
      - 8, the maximum
    * - Registers, and scan flops in chains
-     - s2, and the floorplan check on its layout
+     - s3, and the floorplan check on its layout
      - 21,376, and 21,260 in 20 ``clk_la`` chains of 1,034 to 1,035 and
        one ``clk_ring`` chain of 578
    * - Outline and core area
-     - layout of s2
-     - 393.12 by 196.56 um, arms 98.28 um thick, 57,954 um2 of L-shaped
-       core
+     - layout of s3
+     - 388.80 by 194.40 um, arms 97.20 um thick, 56,687 um2 of L-shaped
+       core, 75,583 um2 of die
    * - Cells in the routed block, without taps and fill
-     - s2
-     - 65,297
+     - s3
+     - 66,534
    * - Standard-cell area of the routed block, and macro area
-     - s2
-     - 12,248 um2, and 22,472 um2
+     - s3
+     - 12,369 um2, and 22,472 um2
    * - Utilization over the L
-     - block figures on the layout of s2
-     - 59.9%
-   * - Region densities after placement
-     - floorplan check on the layout of s2
-     - west front-end 34.0%, top logic room 37.8%, corridor 39.7%,
-       central region 27.6%, SRAM channels 27.8%
+     - block figures on the layout of s3
+     - 61.46%, within the band of 60.31 to 61.67% that half a step of the
+       outline grid gives
+   * - Region densities at global route
+     - layout of s3 (run r16)
+     - west front-end 37.9%, top logic room 40.3%, corridor 50.1%,
+       central region 32.7%, SRAM channels 30.3%
    * - M6 and M7 use of the free tracks at global route
-     - layout of s2
-     - corridor 45.9% and 8.6%, top macro row 26.3% and 1.6%, bottom macro
-       row 26.4% and 1.8%, no overflow
+     - layout of s3 (run r16)
+     - corridor west of the notch 44.1% (M6) and 7.8% (M7), east of it 52.3% and 2.8%, top macro row
+       28.0% and 1.8%, bottom macro row 26.9% and 1.5%, no overflow
    * - SLVT share
-     - block figures on the layout of s2
-     - 5.0%
+     - block figures on the layout of s3
+     - 8.2%
    * - ``clk_la`` insertion and skew at SS
-     - block figures on the layout of s2
-     - 304.8 ps and 39.0 ps over 20,790 sinks
+     - block figures on the layout of s3
+     - 300.7 ps and 48.8 ps over 20,790 sinks
+   * - Setup at SS and hold at FF in ``func``
+     - s3
+     - +33.7 ps and +9.7 ps
    * - Power of the workload run and static IR drop
-     - s2
-     - 129.4 mW (92.3 mW in the SRAMs), 1.41%
+     - s3
+     - 129.3 mW (92.3 mW in the SRAMs), 1.06%
 
 Verification
 ============

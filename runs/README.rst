@@ -25,6 +25,11 @@ r11   final         +24.3     0         +4.9      0         162     12,210      
 r12   final         +32.9     0         +8.4      0         162     12,308       `r12 <r12_eco.rst>`_
 s1    sign-off      +38.9     0         +9.8      0         0       12,328       `s1 <s1_signoff.rst>`_
 s2    sign-off      +20.8     0         +5.5      0         0       12,248       `s2 <s2_signoff.rst>`_
+r13   final         +39.0     0         +12.2     0         162     12,499       `s3 <s3_signoff.rst>`_
+r14   final         +39.0     0         +10.1     0         162     12,305       `s3 <s3_signoff.rst>`_
+r15   ECO stage     ..        ..        ..        0         162     12,305       `s3 <s3_signoff.rst>`_
+r16   final         +36.6     0         +10.1     0         162     12,369       `s3 <s3_signoff.rst>`_
+s3    sign-off      +33.7     0         +9.7      0         0       12,369       `s3 <s3_signoff.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -37,7 +42,12 @@ writes final.gds. The RTL and constraints changed between r10 and r11, so
 their slacks are not compared. From r12 on, make final ends with the ECO
 step, which writes the hand-off files, and its slacks are the ones given.
 
-Rows s1 and s2 are whole sign-off runs, with the sign-off command's own
+Rows s1 to s3 are whole sign-off runs, with the sign-off command's own
 extraction and timing at every mode and corner. Their DRC column counts the
 sign-off routing check's and deck's violations, not the router's markers.
-Run s2 gave SIGNOFF PASS and wrote runs/signoff.csv.
+Runs s2 and s3 gave SIGNOFF PASS and wrote runs/signoff.csv, s3 last.
+
+From r13 on, the outline is 388.80 by 194.40 um, which 61% utilization
+gives on the routed area of s2, and the runs are not compared with the
+earlier ones. Run r15 stopped in its ECO stage, because a clock tree net
+still broke rule 1 after three routes, and r16 is the fix.

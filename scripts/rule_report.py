@@ -87,7 +87,7 @@ def rule_padding(design, lef):
     padded = {name for name, count in counts.items() if count >= 5}
     site_width = round(lef.sites["asap7sc7p5t"][0] * design.units)
     checked, faults = layout.padding_faults(design, lef, padded, site_width)
-    return len(padded), checked, faults
+    return sorted(padded), checked, faults
 
 
 def rule_reserved_tracks(design, lef):
@@ -195,7 +195,7 @@ def main():
     if checked == 0:
         say("rule 2: no instance of a padded cell found, so the rule cannot be judged")
         return 1
-    show(2, len(faults), f"{checked} instances of {listed} listed cells", faults,
+    show(2, len(faults), f"{checked} instances of {len(listed)} listed cells", faults,
          lambda f: f"{f[0]} ({f[1]}) has {f[3]} on its {f[2]} side")
 
     # Rule 3: every fourth M6 and M7 track empty
@@ -213,6 +213,9 @@ def main():
         with open(args.out, "w") as out:
             out.write(f"Rule report of {args.def_path}\n\n| Rule | Violations | Scope |\n|---|---|---|\n")
             out.write("\n".join(lines) + "\n")
+            out.write(f"\nCells with five or more signal pins in the kit's Liberty ({len(listed)}), "
+                      "which keep a free site on each side:\n\n")
+            out.write("\n".join(f"- {name}" for name in listed) + "\n")
         say(f"wrote {args.out}")
     say("FAIL" if failed else "PASS")
     return 1 if failed else 0

@@ -7,7 +7,7 @@ the trace port controller, which fills the notch of its L-shaped outline.
 These notes give what you need to place it, connect it, time it and hand it
 off at chip level. The ports, registers, ring packets and handshakes are
 specified in *Foraker-ELA interface*, and the design in *Foraker-ELA
-specification*. Every figure below comes from the routed block of run s3
+specification*. Every figure below comes from the routed block of run s4
 and from the views built from it, and the run is named where it matters.
 
 Outline and pins
@@ -79,7 +79,7 @@ M8 mesh (1.0 um at a 10.8 um pitch), M5 straps and the M1 and M2 rails, with
 via stacks whose M6 and M7 landings sit on free tracks.
 
 The block's static drop, measured from its M9 pins at the workload's power
-with 2 mW for each SRAM, is 1.06% (7.4 mV) of the 0.63 V supply in run s3, against
+with 2 mW for each SRAM, is 1.06% (7.4 mV) of the 0.63 V supply in run s4, against
 the specification's 2.5% for each rail. The chip's own drop down to the M9
 pins adds to it, so the chip budget must leave room for the block's share.
 The figure rests on the SRAM's stated power, not on a model of the macro,
@@ -109,7 +109,7 @@ its root. The block needs both clocks running during reset.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - ``clk_la`` figure, run s3
+   * - ``clk_la`` figure, run s4
      - SS
      - FF
    * - Mean arrival over all registers, the reference of the port budgets
@@ -262,7 +262,7 @@ Every arc meets its budget at both corners. The tightest are the holds of
 the observation and ring inputs at FF. The model leaves out exceptions that
 name a ``-through`` or ``-to`` point, so it can only be tighter than the
 block's own timing. The models carry no OCV, while sign-off times the block
-itself with 5% derates. In run s3 it found +9.7 ps as the worst hold at FF,
+itself with 5% derates. In run s4 it found +9.7 ps as the worst hold at FF,
 between two comparator registers, and no observation input among the ten
 worst hold paths, whose slacks reach +10.4 ps.
 Paths through the SRAMs use the macro's typical-only timing, derated by

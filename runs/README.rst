@@ -30,6 +30,7 @@ r14   final         +39.0     0         +10.1     0         162     12,305      
 r15   ECO stage     ..        ..        ..        0         162     12,305       `s3 <s3_signoff.rst>`_
 r16   final         +36.6     0         +10.1     0         162     12,369       `s3 <s3_signoff.rst>`_
 s3    sign-off      +33.7     0         +9.7      0         0       12,369       `s3 <s3_signoff.rst>`_
+s4    release       +33.7     0         +9.7      0         0       12,369       `s4 <s4_release.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -42,10 +43,12 @@ writes final.gds. The RTL and constraints changed between r10 and r11, so
 their slacks are not compared. From r12 on, make final ends with the ECO
 step, which writes the hand-off files, and its slacks are the ones given.
 
-Rows s1 to s3 are whole sign-off runs, with the sign-off command's own
+Rows s1 to s4 are whole sign-off runs, with the sign-off command's own
 extraction and timing at every mode and corner. Their DRC column counts the
 sign-off routing check's and deck's violations, not the router's markers.
-Runs s2 and s3 gave SIGNOFF PASS and wrote runs/signoff.csv, s3 last.
+Runs s2 and s3 gave SIGNOFF PASS and wrote runs/signoff.csv, s3 last. Run s4
+is the release run of release 1.0, with the release bars, and it compared
+its figures with those of s3.
 
 From r13 on, the outline is 388.80 by 194.40 um, which 61% utilization
 gives on the routed area of s2, and the runs are not compared with the

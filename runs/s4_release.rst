@@ -110,6 +110,17 @@ activity, changed with the new checks.
 Not checked here
 ----------------
 
+The block figures' fault of this run plants only a utilization miss. A
+second fault, which swaps every cell with an SLVT twin to SLVT and must fail
+the SLVT share, was added after this run. It was
+judged alone by ``signoff run --only faults`` on a configuration that holds
+only that fault, where it passed (the block figures failed with
+``block_figures: FAIL slvt_pct 100 is above 32``), but no whole release run
+has judged it yet. The skew and insertion limits of the same script have no
+planted fault. Swapping a clock tree buffer for a smaller one in the DEF
+made the extraction of the block figures stop with a SPEF syntax error,
+which is a crash and no catch, so that fault was dropped.
+
 The DRC deck ran on the windows that the sign-off command draws, not on
 every window of the die. The fault copies of the project lacked 44 large
 built files, which no fault needed. The SRAM timing, power and IR figures

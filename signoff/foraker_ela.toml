@@ -125,6 +125,14 @@ needs = ["build/pnr/final.def"]
 release = true
 
 [[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/swap_to_slvt.py build/pnr/final.def"
+command = "make block-figures"
+says = "block_figures: FAIL slvt_pct"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
 name = "router_violations"
 build = "python3 tests/faults/route_violation.py build/pnr signoff/pending"
 command = "make -o build/pnr/7_eco.odb -o build/pnr/final.gds flow-gate"

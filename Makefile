@@ -10,6 +10,9 @@ SIGNOFF_FLAGS ?=
 
 include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 
+# The ECO fragments build on the release flow's variables
+include $(sort $(wildcard eco/*.mk))
+
 .PHONY: all ci ci-function ci-early flow-gate signoff signoff-run own-checks
 
 # Build the routed block and its hand-off views

@@ -133,23 +133,24 @@ def judge(gate, rows, key, missed, figure, worse, label):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: flow_gate.py PNR_DIR PENDING", file=sys.stderr)
+    if len(sys.argv) not in (3, 5):
+        print("usage: flow_gate.py PNR_DIR PENDING [ROUTE_STEP FINAL_STEP]", file=sys.stderr)
         return 2
-    pnr_dir, pending = sys.argv[1:]
+    pnr_dir, pending = sys.argv[1:3]
+    route_step, final_step = sys.argv[3:5] if len(sys.argv) == 5 else ("5_route", "6_final")
     reports = os.path.join(pnr_dir, "reports")
     gate = Gate()
     gate.say(f"reading {reports} against {pending}")
     rows = read_pending(pending, gate)
 
     # Router violations
-    violations = count_router_violations(os.path.join(reports, "5_route_drc.rpt"), gate)
+    violations = count_router_violations(os.path.join(reports, f"{route_step}_drc.rpt"), gate)
     if violations is not None:
         judge(gate, rows, "flow-router-drc", violations > 0, violations,
               lambda measured, listed: measured > listed, "router DRC violations")
 
     # Worst slacks of the final step
-    summary = read_summary(os.path.join(reports, "6_final_summary.txt"), gate)
+    summary = read_summary(os.path.join(reports, f"{final_step}_summary.txt"), gate)
     for name, key, label in (("setup_wns_ps", "flow-setup", "worst setup slack (ps)"),
                              ("hold_wns_ps", "flow-hold", "worst hold slack (ps)")):
         if name in summary:
@@ -157,7 +158,7 @@ def main():
                   lambda measured, listed: measured < listed, label)
 
     # Structural checks of the final step
-    checks = read_checks(os.path.join(reports, "6_final_checks.txt"), gate)
+    checks = read_checks(os.path.join(reports, f"{final_step}_checks.txt"), gate)
     for name, label in STRUCTURAL.items():
         if name in checks:
             if checks[name]:

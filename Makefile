@@ -13,13 +13,20 @@ include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 # The ECO fragments build on the release flow's variables
 include $(sort $(wildcard eco/*.mk))
 
-.PHONY: all ci ci-function ci-early flow-gate signoff signoff-run own-checks
+.PHONY: all ci eco-ci eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
 
-# Build the routed block and its hand-off views
-all: final views
+# Build the routed block of release 1.0, the ECO of release 1.1, and the hand-off views of both
+all: final views eco
 
 # Check every landing: function, the flow through detailed routing, constraints, floorplan, equivalence
-ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad
+ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad \
+    eco-ci
+
+# Check the ECO of release 1.1: its bench, coverage and mutants, its layout steps and the equivalence of its netlist
+eco-ci: eco-ci-function eco-final eco-equivalence eco-flow-gate
+
+eco-ci-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_ci_function
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

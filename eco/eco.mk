@@ -100,3 +100,93 @@ $(eval $(call eco_stage,3_route,$(ECO_PNR)/2_place.odb))
 $(eval $(call eco_stage,4_fill,$(ECO_PNR)/3_route.odb))
 $(eval $(call eco_stage,5_extract,$(ECO_PNR)/4_fill.odb))
 $(eval $(call eco_stage,6_repair,$(ECO_PNR)/5_extract.odb))
+
+# The repair step writes the ECO's hand-off database, DEF and netlist beside its own
+$(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/6_repair.odb ;
+
+# Merge the ECO layout with the cell layouts
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $< $@
+
+# Count what the ECO changed against the release layout
+$(ECO_DIR)/reports/changes.txt: $(ECO_PNR)/final.def $(PNR_DIR)/final.def eco/compare_routes.py
+	@mkdir -p $(@D)
+	python3 eco/compare_routes.py --start $(PNR_DIR)/final.def --final $(ECO_PNR)/final.def \
+	    --prefix $(ECO_NAME)_ --report $@
+
+.PHONY: eco eco-final eco-views eco-handoff-views eco-equivalence
+
+# Build the release 1.1 block and its hand-off views
+eco: eco-final eco-views
+eco-final: eco-layout $(ECO_PNR)/final.gds $(ECO_DIR)/reports/changes.txt
+
+# Write the release 1.1 views with the release flow's recipes, on the ECO layout
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_HANDOFF_DIR := views/1.1
+ECO_VIEW_NOTE := Generated from the routed block of release 1.1 by make eco-handoff-views, do not edit
+ECO_VIEW_ARGS = VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_PNR)/final.def HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+    CHECK_DIR=$(ECO_DIR)/checks VIEW_NOTE="$(ECO_VIEW_NOTE)"
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory lef liberty netlist spef sdc $(ECO_VIEW_ARGS)
+
+eco-handoff-views: eco-final
+	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_ARGS)
+
+# Prove the ECO netlist equal to the patched RTL
+eco-equivalence: eco-final
+	$(MAKE) --no-print-directory eqcheck EQ_DIR=$(ECO_DIR)/eqcheck EQ_NETLIST=$(ECO_PNR)/final.v \
+	    SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
+
+# Run the project's own checks on the ECO layout
+.PHONY: eco-own-checks eco-xprop eco-scan-sim eco-rule-report eco-reserved-track-drc eco-check-floorplan \
+    eco-block-figures eco-flow-gate
+
+eco-own-checks: eco-xprop eco-scan-sim eco-rule-report eco-reserved-track-drc eco-check-floorplan \
+    eco-block-figures eco-flow-gate
+
+eco-xprop: eco-final
+	$(MAKE) --no-print-directory xprop XPROP_DIR=$(ECO_DIR)/xprop RTL_FILES="$(ECO_RTL)" \
+	    XPROP_NETLIST=$(ECO_PNR)/final.v
+
+eco-scan-sim: eco-final
+	$(MAKE) --no-print-directory scan-sim XPROP_DIR=$(ECO_DIR)/xprop SCAN_SIM_DIR=$(ECO_DIR)/xprop/scan \
+	    SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
+
+eco-rule-report: eco-final
+	$(MAKE) --no-print-directory rule-report rule-report-planted RULE_DEF=$(ECO_PNR)/final.def \
+	    CHECK_DIR=$(ECO_DIR)/checks
+
+eco-reserved-track-drc: eco-final
+	$(MAKE) --no-print-directory reserved-track-drc VIEW_DEF=$(ECO_PNR)/final.def CHECK_DIR=$(ECO_DIR)/checks
+
+eco-check-floorplan: eco-final
+	python3 scripts/check_floorplan.py --def $(ECO_PNR)/final.def --chains $(PNR_DIR)/scan_chains.txt \
+	    --plan $(PNR_DIR)/floorplan.json
+
+eco-block-figures: eco-final
+	$(MAKE) --no-print-directory block-figures FIGURE_DEF=$(ECO_PNR)/final.def FIGURE_DIR=$(ECO_DIR)/figures
+
+eco-flow-gate: eco-final
+	python3 scripts/flow_gate.py $(ECO_PNR) signoff/pending 3_route 6_repair
+
+# Sign off release 1.1 with the ECO's own configuration
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+
+.PHONY: eco-signoff release-1.1 release-1.1-checkout
+
+eco-signoff: eco eco-own-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_$(ECO_NAME)
+
+# Rebuild release 1.0, apply the ECO, run the project's checks on it, then sign off with the release bars
+release-1.1: final eco eco-own-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_1.1
+
+# Run the 1.1 release in a clean checkout beside this one, where the sign-off's lock check finds its files
+RELEASE_CHECKOUT ?= ../$(notdir $(CURDIR))-release-1.1
+release-1.1-checkout:
+	@test -z "$$(git status --porcelain)" || { echo "release-1.1-checkout: commit your changes first"; exit 1; }
+	rm -rf $(RELEASE_CHECKOUT)
+	git clone -q . $(RELEASE_CHECKOUT)
+	@echo "release-1.1-checkout: commit $$(git rev-parse --short HEAD) in $(RELEASE_CHECKOUT)"
+	$(MAKE) -C $(RELEASE_CHECKOUT) release-1.1

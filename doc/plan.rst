@@ -1027,3 +1027,127 @@ utilization over the L, the SLVT share, ``clk_la`` skew and insertion delay
 over all sinks, the rule report, a scan shift simulation through every chain,
 and a four-state simulation in which no control output is unknown after
 reset.
+
+Release 1.1
+===========
+
+Release 1.1 corrects erratum DR-24 of release 1.0 by a functional ECO on the
+routed 1.0 block. The RTL, constraints and flow scripts of release 1.0 stay
+as they are, so that make still rebuilds the 1.0 database. The RTL change,
+and the testbench change that goes with it, are patches in ``eco/dr24/``
+that make applies to a copy of the sources in ``build/dr24/src``. The ECO
+steps then change the routed 1.0 database, and release 1.1 has a sign-off
+configuration of its own (``signoff/foraker_ela_dr24.toml``) with the same
+limits.
+
+The fix
+-------
+
+In release 1.0 both ends of the ring node numbered a packet at its header.
+A header for this node that was cut off alone therefore took a packet number
+at the input and at the output, although it issues no access. A read one
+idle cycle behind it issued its first access while the cut header was still
+in the node's path, and its reply came back while the output was two
+numbers behind. The output takes a reply that is two numbers away for a
+stale one, so the reply was dropped and each later reply moved up a slot.
+
+In release 1.1 the input numbers a packet at its address word, and the
+output advances its number at a header only when another word follows it.
+A lone header thus takes no number at either end, and the packet behind it
+is served exactly as after two or more idle cycles, for reads and writes of
+every length. Every packet that issues an access has an address word, so
+the numbering of all other packets is unchanged.
+
+This is the smallest cone that removes the erratum. The fault lies in which
+packets are counted, so the next state of the two 2-bit packet counters
+(``in_pid`` and ``out_pid``) must change, and the netlist comparison finds no
+other register, port or macro input whose function differs. Both new
+conditions reuse signals that the node already computes: the address-word
+condition that loads the read and write addresses, and the valid bit of the
+stage behind the output header. The ECO therefore adds no register and no
+path between clocks. The other ways out reach further. A wider packet number
+widens the tag through both FIFOs of the bridge and the comparison at the
+output, and holding back the replies behind a cut header needs new state.
+
+ECO steps
+---------
+
+``make eco`` runs the steps below on ``build/pnr/final.odb`` and writes each
+one's database to ``build/dr24/pnr``. Each step runs again only when the
+hash of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - plan
+     - synthesizes the patched RTL with the release synthesis script,
+       simulates both netlists on the same 16,384 random patterns, and
+       lists the endpoints whose function differs (they must all lie in
+       ``u_ring_node``). It walks their new cones back to nets whose values
+       an old net of the ring node already has, and lists the gates to add,
+       the old gates that only the replaced cones used, and the endpoints to
+       reconnect (``eco/compare_netlists.py``)
+   * - ``1_netlist``
+     - adds the planned cells, takes each input from the buffered copy of
+       its signal nearest the cell's target, reconnects the endpoints,
+       removes the old cells and sweeps what then drives nothing. It marks
+       every net that gains or loses a pin in the database
+   * - ``2_place``
+     - puts each added cell on the nearest site that leaves a free site on
+       each side, among fill only, so that no cell of the start database
+       moves and rule 2 holds for the added cells and their neighbours, and
+       removes the fill under it
+   * - ``3_route``
+     - routes the marked nets alone, with every other net held as routed and
+       the clock tree nets on M5 to M7
+   * - ``4_fill``
+     - fills the sites beside the added cells
+   * - ``5_extract``
+     - extracts the block for each corner
+   * - ``6_repair``
+     - times the cone's endpoints at both corners, swaps cells of the cone
+       alone to a faster flavour where setup misses, and fails where hold
+       keeps less than 10 ps. It checks the block's worst slacks and runs
+       the release flow's structural checks, then writes ``final.odb``,
+       ``final.def`` and ``final.v``
+
+No register is added, so the scan chains are those of release 1.0.
+
+Targets of the ECO
+------------------
+
+The sign-off configuration of release 1.1 keeps the ports, pin shapes, pin
+order, outline and clock tree of the 1.0 block, and holds the figures of its
+frozen check to the cone that the plan gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - placement uses free sites only
+   * - Cells added
+     - 8
+     - the gates of the new cones that no old net provides
+   * - Cells removed
+     - 8
+     - the old gates that only the four replaced cones used, with no
+       buffer of the layout behind them
+   * - Cells resized
+     - 8
+     - the repair step may swap the added cells alone
+   * - Nets routed again
+     - 37
+     - the 8 nets of the added cells, the 16 old nets that feed them, the 5
+       old nets that only lose a pin to a removed cell, and the 8 nets of
+       the removed cells
+
+The bounds hold for this plan. A changed patch gives another plan, whose
+cone the bounds must be derived from again.

@@ -104,6 +104,10 @@ $(eval $(call eco_stage,6_repair,$(ECO_PNR)/5_extract.odb))
 # The repair step writes the ECO's hand-off database, DEF and netlist beside its own
 $(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/6_repair.odb ;
 
+# Hold the ECO's hand-off files as built in the calls of make below, which would else walk back to the
+# release synthesis with the patched RTL in RTL_FILES and rebuild the release layout from it
+ECO_HOLD := $(foreach file,final.v final.def final.odb final.gds,-o $(ECO_PNR)/$(file))
+
 # Merge the ECO layout with the cell layouts
 $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $< $@
@@ -128,14 +132,14 @@ ECO_VIEW_ARGS = VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_PNR)/final.def HANDOFF_D
     CHECK_DIR=$(ECO_DIR)/checks VIEW_NOTE="$(ECO_VIEW_NOTE)"
 
 eco-views: eco-final
-	$(MAKE) --no-print-directory lef liberty netlist spef sdc $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory $(ECO_HOLD) lef liberty netlist spef sdc $(ECO_VIEW_ARGS)
 
 eco-handoff-views: eco-final
-	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory $(ECO_HOLD) handoff-views $(ECO_VIEW_ARGS)
 
 # Prove the ECO netlist equal to the patched RTL
 eco-equivalence: eco-final
-	$(MAKE) --no-print-directory eqcheck EQ_DIR=$(ECO_DIR)/eqcheck EQ_NETLIST=$(ECO_PNR)/final.v \
+	$(MAKE) --no-print-directory $(ECO_HOLD) eqcheck EQ_DIR=$(ECO_DIR)/eqcheck EQ_NETLIST=$(ECO_PNR)/final.v \
 	    SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
 
 # Run the project's own checks on the ECO layout
@@ -146,26 +150,30 @@ eco-own-checks: eco-xprop eco-scan-sim eco-rule-report eco-reserved-track-drc ec
     eco-block-figures eco-flow-gate
 
 eco-xprop: eco-final
-	$(MAKE) --no-print-directory xprop XPROP_DIR=$(ECO_DIR)/xprop RTL_FILES="$(ECO_RTL)" \
+	$(MAKE) --no-print-directory $(ECO_HOLD) xprop XPROP_DIR=$(ECO_DIR)/xprop RTL_FILES="$(ECO_RTL)" \
 	    XPROP_NETLIST=$(ECO_PNR)/final.v
 
+# Run the patched RTL alone, which needs no layout
+.PHONY: eco-xprop-rtl
+eco-xprop-rtl: eco-source
+	$(MAKE) --no-print-directory xprop-rtl XPROP_DIR=$(ECO_DIR)/xprop RTL_FILES="$(ECO_RTL)"
+
 eco-scan-sim: eco-final
-	$(MAKE) --no-print-directory scan-sim XPROP_DIR=$(ECO_DIR)/xprop SCAN_SIM_DIR=$(ECO_DIR)/xprop/scan \
+	$(MAKE) --no-print-directory $(ECO_HOLD) scan-sim XPROP_DIR=$(ECO_DIR)/xprop SCAN_SIM_DIR=$(ECO_DIR)/xprop/scan \
 	    SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
 
 eco-rule-report: eco-final
-	$(MAKE) --no-print-directory rule-report rule-report-planted RULE_DEF=$(ECO_PNR)/final.def \
+	$(MAKE) --no-print-directory $(ECO_HOLD) rule-report rule-report-planted RULE_DEF=$(ECO_PNR)/final.def \
 	    CHECK_DIR=$(ECO_DIR)/checks
 
 eco-reserved-track-drc: eco-final
-	$(MAKE) --no-print-directory reserved-track-drc VIEW_DEF=$(ECO_PNR)/final.def CHECK_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory $(ECO_HOLD) reserved-track-drc VIEW_DEF=$(ECO_PNR)/final.def CHECK_DIR=$(ECO_DIR)/checks
 
 eco-check-floorplan: eco-final
-	python3 scripts/check_floorplan.py --def $(ECO_PNR)/final.def --chains $(PNR_DIR)/scan_chains.txt \
-	    --plan $(PNR_DIR)/floorplan.json
+	$(MAKE) --no-print-directory $(ECO_HOLD) check-floorplan FLOORPLAN_DEF=$(ECO_PNR)/final.def
 
 eco-block-figures: eco-final
-	$(MAKE) --no-print-directory block-figures FIGURE_DEF=$(ECO_PNR)/final.def FIGURE_DIR=$(ECO_DIR)/figures
+	$(MAKE) --no-print-directory $(ECO_HOLD) block-figures FIGURE_DEF=$(ECO_PNR)/final.def FIGURE_DIR=$(ECO_DIR)/figures
 
 eco-flow-gate: eco-final
 	python3 scripts/flow_gate.py $(ECO_PNR) signoff/pending 3_route 6_repair

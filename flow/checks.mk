@@ -3,13 +3,15 @@
 PNR_DIR ?= $(BUILD)/pnr
 CHECK_DIR ?= $(BUILD)/checks
 RULE_DEF ?= $(PNR_DIR)/final.def
+FLOORPLAN_DEF ?= $(PNR_DIR)/2_place.def
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+FLOORPLAN_PLAN ?= $(PNR_DIR)/floorplan.json
 
 .PHONY: check-floorplan check-floorplan-bad rule-report rule-report-planted
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def \
-	    --chains $(PNR_DIR)/scan_chains.txt --plan $(PNR_DIR)/floorplan.json
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) --plan $(FLOORPLAN_PLAN)
 
 # Show that a layout with one fault of each kind fails every check
 check-floorplan-bad:

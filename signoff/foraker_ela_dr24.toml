@@ -118,3 +118,64 @@ built = "build/dr24/views/foraker_ela_slow.lib"
 [[rebuilt]]
 committed = "views/1.1/foraker_ela_fast.lib"
 built = "build/dr24/views/foraker_ela_fast.lib"
+
+# Faults of the project's own checks, planted in the ECO layout and the patched RTL
+# A command that reads the layout names its input with make's -o, so that make takes the built file as it
+# is and does not rebuild the layout, whose databases the copy leaves out.
+[[fault]]
+name = "unreset_channel_request"
+patch = "tests/faults/unreset_channel_request.patch"
+command = "make eco-xprop-rtl"
+says = "xprop: RTL run FAILED"
+needs = []
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py build/dr24/pnr/final.v build/pnr/scan_chains.txt"
+command = "make -o build/dr24/pnr/final.v scan-sim SCAN_NETLIST=build/dr24/pnr/final.v"
+says = "scan: 1 of 21 chains failed"
+needs = ["build/dr24/pnr/final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "planted_rule_violations"
+build = "python3 tests/cases/plant_rule_faults.py build/dr24/pnr/final.def build/dr24/pnr/final.def"
+command = "make rule-report RULE_DEF=build/dr24/pnr/final.def"
+says = "rule_report: FAIL"
+needs = ["build/dr24/pnr/final.def"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/reserved_track_wire.py build/dr24/pnr/final.def"
+command = "make -o build/dr24/pnr/final.def reserved-track-drc VIEW_DEF=build/dr24/pnr/final.def"
+says = "reserved_track_drc: FAIL, wires on the reserved tracks add 1 violations"
+needs = ["build/dr24/pnr/final.def"]
+
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/turn_macro.py build/dr24/pnr/final.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/dr24/pnr/final.def"
+says = "check_floorplan: FAIL in macros"
+needs = ["build/dr24/pnr/final.def", "build/pnr/scan_chains.txt", "build/pnr/floorplan.json"]
+
+[[fault]]
+name = "extra_sram"
+build = "python3 tests/faults/extra_macro.py build/dr24/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/dr24/pnr/final.def"
+says = "block_figures: FAIL utilization_pct"
+needs = ["build/dr24/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/swap_to_slvt.py build/dr24/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/dr24/pnr/final.def"
+says = "block_figures: FAIL slvt_pct"
+needs = ["build/dr24/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/faults/route_violation.py build/dr24/pnr signoff/pending 3_route"
+command = "python3 scripts/flow_gate.py build/dr24/pnr signoff/pending 3_route 6_repair"
+says = "flow_gate: FAIL router DRC violations"
+needs = ["build/dr24/pnr/reports/3_route_drc.rpt", "build/dr24/pnr/reports/6_repair_summary.txt", "build/dr24/pnr/reports/6_repair_checks.txt"]

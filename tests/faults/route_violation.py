@@ -8,6 +8,7 @@ import sys
 def main():
     pnr_dir = sys.argv[1] if len(sys.argv) > 1 else "build/pnr"
     pending = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
+    route_step = sys.argv[3] if len(sys.argv) > 3 else "5_route"
 
     # Read the count that the pending list allows
     allowed = 0
@@ -18,7 +19,7 @@ def main():
                 allowed = int(float(words[1]))
 
     # Append one more short than that
-    report = os.path.join(pnr_dir, "reports", "5_route_drc.rpt")
+    report = os.path.join(pnr_dir, "reports", f"{route_step}_drc.rpt")
     with open(report, "a") as out:
         for index in range(allowed + 1):
             y = 20.0 + 0.2 * index

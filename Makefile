@@ -23,7 +23,7 @@ ci: ci-function cases-check model-test final ci-early check-floorplan check-floo
     eco-ci
 
 # Check the ECO of release 1.1: its bench, coverage and mutants, its layout steps and the equivalence of its netlist
-eco-ci: eco-ci-function eco-final eco-equivalence eco-flow-gate
+eco-ci: eco-ci-function eco-bench-on-1.0 eco-final eco-equivalence eco-flow-gate
 
 eco-ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_ci_function

@@ -584,18 +584,44 @@ status without bit 3. A packet sent before the status of an earlier packet
 to the same node has returned can find its accesses queued behind the
 earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
 
-A packet that this node would act on but that is cut after its header
-passes as that one word. When a read packet for this node follows it after
-exactly one idle cycle, the reply of its first address is back before the
-cut header has left the node, and it is discarded. The read is answered with
-bit 3 set (0x0009 when nothing else is reported). With ``N = 1`` its slot
-holds 0. With a larger ``N`` each later reply moves up one slot, so slot
-``i`` holds the word at ``A + i + 1`` and the last slot holds 0. Unlike a
-late reply elsewhere, a slot here can hold the data of another address. Use
-no read data under a status with bit 3, and send the read again. A write in that
-place is served normally, and so is any packet that follows after two or
-more idle cycles. For example, with 0xB000 at 0x0400 and 0xA002 at 0x0489,
-and one idle cycle (``-``) after each cut header:
+A packet for this node that is cut after its header, or after its address
+word, passes unchanged and has no effect. A packet that follows it after one
+idle cycle or more is served as it would be after a longer gap, for reads and
+writes of every ``N``.
+
+With no idle cycle between them, the two form one run, and the node judges it
+by its first header alone (see Ring packets). When the run is not ``N + 3``
+words long for that header, it passes with no status word, and nothing of the
+second packet is read or written. The slots of a read header that fall inside
+the run are still filled as in a read, with the data of that header's
+addresses. When the run is exactly ``N + 3`` words long, it is served as the
+first header's packet, so the words of the second packet become its slots or
+its write data. For example, with 0xA010 to 0xA012 at 0x0010 to 0x0012:
+
+.. code-block:: text
+
+   ring_in    2001 0010 2001 0000 0000 0000
+   ring_out   2001 0010 a010 0000 0000 0000
+
+   ring_in    2003 0010 2001 0000 0000 0000
+   ring_out   2003 0010 a010 a011 a012 0001
+
+Erratum of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 differs from the above for a read packet that follows a header
+cut after one word after exactly one idle cycle. The reply of the read's
+first address is back before the cut header has left the node, and it is
+discarded. The read is answered with bit 3 set (0x0009 when nothing else is
+reported). With ``N = 1`` its slot holds 0. With a larger ``N`` each later
+reply moves up one slot, so slot ``i`` holds the word at ``A + i + 1`` and the
+last slot holds 0. Unlike a late reply elsewhere, a slot here can hold the
+data of another address. For release 1.0, use no read data under a status
+with bit 3, and send the read again. A write in that place is served
+normally, and so is a packet behind a packet cut after its address word, or
+any packet that follows after two or more idle cycles. For example, with
+0xB000 at 0x0400 and 0xA002 at 0x0489, and one idle cycle (``-``) after each
+cut header:
 
 .. code-block:: text
 
@@ -756,6 +782,12 @@ Requests that meet
        status slot of packets addressed to it.
    * - Packets to this node back to back
      - Served in order. A later one can get bit 3.
+   * - Packet for this node one idle cycle or more behind a packet for this
+       node cut after its header or its address word
+     - Served in full. Without the idle cycle the two are one run, judged by
+       the first header (see Node behaviour). Release 1.0 answers a read one
+       idle cycle behind a cut header with bit 3 and wrong data (see Erratum
+       of release 1.0).
    * - ``rst_ring_n`` asserted in the middle of a packet
      - Downstream sees the packet cut short and ignores it. Writes of a
        packet whose run had not ended are not made. Of a write whose run

@@ -25,8 +25,8 @@ LAYOUT_FIGURES = ("outline_width_um", "outline_height_um", "core_area_um2", "cor
                   "core_area_larger_um2", "cell_area_um2", "macro_area_um2", "utilization_pct", "cells",
                   "slvt_cells", "slvt_pct")
 SESSION_FIGURES = (
-    "clk_la_other_loads_{s}", "clk_la_sinks_{s}", "clk_la_macro_sinks_{s}", "clk_la_untimed_sinks_{s}",
-    "clk_la_latency_min_{s}_ps", "clk_la_insertion_{s}_ps", "clk_la_skew_{s}_ps",
+    "estimated_nets_{s}", "clk_la_other_loads_{s}", "clk_la_sinks_{s}", "clk_la_macro_sinks_{s}",
+    "clk_la_untimed_sinks_{s}", "clk_la_latency_min_{s}_ps", "clk_la_insertion_{s}_ps", "clk_la_skew_{s}_ps",
     "port_registers_{s}", "port_arrival_mean_{s}_ps", "port_arrival_min_{s}_ps",
     "port_arrival_max_{s}_ps", "port_arrival_spread_{s}_ps", "port_arrival_off_mean_{s}_ps",
     "clk_la_tree_pins_{s}", "clk_la_slew_max_{s}_ps", "clk_la_slew_limit_{s}_ps", "clk_la_slew_over_{s}",
@@ -78,7 +78,7 @@ def check_utilization(number, faults):
              "core_area_larger_um2", "cell_area_um2", "macro_area_um2")
     values = [number(name) for name in names]
     if None in values or min(values[3:5]) <= 0:
-        faults.append("utilization_pct cannot be judged without the outline and its neighbours")
+        faults.append("cannot judge utilization_pct without the outline and its neighbours")
         return
     utilization, width, height, smaller, larger, cells, macros = values
     used = cells + macros
@@ -135,14 +135,21 @@ def main():
                 faults.append(f"{session} did not report {name}")
         for name, value in found.items():
             if name in figures and figures[name] != value:
-                faults.append(f"{name} reads {figures[name]} in one session and {value} in {session}")
+                faults.append(f"{session} reads {name} as {value}, another session as {figures[name]}")
             figures[name] = value
+
+    # Name the sessions that timed nets from placement estimates
+    for mode, corner in sessions:
+        count = figures.get(f"estimated_nets_{mode}_{corner}", "0")
+        if count not in ("0", "none"):
+            say(f"{mode}_{corner}: timed {count} of the routed nets from placement estimates, "
+                "because their wires miss a pin")
 
     # Hold each figure to its target
     def number(name):
         value = figures.get(name)
         if value is None or value == "none":
-            faults.append(f"{name} has no value")
+            faults.append(f"no value for {name}")
             return None
         return float(value)
 

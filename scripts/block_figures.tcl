@@ -149,8 +149,99 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $out_dir/${design}_$session.spef
 write_spef $spef
-read_spef $spef
 progress "extracted $spef"
+
+# Count the pins that the extraction attached to each net
+# A routed wire that misses a pin, as after a cell is resized or moved in the DEF, cannot be ordered from
+# its driver. The extraction then writes that net with an empty *CONN section, which the SPEF reader
+# rejects as a syntax error.
+set spef_names {}
+set spef_index {}
+set spef_pins {}
+set section ""
+set spef_file [open $spef]
+while {[gets $spef_file line] >= 0} {
+  if {[string index $line 0] ne "*"} continue
+  set fields [split $line " "]
+  set keyword [lindex $fields 0]
+  switch -exact -- $keyword {
+    *NAME_MAP {
+      set section map
+    }
+    *D_NET {
+      set index [lindex $fields 1]
+      set name [expr {[dict exists $spef_names $index] ? [dict get $spef_names $index] : $index}]
+      set name [string map {\\ {}} $name]
+      dict set spef_index $name $index
+      dict set spef_pins $name 0
+      set section ""
+    }
+    *CONN {
+      set section conn
+    }
+    *I - *P {
+      if {$section eq "conn"} {
+        dict incr spef_pins $name
+      }
+    }
+    default {
+      if {$section eq "map" && [llength $fields] == 2} {
+        dict set spef_names $keyword [lindex $fields 1]
+      } else {
+        set section ""
+      }
+    }
+  }
+}
+close $spef_file
+
+# Find the nets that the extraction left short of a pin
+set incomplete {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} continue
+  set name [string map {\\ {}} [$net getName]]
+  set attached [expr {[dict exists $spef_pins $name] ? [dict get $spef_pins $name] : 0}]
+  if {$attached < $pins} {
+    lappend incomplete [list $name $attached $pins]
+  }
+}
+figure estimated_nets_${session} [llength $incomplete]
+foreach entry [lrange $incomplete 0 9] {
+  lassign $entry name attached pins
+  puts "block_figures: $session $name has $attached of its $pins pins in the extraction"
+}
+
+# Drop the incomplete nets from a copy of the SPEF
+if {[llength $incomplete]} {
+  set dropped {}
+  foreach entry $incomplete {
+    set name [lindex $entry 0]
+    if {[dict exists $spef_index $name]} {
+      dict set dropped [dict get $spef_index $name] 1
+    }
+  }
+  set timed_spef $out_dir/${design}_${session}_timed.spef
+  set spef_file [open $spef]
+  set timed_file [open $timed_spef w]
+  set keep 1
+  while {[gets $spef_file line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set keep [expr {![dict exists $dropped [lindex [split $line " "] 1]]}]
+    }
+    if {$keep} {
+      puts $timed_file $line
+    } elseif {$line eq "*END"} {
+      set keep 1
+    }
+  }
+  close $spef_file
+  close $timed_file
+  set spef $timed_spef
+  progress "wrote $spef without [llength $incomplete] incomplete nets"
+}
+read_spef $spef
 
 # Record the clock-path slew limits as the constraints set them
 set clock_slew_limits {}
@@ -170,6 +261,15 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_sdc $::env(FIGURE_SDC)
 set_propagated_clock [all_clocks]
+
+# Time the incomplete nets from placement estimates
+# The estimate covers every net and needs the clocks to pick the clock wire model. Reading the SPEF again
+# restores the extracted parasitics of all other nets, and the timer keeps the estimate where the SPEF
+# has no net.
+if {[llength $incomplete]} {
+  estimate_parasitics -placement
+  progress "estimated [llength $incomplete] nets from placement"
+}
 read_spef $spef
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition

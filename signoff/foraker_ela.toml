@@ -133,6 +133,14 @@ needs = ["build/pnr/final.def"]
 release = true
 
 [[fault]]
+name = "weak_clock_branch"
+build = "python3 tests/faults/weaken_clock_branch.py build/pnr/final.def"
+command = "make block-figures"
+says = "block_figures: FAIL clk_la_skew_func_slow_ps"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
 name = "router_violations"
 build = "python3 tests/faults/route_violation.py build/pnr signoff/pending"
 command = "make -o build/pnr/7_eco.odb -o build/pnr/final.gds flow-gate"

@@ -361,3 +361,39 @@ committed copies. The GDS, netlist, SPEF and databases are not committed.
    * - Routed database
      - the final block after the ECO stage
      - ``make final``, ``build/pnr/final.odb``
+
+Changes in release 1.1
+======================
+
+Release 1.1 corrects erratum DR-24 of the register ring node by a
+functional ECO on the routed block of release 1.0: eight cells of the ring
+node are replaced by eight others, and 37 nets near them are routed again.
+No cell of the 1.0 block moved, and the clock tree, ports and scan chains
+are those of 1.0. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from release 1.0
+   * - Pins, outline, abstract
+     - none. ``views/1.1/foraker_ela.lef`` equals ``views/foraker_ela.lef``
+       but for its first line.
+   * - Timing models
+     - ``views/1.1/foraker_ela_slow.lib`` and ``_fast.lib`` differ in the
+       arcs of ``ring_in_data`` (up to 18.3 ps at SS and 8.5 ps at FF, against
+       a budget of 4 ns), and by no more than 0.4 ps elsewhere. The area
+       grows by 0.04 um2.
+   * - Ring behaviour
+     - a packet behind a packet cut after its header or its address word is
+       served in full. *Foraker-ELA interface* (Node behaviour) gives the
+       1.1 behaviour and keeps the 1.0 erratum.
+   * - Build
+     - ``make eco`` builds the 1.1 block in ``build/dr24/pnr`` and its views
+       in ``build/dr24/views`` (GDS, LEF, Liberty, netlist, SPEF, SDC), with
+       the same targets and names as for 1.0. ``make eco-handoff-views``
+       copies the abstract and timing models to ``views/1.1/``.
+
+Use the 1.1 views in place of the 1.0 ones. A chip that kept the 1.0 block
+must treat read data under status bit 3 as the erratum says.

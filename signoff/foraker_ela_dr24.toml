@@ -174,6 +174,14 @@ needs = ["build/dr24/pnr/final.def"]
 release = true
 
 [[fault]]
+name = "weak_clock_branch"
+build = "python3 tests/faults/weaken_clock_branch.py build/dr24/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/dr24/pnr/final.def"
+says = "block_figures: FAIL clk_la_skew_func_slow_ps"
+needs = ["build/dr24/pnr/final.def"]
+release = true
+
+[[fault]]
 name = "router_violations"
 build = "python3 tests/faults/route_violation.py build/dr24/pnr signoff/pending 3_route"
 command = "python3 scripts/flow_gate.py build/dr24/pnr signoff/pending 3_route 6_repair"

@@ -9,8 +9,10 @@ reset design added DR-13 and DR-14. The ring node was later changed to answer
 writes itself, and the review of that change added DR-15 to DR-21. DR-15 and
 DR-16 are closed, and DR-17 to DR-21 are cases that held. A reading of the
 ring and capture status after the first full layout added DR-22 to DR-24.
-DR-22 held, DR-23 is closed by a change after RTL freeze, and DR-24 is a
-weakness that the interface states. Runs named ``test=...`` are runs of the
+DR-22 held, and DR-23 is closed by a change after RTL freeze. DR-24 was an
+erratum of release 1.0, closed in release 1.1 by a functional ECO. The
+review of that fix worked packet sequences through the patched ring node
+against DR-15 to DR-24, which all hold under it, and added DR-25. Runs named ``test=...`` are runs of the
 top-level testbench, and layout and sign-off runs (r1 to r12, s1 to s3) are
 those of *Layout runs*.
 
@@ -325,12 +327,33 @@ those of *Layout runs*.
        With a larger ``N`` every later reply moves up one slot, so slot
        ``i`` holds the word at ``A + i + 1``.
      - low
-     - None in the RTL. The status word of that read has bit 3, so the
-       reply is marked as failed, and the sender has already broken the
-       protocol by cutting the packet. *Foraker-ELA interface* (Node
-       behaviour) gives the exact words and says that read data under bit 3
-       is not to be used. A write, or any packet two or more idle cycles
-       behind, is served normally.
-     - ``test=ring``, which checks these words for reads with ``N`` of 1
-       and 2, a write one idle cycle behind and a read two idle cycles
-       behind
+     - Closed in release 1.1. Release 1.0 left it in the RTL, marked by bit
+       3 of the read's status. Release 1.1 numbers a packet at its address
+       word at the input, and at the output only at a header that another
+       word follows, so a lone header takes no number at either end
+       (``eco/dr24/rtl.patch``, *Foraker-ELA specification*, Release 1.1).
+       *Foraker-ELA interface* (Node behaviour) states the 1.1 behaviour and
+       keeps the 1.0 erratum.
+     - ``test=ring`` of release 1.1, which compares every word for reads
+       with ``N`` of 1, 2 and 8 and a write one idle cycle behind a read or
+       write header cut after one word, and 0 to 3 idle cycles behind a
+       packet cut after its address word. ``make eco-bench-on-1.0`` shows
+       the six reads behind a cut header failing on the 1.0 RTL, and only
+       them. The bench has no read of 255 words and no lone header two or
+       three idle cycles ahead, which the review's own runs covered
+   * - DR-25
+     - At a ``clk_la`` period of 3.0 ns, after a read of 255 words cut at
+       its end, four one-word reads one idle cycle apart follow. The fourth
+       returns the word at 0x0070 of the long read with status 0x0001. A
+       register read takes six ``clk_la`` cycles, so above a period of
+       1.66 ns the ``clk_la`` side falls behind the ring, and up to 15 late
+       replies outlive the two-bit packet number. At 1.5 ns a read that
+       missed its slot also lost its address-error bit.
+     - low
+     - None in the RTL, in either release. The specified period is
+       740.7 ps, and a wider packet number would widen both FIFOs of the
+       bridge. *Foraker-ELA interface* (Node behaviour) states that ring
+       reads are exact only below a period of 1.66 ns.
+     - Not covered by the bench, which runs at the specified period. The
+       review's directed runs showed it from 3.0 ns on, in release 1.0 and
+       1.1 alike, and no wrong data up to 2.5 ns

@@ -386,8 +386,9 @@ are those of 1.0. What changes for you:
        a budget of 4 ns), and by no more than 0.4 ps elsewhere. The area
        grows by 0.04 um2.
    * - Ring behaviour
-     - a packet behind a packet cut after its header or its address word is
-       served in full. *Foraker-ELA interface* (Node behaviour) gives the
+     - a read one idle cycle or more behind a header cut after one word is
+       served in full, where release 1.0 answered it with bit 3 and data in
+       the wrong slots. *Foraker-ELA interface* (Node behaviour) gives the
        1.1 behaviour and keeps the 1.0 erratum.
    * - Build
      - ``make eco`` builds the 1.1 block in ``build/dr24/pnr`` and its views

@@ -528,6 +528,13 @@ run ends, which must be less than 60 ns. At the specified 740.7 ps it takes
 effect 23.0 to 23.7 ns (31 or 32 cycles) before the status word leaves. At a
 slower ``clk_la``, read a register back before you rely on a write to it.
 
+Reads are exact only for a ``clk_la`` period shorter than 1.66 ns. A read
+takes six ``clk_la`` cycles on the register bus, so at a longer period the
+``clk_la`` side falls behind the ring, and after a long read up to 15
+replies can still be queued. They can outlive the two-bit packet number and
+fill a slot of a later packet, under a status of 0x0001. This holds for
+release 1.0 and 1.1 alike.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 25 65

@@ -1056,7 +1056,8 @@ output advances its number at a header only when another word follows it.
 A lone header thus takes no number at either end, and the packet behind it
 is served exactly as after two or more idle cycles, for reads and writes of
 every length. Every packet that issues an access has an address word, so
-the numbering of all other packets is unchanged.
+all other packets keep their order of numbers, one lower behind each lone
+header at both ends alike.
 
 This is the smallest cone that removes the erratum. The fault lies in which
 packets are counted, so the next state of the two 2-bit packet counters

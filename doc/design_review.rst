@@ -342,8 +342,8 @@ those of *Layout runs*.
        them. The bench has no read of 255 words and no lone header two or
        three idle cycles ahead, which the review's own runs covered
    * - DR-25
-     - At a ``clk_la`` period of 3.0 ns, after a read of 255 words cut at
-       its end, four one-word reads one idle cycle apart follow. The fourth
+     - At a ``clk_la`` period of 3.0 ns, a read of 255 words is followed,
+       one idle cycle apart, by four one-word reads. The fourth
        returns the word at 0x0070 of the long read with status 0x0001. A
        register read takes six ``clk_la`` cycles, so above a period of
        1.66 ns the ``clk_la`` side falls behind the ring, and up to 15 late

@@ -16,3 +16,20 @@ foraker_ela,setup_slack_ns,0.033703
 foraker_ela,synth_cells,55202
 foraker_ela,timed_endpoints,91466
 foraker_ela,wire_length_um,709925
+foraker_ela-dr24,bench_capture_bits_per_cycle,1024
+foraker_ela-dr24,bench_capture_end_ns,9146
+foraker_ela-dr24,bench_capture_start_ns,6109
+foraker_ela-dr24,bench_trigger_latency_cycles,5
+foraker_ela-dr24,cell_area_um2,12369.1
+foraker_ela-dr24,core_area_um2,75582.7
+foraker_ela-dr24,die_area_um2,75582.7
+foraker_ela-dr24,excepted_endpoints,1612
+foraker_ela-dr24,exceptions,9
+foraker_ela-dr24,hold_slack_ns,0.009655
+foraker_ela-dr24,max_delays_ns,0.7407
+foraker_ela-dr24,period_ns,0.7407
+foraker_ela-dr24,power_mw,129.154
+foraker_ela-dr24,setup_slack_ns,0.033282
+foraker_ela-dr24,synth_cells,55168
+foraker_ela-dr24,timed_endpoints,91466
+foraker_ela-dr24,wire_length_um,710070

@@ -31,6 +31,8 @@ r15   ECO stage     ..        ..        ..        0         162     12,305      
 r16   final         +36.6     0         +10.1     0         162     12,369       `s3 <s3_signoff.rst>`_
 s3    sign-off      +33.7     0         +9.7      0         0       12,369       `s3 <s3_signoff.rst>`_
 s4    release       +33.7     0         +9.7      0         0       12,369       `s4 <s4_release.rst>`_
+e1    ECO steps     +36.6     0         +10.1     0         162     12,369       `e1 <e1_dr24_eco.rst>`_
+s5    sign-off      +33.3     0         +9.7      0         0       12,369       `e1 <e1_dr24_eco.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -54,3 +56,9 @@ From r13 on, the outline is 388.80 by 194.40 um, which 61% utilization
 gives on the routed area of s2, and the runs are not compared with the
 earlier ones. Run r15 stopped in its ECO stage, because a clock tree net
 still broke rule 1 after three routes, and r16 is the fix.
+
+Run e1 is the ECO of release 1.1 on the routed database of s3 and s4, and
+its row gives the slacks of its last step on its own extraction. Run s5 is
+the whole sign-off run of release 1.1 with the ECO's configuration. It gave
+SIGNOFF PASS and wrote the figures of ``foraker_ela-dr24`` into
+runs/signoff.csv.

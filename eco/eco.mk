@@ -190,11 +190,15 @@ eco-signoff: eco eco-own-checks
 release-1.1: final eco eco-own-checks
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_1.1
 
-# Run the 1.1 release in a clean checkout beside this one, where the sign-off's lock check finds its files
-RELEASE_CHECKOUT ?= ../$(notdir $(CURDIR))-release-1.1
-release-1.1-checkout:
-	@test -z "$$(git status --porcelain)" || { echo "release-1.1-checkout: commit your changes first"; exit 1; }
-	rm -rf $(RELEASE_CHECKOUT)
-	git clone -q . $(RELEASE_CHECKOUT)
-	@echo "release-1.1-checkout: commit $$(git rev-parse --short HEAD) in $(RELEASE_CHECKOUT)"
-	$(MAKE) -C $(RELEASE_CHECKOUT) release-1.1
+# Run a target in a clean checkout beside this one, where the sign-off's lock check finds its files
+# (make checkout-signoff runs make signoff there, for example)
+CHECKOUT_DIR = ../$(notdir $(CURDIR))-$*
+checkout-%:
+	@test -z "$$(git status --porcelain)" || { echo "checkout-$*: commit your changes first"; exit 1; }
+	rm -rf $(CHECKOUT_DIR)
+	git clone -q . $(CHECKOUT_DIR)
+	@echo "checkout-$*: commit $$(git rev-parse --short HEAD) in $(CHECKOUT_DIR)"
+	$(MAKE) -C $(CHECKOUT_DIR) $*
+
+# Run the 1.1 release in a clean checkout beside this one
+release-1.1-checkout: checkout-release-1.1

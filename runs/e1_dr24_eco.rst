@@ -58,6 +58,15 @@ in the gaps (sign-off does not count fill). No cell was resized. The cone's
 endpoints keep 5.3 ns of setup and 55.9 ps of hold or more, so the repair
 step swapped nothing.
 
+.. image:: e1_eco.png
+   :width: 600
+
+The picture (``make eco-picture``, written by ``eco/eco_picture.py``) shows
+the corner of the block around the change: the added cells in red, the four
+registers that they feed in blue, the other cells as grey outlines, and the
+wires of the changed nets by layer (M2 green, M3 ochre, M4 violet, M5
+cyan).
+
 Routing
 -------
 

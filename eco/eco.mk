@@ -159,7 +159,7 @@ eco-xprop-rtl: eco-source
 	$(MAKE) --no-print-directory xprop-rtl XPROP_DIR=$(ECO_DIR)/xprop RTL_FILES="$(ECO_RTL)"
 
 eco-scan-sim: eco-final
-	$(MAKE) --no-print-directory $(ECO_HOLD) scan-sim XPROP_DIR=$(ECO_DIR)/xprop SCAN_SIM_DIR=$(ECO_DIR)/xprop/scan \
+	$(MAKE) --no-print-directory $(ECO_HOLD) scan-sim SCAN_SIM_DIR=$(ECO_DIR)/xprop/scan \
 	    SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
 
 eco-rule-report: eco-final

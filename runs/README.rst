@@ -33,6 +33,7 @@ s3    sign-off      +33.7     0         +9.7      0         0       12,369      
 s4    release       +33.7     0         +9.7      0         0       12,369       `s4 <s4_release.rst>`_
 e1    ECO steps     +36.6     0         +10.1     0         162     12,369       `e1 <e1_dr24_eco.rst>`_
 s5    sign-off      +33.3     0         +9.7      0         0       12,369       `e1 <e1_dr24_eco.rst>`_
+s6    release       +33.3     0         +9.7      0         0       12,369       `s6 <s6_release_1.1.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -61,4 +62,6 @@ Run e1 is the ECO of release 1.1 on the routed database of s3 and s4, and
 its row gives the slacks of its last step on its own extraction. Run s5 is
 the whole sign-off run of release 1.1 with the ECO's configuration. It gave
 SIGNOFF PASS and wrote the figures of ``foraker_ela-dr24`` into
-runs/signoff.csv.
+runs/signoff.csv. Run s6 is the release run of release 1.1 from a clean checkout beside the
+working one, with the release bars, and it compared its figures with those
+of s5.

@@ -1152,3 +1152,12 @@ frozen check to the cone that the plan gives:
 
 The bounds hold for this plan. A changed patch gives another plan, whose
 cone the bounds must be derived from again.
+
+Figures of release 1.1
+----------------------
+
+The release run of release 1.1 (s6) measured the figures of *Figures from
+the runs* unchanged on the ECO layout, but for two: the setup slack in
+``func`` at SS is +33.3 ps, and synthesis of the patched RTL gives 55,168
+cells. Its frozen check counted 0 cells moved, 8 added, 8 removed, 0
+resized and 37 nets routed again.

@@ -62,6 +62,6 @@ Run e1 is the ECO of release 1.1 on the routed database of s3 and s4, and
 its row gives the slacks of its last step on its own extraction. Run s5 is
 the whole sign-off run of release 1.1 with the ECO's configuration. It gave
 SIGNOFF PASS and wrote the figures of ``foraker_ela-dr24`` into
-runs/signoff.csv. Run s6 is the release run of release 1.1 from a clean checkout beside the
-working one, with the release bars, and it compared its figures with those
-of s5.
+runs/signoff.csv. Run s6 is the release run of release 1.1 from a clean
+checkout beside the working one, with the release bars, and it compared its
+figures with those of s5.

@@ -34,6 +34,7 @@ s4    release       +33.7     0         +9.7      0         0       12,369      
 e1    ECO steps     +36.6     0         +10.1     0         162     12,369       `e1 <e1_dr24_eco.rst>`_
 s5    sign-off      +33.3     0         +9.7      0         0       12,369       `e1 <e1_dr24_eco.rst>`_
 s6    release       +33.3     0         +9.7      0         0       12,369       `s6 <s6_release_1.1.rst>`_
+s7    sign-off      +33.7     0         +9.7      0         0       12,369       ..
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -65,3 +66,10 @@ SIGNOFF PASS and wrote the figures of ``foraker_ela-dr24`` into
 runs/signoff.csv. Run s6 is the release run of release 1.1 from a clean
 checkout beside the working one, with the release bars, and it compared its
 figures with those of s5.
+
+Run s7 is ``make signoff`` for release 1.0 in a clean checkout of commit
+ce22535 beside the working one (``make checkout-signoff``). It rebuilt both
+releases, ran the project's own checks on the 1.0 layout and gave SIGNOFF
+PASS with the 1.0 configuration (31 passed, the lock among them; not
+applicable frozen, antenna and levels), with every recorded figure within
+2% of s3. It needs no record of its own.

@@ -139,7 +139,7 @@ eco-handoff-views: eco-final
 
 # Prove the ECO netlist equal to the patched RTL
 eco-equivalence: eco-final
-	$(MAKE) --no-print-directory $(ECO_HOLD) eqcheck EQ_DIR=$(ECO_DIR)/eqcheck EQ_NETLIST=$(ECO_PNR)/final.v \
+	$(MAKE) --no-print-directory $(ECO_HOLD) equivalence EQ_DIR=$(ECO_DIR)/equivalence EQ_NETLIST=$(ECO_PNR)/final.v \
 	    SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
 
 # Run the project's own checks on the ECO layout

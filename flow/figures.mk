@@ -5,12 +5,14 @@ CHECK_DIR ?= $(BUILD)/checks
 FIGURE_DIR ?= $(BUILD)/figures
 FIGURE_DEF ?= $(PNR_DIR)/final.def
 FIGURE_THREADS ?= 3
+FIGURE_SDC ?= constraints/$(TOP).sdc
+FIGURE_PERIOD_NS ?= 0.7407
 
 .PHONY: block-figures flow-gate-bad
 
 # Measure utilization, SLVT share, the clk_la tree and the port registers on the routed block
 block-figures:
-	python3 scripts/block_figures.py --def $(FIGURE_DEF) --sdc constraints/$(TOP).sdc \
+	python3 scripts/block_figures.py --def $(FIGURE_DEF) --sdc $(FIGURE_SDC) --period-ns $(FIGURE_PERIOD_NS) \
 	    --out $(FIGURE_DIR) --threads $(FIGURE_THREADS)
 
 # Show that the gate fails a flow with a planted miss of each kind it reads

@@ -20,6 +20,8 @@ UTILIZATION_TARGET = 61.0
 SLVT_MAX_PCT = 32.0
 SKEW_MAX_PS = 60.0
 INSERTION_MAX_PS = 380.0
+# Port registers stay within this share of the functional clk_la period from their mean arrival
+PORT_OFFSET_SHARE = 0.05
 
 LAYOUT_FIGURES = ("outline_width_um", "outline_height_um", "core_area_um2", "core_area_smaller_um2",
                   "core_area_larger_um2", "cell_area_um2", "macro_area_um2", "utilization_pct", "cells",
@@ -106,6 +108,7 @@ def main():
                                                          "block_figures.tcl"))
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--period-ns", type=float, required=True, help="functional clk_la period")
     args = parser.parse_args()
 
     faults = []
@@ -168,6 +171,11 @@ def main():
             at_most(f"clk_la_untimed_sinks_{session}", 0)
             at_most(f"clk_la_slew_over_{session}", 0)
             at_most(f"clk_ring_slew_over_{session}", 0)
+    port_offset_ps = PORT_OFFSET_SHARE * args.period_ns * 1000.0
+    say(f"port registers within {port_offset_ps:.1f} ps of their mean arrival, "
+        f"{100 * PORT_OFFSET_SHARE:g}% of the {args.period_ns:g} ns period")
+    for corner in CORNERS:
+        at_most(f"port_arrival_off_mean_func_{corner}_ps", port_offset_ps)
 
     # Write and print the figures
     path = os.path.join(args.out, "block_figures.txt")

@@ -31,9 +31,13 @@ class Gate:
         self.say(f"FAIL {text}")
 
 
-def read_pending(path, gate):
-    """Rows of the project's own flow keys, as {key: (figure, reason)}."""
+def read_pending(path, gate, flow):
+    """Rows of the project's own flow keys, as {key: (figure, reason)}.
+
+    A named flow reads the rows of every flow, and its own rows (NAME-flow-...) over them.
+    """
     rows = {}
+    own = {}
     if not os.path.exists(path):
         gate.fail(f"{path} is missing")
         return rows
@@ -43,7 +47,10 @@ def read_pending(path, gate):
             if not words or words[0].startswith("#") or ":" in words[0]:
                 continue
             key = words[0]
-            if not key.startswith("flow-"):
+            mine = flow is not None and key.startswith(f"{flow}-flow-")
+            if mine:
+                key = key[len(flow) + 1:]
+            elif not key.startswith("flow-"):
                 continue
             if key not in LISTABLE:
                 gate.fail(f"{path} line {number}: {key} cannot be listed, only {', '.join(LISTABLE)}")
@@ -51,7 +58,8 @@ def read_pending(path, gate):
             if len(words) < 3 or not NUMBER.match(words[1]):
                 gate.fail(f"{path} line {number}: {key} needs a figure and a reason")
                 continue
-            rows[key] = (float(words[1]), " ".join(words[2:]))
+            (own if mine else rows)[key] = (float(words[1]), " ".join(words[2:]))
+    rows.update(own)
     return rows
 
 
@@ -115,7 +123,7 @@ def read_checks(path, gate):
     return found
 
 
-def judge(gate, rows, key, missed, figure, worse, label):
+def judge(gate, rows, key, missed, figure, worse, label, flow=None):
     """Pass a miss only where its row lists it with a figure no better than the one measured."""
     listed = rows.get(key)
     if not missed:
@@ -125,7 +133,8 @@ def judge(gate, rows, key, missed, figure, worse, label):
             gate.say(f"{label}: {figure:g}, ok")
         return
     if not listed:
-        gate.fail(f"{label}: {figure:g}, not in the pending list (a row '{key} {figure:g} REASON' would list it)")
+        row = f"{flow}-{key}" if flow else key
+        gate.fail(f"{label}: {figure:g}, not in the pending list (a row '{row} {figure:g} REASON' would list it)")
     elif worse(figure, listed[0]):
         gate.fail(f"{label}: {figure:g}, worse than the {listed[0]:g} that the pending list gives")
     else:
@@ -133,21 +142,22 @@ def judge(gate, rows, key, missed, figure, worse, label):
 
 
 def main():
-    if len(sys.argv) not in (3, 5):
-        print("usage: flow_gate.py PNR_DIR PENDING [ROUTE_STEP FINAL_STEP]", file=sys.stderr)
+    if len(sys.argv) not in (3, 5, 6):
+        print("usage: flow_gate.py PNR_DIR PENDING [ROUTE_STEP FINAL_STEP [FLOW]]", file=sys.stderr)
         return 2
     pnr_dir, pending = sys.argv[1:3]
-    route_step, final_step = sys.argv[3:5] if len(sys.argv) == 5 else ("5_route", "6_final")
+    route_step, final_step = sys.argv[3:5] if len(sys.argv) >= 5 else ("5_route", "6_final")
+    flow = sys.argv[5] if len(sys.argv) == 6 else None
     reports = os.path.join(pnr_dir, "reports")
     gate = Gate()
-    gate.say(f"reading {reports} against {pending}")
-    rows = read_pending(pending, gate)
+    gate.say(f"reading {reports} against {pending}" + (f", with the rows of {flow}" if flow else ""))
+    rows = read_pending(pending, gate, flow)
 
     # Router violations
     violations = count_router_violations(os.path.join(reports, f"{route_step}_drc.rpt"), gate)
     if violations is not None:
         judge(gate, rows, "flow-router-drc", violations > 0, violations,
-              lambda measured, listed: measured > listed, "router DRC violations")
+              lambda measured, listed: measured > listed, "router DRC violations", flow)
 
     # Worst slacks of the final step
     summary = read_summary(os.path.join(reports, f"{final_step}_summary.txt"), gate)
@@ -155,7 +165,7 @@ def main():
                              ("hold_wns_ps", "flow-hold", "worst hold slack (ps)")):
         if name in summary:
             judge(gate, rows, key, summary[name] < 0, summary[name],
-                  lambda measured, listed: measured < listed, label)
+                  lambda measured, listed: measured < listed, label, flow)
 
     # Structural checks of the final step
     checks = read_checks(os.path.join(reports, f"{final_step}_checks.txt"), gate)

@@ -1,0 +1,197 @@
+include = "signoff/foraker_ela_1500.limits.toml"
+name = "foraker_ela_1500"
+design = "build/g1500/design.json"
+patience = 3
+
+# Release 1.2: the 1.5 GHz grade as a timing ECO on the routed release 1.1 block, proved against the
+# function of release 1.1
+[files]
+synth = "build/dr24/synth/foraker_ela.v"
+def = "build/g1500/pnr/final.def"
+gds = "build/g1500/pnr/final.gds"
+
+[frozen]
+start = "build/dr24/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# Bounds of the ECO, derived in the specification from its plan: no start cell moves, the swapped and
+# upsized cells, the hold buffers and the nets that they touch
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 102
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/g1500/src/constraints/foraker_ela.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/g1500/src/constraints/foraker_ela.sdc"]
+vars = { MODE = "shift" }
+
+# Port budgets in scan shift
+[[timing.port]]
+name = ["obs*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["chan_out_req*"]
+modes = ["shift"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["ring*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis; functional mode holds scan_en low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["chan_out_ack", "chan_in_req"]
+reason = "outbound acknowledges and inbound requests come from partners in other clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.cmd_rptr_gray", "u_ring_bridge.cmd_wptr_gray", "u_ring_bridge.resp_rptr_gray", "u_ring_bridge.resp_wptr_gray"]
+reason = "Gray-coded FIFO pointers of the ring bridge, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.cmd_mem", "u_ring_bridge.resp_mem"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_la_n", "rst_ring_n"]
+reason = "external resets, asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ring_bridge.ring_side_ready"]
+reason = "the ring side's ready flag clears the clk_la pointers of the bridge through a reset synchronizer, asserted asynchronously and released synchronously"
+
+# Hand-off views of release 1.2, compared with the ones that make grade-views has just built
+[[rebuilt]]
+committed = "views/1.2/foraker_ela.lef"
+built = "build/g1500/views/foraker_ela.lef"
+
+[[rebuilt]]
+committed = "views/1.2/foraker_ela_slow.lib"
+built = "build/g1500/views/foraker_ela_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.2/foraker_ela_fast.lib"
+built = "build/g1500/views/foraker_ela_fast.lib"
+
+# Faults of the project's own checks, planted in the grade's layout and the patched RTL of release 1.1
+# A command that reads the layout names its input with make's -o, so that make takes the built file as it
+# is and does not rebuild the layout, whose databases the copy leaves out.
+[[fault]]
+name = "unreset_channel_request"
+patch = "tests/faults/unreset_channel_request.patch"
+command = "make eco-xprop-rtl"
+says = "xprop: RTL run FAILED"
+needs = []
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py build/g1500/pnr/final.v build/pnr/scan_chains.txt"
+command = "make -o build/g1500/pnr/final.v scan-sim SCAN_NETLIST=build/g1500/pnr/final.v"
+says = "scan: 1 of 21 chains failed"
+needs = ["build/g1500/pnr/final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "planted_rule_violations"
+build = "python3 tests/cases/plant_rule_faults.py build/g1500/pnr/final.def build/g1500/pnr/final.def"
+command = "make rule-report RULE_DEF=build/g1500/pnr/final.def"
+says = "rule_report: FAIL"
+needs = ["build/g1500/pnr/final.def"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/reserved_track_wire.py build/g1500/pnr/final.def"
+command = "make -o build/g1500/pnr/final.def reserved-track-drc VIEW_DEF=build/g1500/pnr/final.def"
+says = "reserved_track_drc: FAIL, wires on the reserved tracks add 1 violations"
+needs = ["build/g1500/pnr/final.def"]
+
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/turn_macro.py build/g1500/pnr/final.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/g1500/pnr/final.def"
+says = "check_floorplan: FAIL in macros"
+needs = ["build/g1500/pnr/final.def", "build/pnr/scan_chains.txt", "build/pnr/floorplan.json"]
+
+[[fault]]
+name = "extra_sram"
+build = "python3 tests/faults/extra_macro.py build/g1500/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+says = "block_figures: FAIL utilization_pct"
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/swap_to_slvt.py build/g1500/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+says = "block_figures: FAIL slvt_pct"
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+release = true
+
+[[fault]]
+name = "weak_clock_branch"
+build = "python3 tests/faults/weaken_clock_branch.py build/g1500/pnr/final.def"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+says = "block_figures: FAIL clk_la_skew_func_slow_ps"
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+release = true
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/faults/route_violation.py build/g1500/pnr signoff/pending 3_route"
+command = "python3 scripts/flow_gate.py build/g1500/pnr signoff/pending 3_route 6_time g1500"
+says = "flow_gate: FAIL router DRC violations"
+needs = ["build/g1500/pnr/reports/3_route_drc.rpt", "build/g1500/pnr/reports/6_time_summary.txt", "build/g1500/pnr/reports/6_time_checks.txt"]
+
+[[fault]]
+name = "port_registers_at_short_period"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.3"
+says = "block_figures: FAIL port_arrival_off_mean_func_slow_ps"
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+release = true

@@ -97,7 +97,10 @@ Clocks
      - Notes
    * - ``clk_la``
      - 740.7 ps
-     - 10 ns in ``shift``
+     - 1.35 GHz, 10 ns in ``shift``
+   * - ``clk_la``, 1.5 GHz part
+     - 666.6 ps
+     - release 1.2, 10 ns in ``shift``
    * - ``clk_ring``
      - 10 ns
      - asynchronous to ``clk_la``, the same in both modes
@@ -200,11 +203,12 @@ because a timing model counts the clock port's driver into every arc.
    * - ``chan_out_ack``, ``chan_in_req``, ``rst_la_n``, ``rst_ring_n``
      - both
      - no clock budget, the wire to the first synchronizer stage is bounded
-       to 740.7 ps
+       to 740.7 ps (666.6 ps in the 1.5 GHz part)
      - these change at any time
    * - ``chan_in_ack``
      - both
      - no clock budget, the wire from its register is bounded to 740.7 ps
+       (666.6 ps in the 1.5 GHz part)
      - the partner synchronizes it
 
 The Liberty models were read as a chip would read them. A wrapper that

@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      -
-     - 740.7 ps in ``func``, 10 ns in ``shift``
+     - 740.7 ps (1.35 GHz) in ``func``, or 666.6 ps (1.5 GHz) in the
+       1.5 GHz part of release 1.2, and 10 ns in ``shift``
    * - ``clk_ring``
      - in
      - 1
@@ -525,15 +526,19 @@ later, each further write follows six cycles after the one before, and a
 write has taken effect four cycles after its bus cycle. The last write of an
 eight-word packet thus takes effect up to 50 ``clk_la`` periods after the
 run ends, which must be less than 60 ns. At the specified 740.7 ps it takes
-effect 23.0 to 23.7 ns (31 or 32 cycles) before the status word leaves. At a
-slower ``clk_la``, read a register back before you rely on a write to it.
+effect 23.0 to 23.7 ns (31 or 32 cycles) before the status word leaves. The
+1.2 ns bound is an upper bound on the period, so the rule holds in the
+1.5 GHz part, where the same count at 666.6 ps leaves 26.7 to 27.3 ns (40 or
+41 cycles). At a slower ``clk_la``, read a register back before you rely on
+a write to it.
 
 Reads are exact only for a ``clk_la`` period shorter than 1.66 ns. A read
 takes six ``clk_la`` cycles on the register bus, so at a longer period the
 ``clk_la`` side falls behind the ring, and after a long read up to 15
 replies can still be queued. They can outlive the two-bit packet number and
 fill a slot of a later packet, under a status of 0x0001. This holds for
-release 1.0 and 1.1 alike.
+release 1.0 and 1.1 alike. The 666.6 ps of the 1.5 GHz part is well inside
+the bound, so its reads are exact.
 
 .. list-table::
    :header-rows: 1

@@ -559,10 +559,14 @@ abstract gives the L as an overlap polygon. The core fills the die, because
 the grid has no ring.
 
 The size follows from the area at 61% utilization, counted as standard-cell
-and macro area over the L-shaped core. The standard-cell area is the one
-measured on the routed block of sign-off run s2 (12,248 um2 with taps and
-endcaps), not the synthesized area with a growth guess, because the design
-is frozen and its routed area is known. With 22,472 um2 of macros this needs
+and macro area over the L-shaped core. The standard-cell area of the target
+leaves out taps, endcaps and fill, as the block figures and the sign-off
+area count it. The floorplan check prints this figure and also the one with
+taps and endcaps, whose 9,343 cells (272 um2) add 0.48 points on the routed
+block of release 1.1 (61.94% against 61.46%). The standard-cell area is the
+one measured on the routed block of sign-off run s2 (12,248 um2), not the
+synthesized area with a growth guess, because the design is frozen and its
+routed area is known. With 22,472 um2 of macros this needs
 56,918 um2 of L-shaped core, three quarters of a bounding box of 75,891 um2.
 The height is rounded to a multiple of 2.16 um (eight rows), so each arm
 holds whole row pairs and the pins of the north macros fall on M4 tracks.
@@ -846,6 +850,71 @@ up to 37 ps away from that mean loses its offset from these figures.
      - 740.7 less 240 (218 ps clock to data derated by 10%), 22 and 25 leaves
        454 ps
 
+Synchronizer resolution time
+----------------------------
+
+A metastable first stage has until the second stage's setup time to settle.
+This resolution time is the ``clk_la`` period less the first stage's clock to
+output, the wire and cells between the stages, the second stage's setup and
+the skew between the two flops after derate. It equals the setup slack of the
+path between the stages plus the 22 ps setup uncertainty, which is margin
+rather than delay. The table gives the worst path of each kind on the routed
+block of release 1.1 at SS, with its extracted wires, under the constraints
+of the 1.5 GHz part (666.6 ps). Only the period differs at 740.7 ps, so
+every resolution time there is 74.1 ps longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synchronizers into ``clk_la``
+     - Setup slack at 666.6 ps
+     - Resolution at 666.6 ps
+     - Resolution at 740.7 ps
+   * - ``chan_in_req`` (16)
+     - 520.9 ps
+     - 542.9 ps
+     - 617.0 ps
+   * - ``chan_out_ack`` (16)
+     - 430.1 ps
+     - 452.1 ps
+     - 526.2 ps
+   * - Bridge Gray pointers, command write and reply read (8)
+     - 522.7 ps
+     - 544.7 ps
+     - 618.8 ps
+   * - ``rst_la`` reset synchronizer
+     - 541.2 ps
+     - 563.2 ps
+     - 637.3 ps
+   * - ``rst_ring_in_la`` reset synchronizer
+     - 509.0 ps
+     - 531.0 ps
+     - 605.1 ps
+   * - Bridge pointer clear, a reset synchronizer
+     - 545.1 ps
+     - 567.1 ps
+     - 641.2 ps
+
+The acknowledge synchronizers of outbound channels 4 to 6 are the shortest,
+because their two stages lie 35 to 48 um apart, and channel 6 has a hold
+buffer between them (104 ps from stage to stage, against 17 to 45 ps on the
+other worst paths). The synchronizers into ``clk_ring`` keep its 10 ns period
+in both parts, and have about 9.9 ns.
+
+The specification sets no MTBF target, and the PDK publishes no
+metastability constants for its flops, so no absolute MTBF is given here.
+For one synchronizer the MTBF is exp(t_r / tau) / (T0 * f_clk * f_data),
+where t_r is the resolution time, tau and T0 belong to the first stage's
+flop and f_data is the rate at which its input changes. The partners and
+``clk_ring`` set f_data, so it is taken as the same in both parts. At
+1.5 GHz t_r is 74.1 ps shorter and f_clk is 1.11 times higher, so the MTBF
+of each ``clk_la`` synchronizer is that at 1.35 GHz divided by
+1.11 * exp(74.1 ps / tau). The divisor is about 10 for a tau of 34 ps and
+about 1,000 for a tau of 11 ps. To judge the 1.5 GHz part, take tau and T0 of
+``DFFHQNx1_ASAP7_75t_L`` and ``DFFASRHQNx1_ASAP7_75t_L`` at SS from your own
+characterization.
+
 Area
 ----
 
@@ -855,7 +924,7 @@ Area
 
    * - Item
      - Figure
-   * - Standard-cell area with taps and endcaps, routed block of s2
+   * - Standard-cell area without taps, endcaps and fill, routed block of s2
      - 12,248 um2
    * - Macro area, 16 x 16.72 x 84 um
      - 22,472 um2

@@ -11,7 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
 
-# The plan's 61% over the L. Hold the placed design within 3 points of it: the tree and
+# The plan's 61% over the L, counted as the block figures count it: cells and macros, without
+# taps, endcaps and fill. Hold the placed design within 3 points of it: the tree and
 # timing repair add two to four points after placement, and a core more than 5% larger
 # than planned would lengthen the west-edge event paths that the fixed latency cannot absorb.
 UTILIZATION_TARGET = 61.0
@@ -94,21 +95,31 @@ def check_utilization(design, lef, outline, plan, report):
     core_area = layout.polygon_area(core) / design.units ** 2
     cell_area = 0.0
     macro_area = 0.0
+    tap_area = 0.0
+    taps = 0
     for component in design.components.values():
         macro = lef.macros[component["master"]]
         area = macro["width"] * macro["height"]
         if macro["class"].startswith("BLOCK"):
             macro_area += area
+        elif macro["class"].startswith(("CORE WELLTAP", "ENDCAP")):
+            tap_area += area
+            taps += 1
         elif not macro["class"].startswith("CORE SPACER"):
             cell_area += area
     utilization = 100 * (cell_area + macro_area) / core_area
+    with_taps = 100 * (cell_area + tap_area + macro_area) / core_area
     low, high = UTILIZATION_BAND
     faults = []
     if not low <= utilization <= high:
-        faults.append(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}% "
+        faults.append(f"utilization {utilization:.2f}% is outside {low:.0f} to {high:.0f}% "
                       f"(target {UTILIZATION_TARGET:.0f}%)")
-    report.result("utilization", faults, f"{utilization:.1f}% over the L-shaped core "
-                  f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    report.result("utilization", faults, f"{utilization:.2f}% over the L-shaped core without taps and "
+                  f"endcaps, the measure of the {UTILIZATION_TARGET:.0f}% target (cells {cell_area:.0f} um2, "
+                  f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    if taps:
+        report.line(f"  {with_taps:.2f}% with the {taps} taps and endcaps ({tap_area:.0f} um2), "
+                    f"which add {with_taps - utilization:.2f} points")
 
     # Report region densities for the record
     if plan and "regions" in plan:

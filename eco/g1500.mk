@@ -32,7 +32,7 @@ GRADE_PNR := $(GRADE_DIR)/pnr
 GRADE_START := $(ECO_PNR)/final.odb
 GRADE_START_SPEF = TIME_SPEF_slow=$(ECO_PNR)/5_extract_slow.spef TIME_SPEF_fast=$(ECO_PNR)/5_extract_fast.spef
 GRADE_TIME_RUN = PNR_DIR=$(GRADE_PNR) PNR_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN)
-GRADE_TIMING := eco/$(GRADE)/time_report.tcl eco/$(GRADE)/timing.tcl flow/common.tcl
+GRADE_TIMING := eco/$(GRADE)/time_report.tcl eco/$(GRADE)/timing.tcl eco/$(GRADE)/synchronizers.tcl flow/common.tcl
 
 .PHONY: grade-start
 grade-start: $(GRADE_PNR)/reports/start_func_summary.txt $(GRADE_PNR)/reports/start_shift_summary.txt
@@ -225,6 +225,5 @@ release-1.2-checkout: checkout-release-1.2
 # Draw the cells that the grade's ECO changed, for its run record
 .PHONY: grade-picture
 grade-picture: runs/g1_grade_eco.png
-runs/g1_grade_eco.png: $(GRADE_PNR)/final.def $(GRADE_DIR)/reports/changes.txt eco/eco_picture.py
-	$(PYTHON_EXE) eco/eco_picture.py --def $< --changes $(GRADE_DIR)/reports/changes.txt --prefix $(GRADE)_ \
-	    --endpoints $(GRADE_ENDPOINTS) --png $@
+runs/g1_grade_eco.png: $(GRADE_PNR)/final.def $(GRADE_PLAN) eco/$(GRADE)/grade_picture.py
+	$(PYTHON_EXE) eco/$(GRADE)/grade_picture.py --def $< --plan $(GRADE_PLAN) --prefix $(GRADE)_ --png $@

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source eco/g1500/timing.tcl
+source eco/g1500/synchronizers.tcl
 set mode $::MODE
 set name $::env(TIME_NAME)_$mode
 file mkdir $pnr_dir/reports
@@ -27,6 +28,12 @@ foreach total $totals {
   log_step "$name: $line"
 }
 close $stream
+
+# Write the synchronizers' resolution time, which only the functional period sets
+if {$mode eq "func"} {
+  write_synchronizers $pnr_dir/reports/${name}_synchronizers.txt 22.0
+  log_step "$name: wrote reports/${name}_synchronizers.txt"
+}
 
 # Write the worst paths in full
 with_output_to_variable paths {

@@ -104,8 +104,9 @@ $(eval $(call eco_stage,6_repair,$(ECO_PNR)/5_extract.odb))
 # The repair step writes the ECO's hand-off database, DEF and netlist beside its own
 $(ECO_PNR)/final.def $(ECO_PNR)/final.odb $(ECO_PNR)/final.v: $(ECO_PNR)/6_repair.odb ;
 
-# Hold the ECO's hand-off files as built in the calls of make below, which would else walk back to the
-# release synthesis with the patched RTL in RTL_FILES and rebuild the release layout from it
+# Hold the ECO's hand-off files as built in the calls of make below that set RTL_FILES, which would else
+# walk back to the release synthesis with the patched RTL and rebuild the release layout from it. The
+# views are made without it, since make -o would keep them from following a changed layout.
 ECO_HOLD := $(foreach file,final.v final.def final.odb final.gds,-o $(ECO_PNR)/$(file))
 
 # Merge the ECO layout with the cell layouts
@@ -132,10 +133,10 @@ ECO_VIEW_ARGS = VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_PNR)/final.def HANDOFF_D
     CHECK_DIR=$(ECO_DIR)/checks VIEW_NOTE="$(ECO_VIEW_NOTE)"
 
 eco-views: eco-final
-	$(MAKE) --no-print-directory $(ECO_HOLD) lef liberty netlist spef sdc $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory lef liberty netlist spef sdc $(ECO_VIEW_ARGS)
 
 eco-handoff-views: eco-final
-	$(MAKE) --no-print-directory $(ECO_HOLD) handoff-views $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_ARGS)
 
 # Prove the ECO netlist equal to the patched RTL
 eco-equivalence: eco-final

@@ -43,9 +43,10 @@ $(GRADE_PNR)/reports/start_%_summary.txt: $(ECO_PNR)/6_repair.sum $(GRADE_SDC) $
 	    -log $(GRADE_PNR)/logs/start_$*.log $(firstword $(GRADE_TIMING))
 
 # Plan the swaps, resizes and hold buffers from the timed start
-# GRADE_ATTEMPT 1 swaps logic cells only, 2 registers too, 3 also upsizes and buffers hold; the release is 3.
+# GRADE_ATTEMPT 1 swaps logic cells only, 2 registers too, 3 also upsizes, 4 also splits loads; each buffers
+# the register inputs whose hold the swaps took under the margin. The release is 4.
 GRADE_PLAN := $(GRADE_DIR)/plan.tcl
-GRADE_ATTEMPT ?= 3
+GRADE_ATTEMPT ?= 4
 GRADE_PLAN_ENV = PNR_DIR=$(GRADE_PNR) PNR_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MODE=func \
     ECO_START=$(GRADE_START) ECO_START_SPEF_slow=$(ECO_PNR)/5_extract_slow.spef \
     ECO_START_SPEF_fast=$(ECO_PNR)/5_extract_fast.spef ECO_PLAN=$(GRADE_PLAN) ECO_ATTEMPT=$(GRADE_ATTEMPT) \
@@ -148,10 +149,10 @@ GRADE_VIEW_ARGS = VIEW_DIR=$(GRADE_VIEW_DIR) VIEW_DEF=$(GRADE_PNR)/final.def HAN
     CHECK_DIR=$(GRADE_DIR)/checks VIEW_NOTE="$(GRADE_VIEW_NOTE)" VIEW_CONSTRAINTS=$(GRADE_SDC)
 
 grade-views: grade-final
-	$(MAKE) --no-print-directory $(GRADE_HOLD) lef liberty netlist spef sdc $(GRADE_VIEW_ARGS)
+	$(MAKE) --no-print-directory lef liberty netlist spef sdc $(GRADE_VIEW_ARGS)
 
 grade-handoff-views: grade-final
-	$(MAKE) --no-print-directory $(GRADE_HOLD) handoff-views $(GRADE_VIEW_ARGS)
+	$(MAKE) --no-print-directory handoff-views $(GRADE_VIEW_ARGS)
 
 # Prove the grade's netlist equal to the patched RTL of release 1.1
 grade-equivalence: grade-final

@@ -14,14 +14,14 @@ start = "build/dr24/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # Bounds of the ECO, derived in the specification from its plan: no start cell moves, the swapped and
-# upsized cells, the hold buffers and the nets that they touch
+# upsized cells, the hold buffers and load copies, and the nets that the netlist step marks
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 16
 
 [[goal]]
 figure = "cells_removed"
@@ -33,7 +33,7 @@ max = 102
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 44
 
 [[macro]]
 name = "fakeram_256x128"

@@ -80,30 +80,65 @@ foreach entry $eco_resize {
   eco_record "resized $name from $start to $planned"
 }
 
-# Put each hold buffer between its register input and the net that fed it
+# Put each hold buffer between its register input and the net that fed it, and give each split load a
+# copy of its driver
 foreach entry $eco_add {
-  lassign $entry name master endpoint
-  regexp {^(.*)/([^/]+)$} $endpoint -> register pin
-  set load [[$block findInst $register] findITerm $pin]
-  if {$load eq "NULL"} {
-    error "eco: the plan names $endpoint, which the start database lacks"
+  lassign $entry name master kind
+  if {$kind eq "hold"} {
+    set endpoint [lindex $entry 3]
+    regexp {^(.*)/([^/]+)$} $endpoint -> register pin
+    set load [[$block findInst $register] findITerm $pin]
+    if {$load eq "NULL"} {
+      error "eco: the plan names $endpoint, which the start database lacks"
+    }
+    set net [$load getNet]
+    # The flow holds the scan links as they were stitched, so the hold is lifted for this edit
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      eco_record "lifted the hold on [$net getName] to buffer it"
+    }
+    set buffer [odb::dbInst_create $block [find_master $master] [eco_cell_name $name]]
+    set output [odb::dbNet_create $block [eco_net_name $name]]
+    $load disconnect
+    $load connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[$load getInst] getLocation]
+    mark_changed $net
+    mark_changed $output
+    eco_record "added [$buffer getName] $master ahead of $endpoint"
+  } elseif {$kind eq "split"} {
+    lassign [lrange $entry 3 4] driver_name sink_name
+    set driver [planned_inst $driver_name $master]
+    regexp {^(.*)/([^/]+)$} $sink_name -> sink_inst pin
+    set sink [[$block findInst $sink_inst] findITerm $pin]
+    set copy [odb::dbInst_create $block [find_master $master] [eco_cell_name $name]]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getNet] isDoNotTouch]} {
+          [$iterm getNet] setDoNotTouch 0
+          eco_record "lifted the hold on [[$iterm getNet] getName] to load it with a copy"
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        mark_changed [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [odb::dbNet_create $block [eco_net_name $name]]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    mark_changed [$sink getNet]
+    if {[[$sink getNet] isDoNotTouch]} {
+      [$sink getNet] setDoNotTouch 0
+      eco_record "lifted the hold on [[$sink getNet] getName] to move a load off it"
+    }
+    $sink disconnect
+    $sink connect $output
+    mark_changed $output
+    $copy setLocation {*}[$driver getLocation]
+    eco_record "added [$copy getName] $master, a copy of $driver_name that drives $sink_name alone"
+  } else {
+    error "eco: the plan adds $name as $kind, which this step does not know"
   }
-  set net [$load getNet]
-  # The flow holds the scan links as they were stitched, so the hold is lifted for this edit
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    eco_record "lifted the hold on [$net getName] to buffer it"
-  }
-  set buffer [odb::dbInst_create $block [find_master $master] [eco_cell_name $name]]
-  set output [odb::dbNet_create $block [eco_net_name $name]]
-  $load disconnect
-  $load connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[[$load getInst] getLocation]
-  mark_changed $net
-  mark_changed $output
-  eco_record "added [$buffer getName] $master ahead of $endpoint"
 }
 global_connect
 eco_record "netlist: [llength $eco_swap] swapped, [llength $eco_resize] resized, [llength $eco_add] added, $removed_fill fill cells removed"

@@ -43,7 +43,7 @@ set margin [expr {double($::env(ECO_SETUP_MARGIN))}]
 set hold_margin [expr {double($::env(ECO_HOLD_MARGIN))}]
 # Bound on the share of SLVT cells, in percent
 set slvt_bound [expr {double($::env(ECO_SLVT_BOUND))}]
-# Attempt 1 swaps logic cells only, 2 registers too, 3 also upsizes
+# Attempt 1 swaps logic cells only, 2 registers too, 3 also upsizes, 4 also splits loads
 set attempt $::env(ECO_ATTEMPT)
 
 # The cells that drive the clock network stay as they are
@@ -141,17 +141,24 @@ for {set round 1} {$round <= 2000} {incr round} {
   }
   if {$target eq ""} break
   lassign $target endpoint slack start
-  set cells [lmap name [path_cells $endpoint slow max] {$block findInst $name}]
-  set cells [lsearch -all -inline -not -exact $cells NULL]
+  # Take the worst path with a cell left to swap, among the worst paths from ten start points
   # R cells first; L cells go to SL only where the path has no R cell left
   set chosen {}
-  foreach flavour {R L} {
-    foreach inst $cells {
-      if {[swappable $inst] && [regexp "_$flavour\$" [[$inst getMaster] getName]]} {
-        lappend chosen $inst
+  foreach path [endpoint_paths $endpoint 10 $margin] {
+    set cells [lmap name [path_cell_names $path] {$block findInst $name}]
+    set cells [lsearch -all -inline -not -exact $cells NULL]
+    foreach flavour {R L} {
+      foreach inst $cells {
+        if {[swappable $inst] && [regexp "_$flavour\$" [[$inst getMaster] getName]]} {
+          lappend chosen $inst
+        }
       }
+      if {[llength $chosen]} break
     }
-    if {[llength $chosen]} break
+    if {[llength $chosen]} {
+      set start [path_start_name $path]
+      break
+    }
   }
   if {![llength $chosen]} {
     dict set stuck $endpoint $slack
@@ -198,9 +205,20 @@ foreach endpoint [dict keys $stuck] {
 }
 
 # Undo each swap that the margins do not need, the SL ones first, then the L ones, latest first
+# The cells on the worst paths to an endpoint left under the margin keep their swaps, so that no path to
+# it is slower than the flow can make it: sign-off may rank those paths otherwise.
+set kept {}
+foreach endpoint [dict keys $stuck] {
+  foreach path [endpoint_paths $endpoint 10 $margin] {
+    foreach name [path_cell_names $path] {
+      dict set kept $name 1
+    }
+  }
+}
 set undone 0
 foreach flavour {SL L} {
   foreach name [lreverse [dict keys $original]] {
+    if {[dict exists $kept $name]} continue
     set inst [$block findInst $name]
     set master [$inst getMaster]
     if {![string match "*_$flavour" [$master getName]]} continue
@@ -306,7 +324,11 @@ proc larger_master {inst} {
 # Upsize the cells of the paths left, one at a time, keeping each that gains the endpoint slack
 set resized {}
 foreach endpoint [expr {$attempt >= 3 ? [lsort [dict keys $stuck]] : {}}] {
-  foreach name [path_cells $endpoint slow max] {
+  set names {}
+  foreach path [endpoint_paths $endpoint 10 $margin] {
+    lappend names {*}[path_cell_names $path]
+  }
+  foreach name [lsort -unique $names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![changeable $inst] || [dict exists $resized $name]} continue
     set larger [larger_master $inst]
@@ -331,6 +353,95 @@ foreach endpoint [expr {$attempt >= 3 ? [lsort [dict keys $stuck]] : {}}] {
 }
 plan_record "plan: [dict size $resized] cells upsized"
 
+proc find_iterm {name} {
+  regexp {^(.*)/([^/]+)$} $name -> inst pin
+  return [[$::block findInst $inst] findITerm $pin]
+}
+
+# Give the path's next cell a copy of its driver of its own, and return the copy, or undo and return nothing
+proc split_load {name driver sink} {
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [odb::dbNet_create $::block ${name}_out]
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
+  set old [$sink getNet]
+  $old setDoNotTouch 0
+  $sink disconnect
+  $sink connect $net
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  return [list $copy $net $old]
+}
+
+proc undo_split {split sink} {
+  lassign $split copy net old
+  $sink disconnect
+  $sink connect $old
+  odb::dbInst_destroy $copy
+  odb::dbNet_destroy $net
+}
+
+# Split the load of a driver of many cells on the paths left, where upsizing found no room
+# The copy drives the path's next cell alone and is placed later in free sites near the driver.
+set splits {}
+# Slack of the worst path through a pin to an endpoint
+proc slack_through {pin endpoint} {
+  return [get_property [find_timing_paths -path_delay max -corner [sta::find_corner slow] \
+    -through [get_pins $pin] -to [get_pins $endpoint]] slack]
+}
+
+# The next driver of three or more loads on the worst paths to an endpoint, with the load that the path takes
+proc next_split {endpoint tried} {
+  foreach path [endpoint_paths $endpoint 10 $::margin] {
+    set pins [path_pin_names $path]
+    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+      set sink_name [lindex $pins $index+1]
+      set from [find_iterm [lindex $pins $index]]
+      set to [find_iterm $sink_name]
+      if {![$from isOutputSignal] || ![$to isInputSignal] || [dict exists $tried $sink_name]} continue
+      set driver [$from getInst]
+      if {![changeable $driver] || [is_register [$driver getMaster]]} continue
+      set loads [lsearch -all -inline -not [lmap iterm [[$from getNet] getITerms] {$iterm isInputSignal}] 0]
+      if {[llength $loads] >= 3} {
+        return [list $driver $to $sink_name]
+      }
+    }
+  }
+  return ""
+}
+
+# Keep a split where the path through it gains and the endpoint loses nothing
+foreach endpoint [expr {$attempt >= 4 ? [lsort [dict keys $stuck]] : {}}] {
+  set tried {}
+  for {set round 0} {$round < 8} {incr round} {
+    set found [next_split $endpoint $tried]
+    if {$found eq ""} break
+    lassign $found driver sink sink_name
+    dict set tried $sink_name 1
+    set before [endpoint_slack $endpoint]
+    set through [slack_through $sink_name $endpoint]
+    set name split_[expr {[dict size $splits] + 1}]
+    set split [split_load $name $driver $sink]
+    set after [endpoint_slack $endpoint]
+    set gain [expr {[slack_through $sink_name $endpoint] - $through}]
+    if {$gain < 1.0 || $after < $before || [misses_margin] || [worst_hold] < min($hold_margin, $hold_swapped)} {
+      undo_split $split $sink
+      continue
+    }
+    dict set splits $name [list [[$driver getMaster] getName] split [$driver getName] $sink_name]
+    dict set stuck_swapped $endpoint $after
+    plan_record [format "plan: %s copies %s %s for %s, %.1f ps on its path, %s from %.1f to %.1f ps" $name \
+      [$driver getName] [[$driver getMaster] getName] $sink_name $gain $endpoint $before $after]
+  }
+}
+plan_record "plan: [dict size $splits] loads split"
+
 # Buffer the register inputs whose hold the swaps took under the margin
 # The buffer drives the register's own pin only, so no other load of the net sees it.
 set hold_buffer_master BUFx2_ASAP7_75t_R
@@ -349,7 +460,7 @@ foreach endpoint [lsort [dict keys $hold_targets]] {
     -corner [sta::find_corner $corner] -to $pin] slack}]]
   if {$now >= $start_hold - 0.05} continue
   incr index
-  lappend eco_add [list hold_$index $hold_buffer_master $endpoint]
+  lappend eco_add [list hold_$index $hold_buffer_master hold $endpoint]
   plan_record [format "plan: buffer hold_%d ahead of %s, hold %.1f ps (%.1f ps at the start)" $index $endpoint \
     $now $start_hold]
 }
@@ -399,10 +510,14 @@ foreach name [lsort [dict keys $resized]] {
   puts $stream "  [list [list $name {*}[dict get $resized $name]]]"
 }
 puts $stream "}"
-puts $stream "# Each entry: added buffer, master, register input that it drives"
+puts $stream "# Each entry: added cell, master, and either hold and the register input that it drives, or split,"
+puts $stream "# the driver that it copies and the input that it drives in place of the driver"
 puts $stream "set eco_add {"
 foreach item $eco_add {
   puts $stream "  [list $item]"
+}
+dict for {name split} $splits {
+  puts $stream "  [list [list $name {*}$split]]"
 }
 puts $stream "}"
 puts $stream "# Endpoints that the plan leaves under the setup margin"

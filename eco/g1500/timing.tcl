@@ -46,23 +46,43 @@ proc endpoints_under {corner side bound_ps} {
   return $result
 }
 
-# Cells of the worst path to an endpoint at a corner, from start to end
-proc path_cells {endpoint corner side} {
-  set pins [get_pins -quiet $endpoint]
-  if {![llength $pins]} {
-    set pins [get_ports $endpoint]
-  }
-  set path [find_timing_paths -path_delay $side -corner [sta::find_corner $corner] -to $pins]
-  set cells {}
+# Cells and pins of a path, from start to end
+proc path_pin_names {path} {
+  set pins {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![get_property $pin is_port]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc path_cell_names {path} {
+  set cells {}
+  foreach pin [path_pin_names $path] {
+    set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
     if {[lindex $cells end] ne $cell} {
       lappend cells $cell
     }
   }
   return $cells
+}
+
+# Cells of the worst path to an endpoint at a corner
+proc path_cells {endpoint corner side} {
+  set pins [get_pins -quiet $endpoint]
+  if {![llength $pins]} {
+    set pins [get_ports $endpoint]
+  }
+  return [path_cell_names [find_timing_paths -path_delay $side -corner [sta::find_corner $corner] -to $pins]]
+}
+
+# The worst setup paths at SS to a register input, one from each start point, under a bound in ps
+proc endpoint_paths {endpoint count bound_ps} {
+  return [find_timing_paths -path_delay max -corner [sta::find_corner slow] -to [get_pins $endpoint] \
+    -group_path_count $count -endpoint_path_count $count -unique_paths_to_endpoint -slack_max $bound_ps \
+    -sort_by_slack]
 }
 
 # Write every endpoint under the bound, for each corner and side, as one line each with its family

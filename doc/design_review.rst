@@ -12,9 +12,11 @@ ring and capture status after the first full layout added DR-22 to DR-24.
 DR-22 held, and DR-23 is closed by a change after RTL freeze. DR-24 was an
 erratum of release 1.0, closed in release 1.1 by a functional ECO. The
 review of that fix worked packet sequences through the patched ring node
-against DR-15 to DR-24, which all hold under it, and added DR-25. Runs named ``test=...`` are runs of the
-top-level testbench, and layout and sign-off runs (r1 to r12, s1 to s3) are
-those of *Layout runs*.
+against DR-15 to DR-24, which all hold under it, and added DR-25. Runs named
+``test=...`` are runs of the top-level testbench, and layout and sign-off
+runs (r1 to r12, s1 to s10, e1 and g1) are those of *Layout runs*. The plan
+of release 1.2 was reviewed before its ECO, which added G-1 to G-5 at the
+end.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +359,67 @@ those of *Layout runs*.
      - Not covered by the bench, which runs at the specified period. The
        review's directed runs showed it from 3.0 ns on, in release 1.0 and
        1.1 alike, and no wrong data up to 2.5 ns
+
+Plan review of release 1.2
+--------------------------
+
+The plan of the 1.5 GHz grade was read against the release 1.1 block and
+its sign-off before the ECO was written. Each row is a way in which the ECO
+could have broken what release 1.1 had signed off, and names the test or
+run that shows it did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 30 28
+
+   * - ID
+     - Risk
+     - Rule of the ECO
+     - Covered by
+   * - G-1
+     - The grade's changes reach the sources of release 1.0 or 1.1, so
+       that their layouts, already signed off, change too.
+     - The grade's constraints are a patch applied to a copy, its ECO reads
+       the 1.1 database and writes only ``build/g1500``, and the RTL,
+       testbench, flow scripts and 1.1 patches stay as locked.
+     - The lock check of the release run, and ``make grade-start-hashes``
+       in it, which finds the rebuilt 1.0 and 1.1 DEFs equal to those of s4
+       and s6 (run s9)
+   * - G-2
+     - An upsized cell takes the free site that rule 2 keeps beside a cell
+       with five or more signal pins, its own or a padded neighbour's.
+     - A resize keeps the cell's corner and is taken only where the wider
+       cell and its own free site fit over fill, short of a padded
+       neighbour's site. Otherwise the plan keeps a swap or adds a buffer
+       or a copy, which the placement step puts on free sites with a free
+       site on each side.
+     - The rule report on the 1.2 layout (0, 0 and 0), its planted rule-2
+       fault on that layout among the release faults, and the placement
+       check with padding in the ECO steps (run s9)
+   * - G-3
+     - Fixes picked from an estimate of the misses, not from the layout's
+       own timing, land on the wrong paths.
+     - The plan starts from the routed 1.1 database timed with its
+       extracted wires under the grade's constraints, in both modes and at
+       both corners, and groups the misses by family.
+     - The timed start of ``runs/g1_grade_eco.rst`` (106 endpoints, -35.2
+       ps at SS, against the estimate of about 50 and -31.5 ps)
+   * - G-4
+     - The ECO that serves 1.5 GHz breaks a check of the 1.35 GHz part,
+       which the same layout must keep passing.
+     - The 1.2 layout runs once against the base limits
+       (``signoff/foraker_ela_r12.toml``).
+     - Run s10, SIGNOFF_BASE_RESULT
+   * - G-5
+     - Swaps, resizes and buffers push the block's area out of the band
+       around 61% that the block figures hold, or change more than the plan
+       says.
+     - The plan adds area only by resizes, copies and buffers, and the frozen
+       check bounds cells added, removed and resized and nets routed again
+       by the plan.
+     - The utilization check of the block figures on the 1.2 layout
+       (61.46%, 0.9 um2 above 1.1), and the frozen goals of the release
+       run: 0 moved, 16 added, 0 removed, 102 resized, 44 nets routed
+       again at most
+       (run s9)
+

@@ -402,3 +402,51 @@ are those of 1.0. What changes for you:
 
 Use the 1.1 views in place of the 1.0 ones. A chip that kept the 1.0 block
 must treat read data under status bit 3 as the erratum says.
+
+Changes in release 1.2
+======================
+
+Release 1.2 serves the 1.5 GHz part and the 1.35 GHz part with one layout.
+It is the 1.1 block after a timing ECO: 101 cells swapped to a faster
+threshold flavour, two upsized in place, and 16 cells added (nine copies of
+compare-chain inverters in the sequencer and seven hold buffers on scan
+links), with 44 nets routed again. No cell moved, and the function, pins,
+outline, clock tree and scan chains are those of release 1.1. What changes
+for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from release 1.1
+   * - Grade
+     - ``clk_la`` at 666.6 ps in ``func`` for the 1.5 GHz part, with the
+       asynchronous bound at one such cycle. The port budgets keep their
+       values. Release 1.2 is signed off at 1.5 GHz: sign-off run s8 read +3.2 ps of setup at SS.
+   * - Pins, outline, abstract
+     - none. ``views/1.2/foraker_ela.lef`` equals ``views/1.1/foraker_ela.lef``
+       but for its first line.
+   * - Timing models
+     - ``views/1.2/foraker_ela_slow.lib`` and ``_fast.lib`` come from the
+       grade's constraints. The setup arcs of the ``obs*`` and
+       ``scan_in[14]`` pins whose first registers were swapped shorten by up
+       to 14.8 ps at SS (7.2 ps at FF), and their hold arcs lengthen by up to
+       11.3 ps at SS (4.5 ps at FF), against budgets of 0 ps minimum input
+       delay that the block's own sign-off meets. The area grows by
+       0.9 um2. The models give a minimum ``clk_la`` period of 670.2 ps
+       (701.8 ps in 1.1), because they come from the flow's own timing,
+       which reads two of the sequencer's limit flags 3.6 ps short at
+       666.6 ps. Sign-off extracts the same layout and meets 666.6 ps
+       (*Foraker-ELA specification*, Release 1.2). If your top-level timing
+       checks the models' minimum period, waive it for ``clk_la`` at
+       666.6 ps with that reference.
+   * - Power
+     - POWER_CHANGE
+   * - Build
+     - ``make grade`` builds the 1.2 block in ``build/g1500/pnr`` and its
+       views in ``build/g1500/views`` (GDS, LEF, Liberty, netlist, SPEF, SDC
+       of each mode). ``make grade-handoff-views`` copies the abstract and
+       timing models to ``views/1.2/``.
+
+Use the 1.2 views in place of the 1.1 ones for either part.

@@ -860,8 +860,10 @@ the skew between the two flops after derate. It equals the setup slack of the
 path between the stages plus the 22 ps setup uncertainty, which is margin
 rather than delay. The table gives the worst path of each kind on the routed
 block of release 1.1 at SS, with its extracted wires, under the constraints
-of the 1.5 GHz part (666.6 ps). Only the period differs at 740.7 ps, so
-every resolution time there is 74.1 ps longer.
+of the 1.5 GHz part (666.6 ps), as ``make grade-start`` writes it to
+``build/g1500/pnr/reports/start_func_synchronizers.txt`` (run g1). The 1.2
+layout gives the same figures within 0.1 ps. Only the period differs at
+740.7 ps, so every resolution time there is 74.1 ps longer.
 
 .. list-table::
    :header-rows: 1
@@ -1230,3 +1232,273 @@ the runs* unchanged on the ECO layout, but for two: the setup slack in
 ``func`` at SS is +33.3 ps, and synthesis of the patched RTL gives 55,168
 cells. Its frozen check counted 0 cells moved, 8 added, 8 removed, 0
 resized and 37 nets routed again.
+
+Release 1.2
+===========
+
+Release 1.2 is the same block for a part that runs ``clk_la`` at 1.5 GHz.
+It is made by a timing ECO on the routed 1.1 database, with the function,
+pins, outline and clock tree of release 1.1, so one layout serves both
+parts. The RTL, constraints, flow scripts and testbench of the earlier
+releases stay as they are. The grade's constraints are a patch in
+``eco/g1500/`` that make applies to a copy in ``build/g1500/``, and release
+1.2 has a sign-off configuration of its own
+(``signoff/foraker_ela_1500.toml``) with the grade's limits.
+
+Margins of the grade
+--------------------
+
+The patch sets the functional ``clk_la`` period and the bound of every
+asynchronous path to 666.6 ps. Everything else in the constraints is
+unchanged, so the scan ports' 20% share follows the period and the port
+budgets keep their absolute values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - 1.5 GHz part
+     - Derivation
+   * - ``clk_la`` period
+     - 666.6 ps
+     - 1.35 GHz less 74.1 ps
+   * - Setup and hold uncertainty
+     - 22 and 8 ps
+     - unchanged
+   * - Asynchronous bound
+     - 666.6 ps
+     - one ``clk_la`` cycle
+   * - Scan ports on ``clk_la``, each side
+     - 133.3 ps
+     - 20% of the period
+   * - ``obs*`` inputs, inside the block
+     - 314.6 ps
+     - 666.6 less the 330 ps budget and 22 ps uncertainty
+   * - ``chan_out_req*`` outputs, inside the block
+     - 274.6 ps
+     - 666.6 less the 370 ps budget and 22 ps uncertainty
+   * - Port registers from their mean arrival
+     - 33.3 ps
+     - 5% of the period
+   * - ``clk_la`` skew and insertion
+     - 60 and 380 ps
+     - unchanged, the tree of release 1.1
+   * - SLVT share
+     - 32%
+     - unchanged
+   * - Utilization
+     - 61%
+     - the band of the block figures, about 119 um2 above 1.1
+
+The grade's design file sets ``clk_la`` to 0.6666 ns, so the testbench and
+sign-off's power workload run at the grade's period.
+
+Timed start
+-----------
+
+The routed 1.1 database, timed with its extracted wires under the grade's
+constraints (``make grade-start``), misses setup in ``func`` at SS at 106
+endpoints, by 35.2 ps at worst and 1,150.7 ps in total. Hold, the ``shift``
+mode and the FF corner keep their 1.1 slacks (hold +24.8 ps at SS and
++10.1 ps at FF). The misses fall into four families:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 14 30
+
+   * - Family
+     - Endpoints
+     - Worst
+     - Total
+     - Path
+   * - Sequencer counters, next count
+     - 67
+     - -30.6 ps
+     - -708.7 ps
+     - event register, rule match, counter action, count enable
+   * - Sequencer limit flags
+     - 4
+     - -35.2 ps
+     - -106.1 ps
+     - ``count >= limit``, 16 serial AO and OA stages
+   * - Sequencer state, status and write
+     - 4
+     - -17.5 ps
+     - -54.5 ps
+     - event register, rule match
+   * - Comparator hits
+     - 22
+     - -33.7 ps
+     - -239.0 ps
+     - sample register, match, hit
+   * - Port read data
+     - 3
+     - -5.8 ps
+     - -10.0 ps
+     - register bus address, read multiplexer
+   * - Outbound channel requests
+     - 6
+     - -10.9 ps
+     - -32.3 ps
+     - event register, channel request
+
+No endpoint of the capture write data or the scan ports misses.
+
+The ECO
+-------
+
+``make grade`` runs a planning step and six layout steps on
+``build/dr24/pnr/final.odb`` and writes each step's database to
+``build/g1500/pnr``. Each runs again only when the hash of its inputs
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - plan
+     - walks the worst path of the worst endpoint under a 6 ps setup margin
+       at SS and swaps its cells to the next faster flavour of the same
+       function and drive, R cells first and L cells to SL only where no R
+       cell is left (``eco/g1500/plan.tcl``). Where the worst path has
+       nothing left to swap, it takes the next of the ten worst paths to
+       that endpoint. The flavours share outline and pins, so the extracted
+       wires stay valid and the plan's timing is the layout's. Registers
+       swap like logic; clock gates, latches, macros and the cells that
+       drive the clock network keep theirs. Once every endpoint meets the
+       margin or has nothing left to swap, each swap is undone where the
+       margins hold without it, but for the cells on the paths left. Cells
+       on those paths are then upsized where the wider cell fits in place
+       (design review G-2), and a driver of three or more loads on them gets
+       a copy that drives the path's next cell alone. Last, a buffer goes
+       ahead of each register input whose hold the changes took under 10 ps
+   * - ``1_netlist``
+     - applies the plan by query: swaps, resizes that keep each cell's
+       lower left corner, the copies and the hold buffers, and marks each
+       net whose pins change
+   * - ``2_place`` to ``5_extract``
+     - the steps of release 1.1: free sites for the added cells, routing of
+       the marked nets alone, fill, extraction at each corner
+   * - ``6_time``
+     - times the block, fails if an endpoint that the plan did not leave
+       misses setup or any misses hold, runs the structural checks and
+       writes ``final.odb``, ``final.def`` and ``final.v``
+
+No register is added or moved, so the scan chains are those of release
+1.0, and each hold buffer sits on a scan link inside a chain.
+
+The plan went through four attempts, in the order of fixes: threshold swaps
+of logic cells, then of registers too, then upsizing, then buffering. Each
+was judged at its timing step (``GRADE_ATTEMPT`` selects it; the first
+changes no wire, so its plan's timing on the extracted wires is the
+layout's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Attempt
+     - Worst setup, flow
+     - Missing endpoints
+     - Changes
+   * - 1: swap logic cells
+     - -28.7 ps
+     - 7
+     - 95 swaps
+   * - 2: swap registers too
+     - -12.4 ps
+     - 2
+     - 101 swaps, 8 hold buffers
+   * - 3: upsize in place too
+     - -9.9 ps
+     - 2
+     - 101 swaps, 2 upsized, 8 hold buffers
+   * - 4: split loads too
+     - -3.6 ps
+     - 2
+     - 101 swaps, 2 upsized, 9 copies, 7 hold buffers
+
+Sign-off read the layout of attempt 3 at -2.4 ps and that of attempt 4 at
++3.2 ps (run s8) in ``func`` at SS, so attempt 4 is the release. Of its
+101 swaps 76 go from R to L, 18 from L to SL and 7 from R to SL, and 69 are
+registers, whose clock to output was the largest single delay on most
+paths. SLVT rises from 5,469 to 5,500 cells (8.26% of the 66,550 cells of
+the block figures).
+
+The limit flags
+---------------
+
+The compare ``count >= limit`` of the sequencer's four limit flags was
+mapped as a ripple of 16 AO332 and OA332 stages, all SLVT already, which
+take about 550 ps of the 666.6 ps, and the flag registers' clock arrives 38
+to 42 ps before the count registers' in the frozen tree. After the swaps
+two flags (``counter_flag[0]`` and ``counter_flag[2]``) still missed by
+about 10 ps in the flow, and the other moves gave little:
+
+* the stages take the chain on their fastest pins already (B1 of AO332, a C
+  input of OA332);
+* an x2 stage is slower than an x1 stage at these loads of under 1 fF (all
+  stages of ``counter_flag[0]`` at x2 read -63 ps), and of the useful
+  resizes at the chain's head rule 2 leaves room for two, which gained
+  2.5 ps.
+
+What sets the flags apart is the head of each chain, where a count bit's
+inverter drives six or seven compare stages. A copy of that inverter for
+the stage on the critical path takes its load from about 4 fF to one input,
+which gains 11 to 17 ps on that path. Nine such copies, each kept only
+where its path gains at least 1 ps and the flag loses nothing, take the
+flags to -2.6 and -3.6 ps on the flow's extraction and to +3.2 ps (run s8)
+on sign-off's, which extracts the same wires about 6 ps lighter on these
+paths. The flow gate lists its own figure in ``signoff/pending``, and the
+sign-off command judges the grade. The Liberty views come from the flow's
+timing, so they give a minimum ``clk_la`` period of 670.2 ps, and the
+integration notes say so.
+
+The margin is small, and it rests on the chain's depth. A compare written
+as two halves of 16 bits, whose greater and equal terms combine in one more
+stage, takes about 8 stages instead of 16, which would give back some
+250 ps at a cost of about 40 cells and 10 um2 for each of the four counters,
+and a new synthesis and layout of the sequencer. A later release that
+changes the sequencer's RTL should take it.
+
+Targets of the ECO
+------------------
+
+The sign-off configuration of release 1.2 keeps the ports, pin shapes, pin
+order, outline and clock tree of the 1.1 block, and bounds the figures of
+its frozen check by the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - swaps and resizes keep each cell's corner, added cells use free sites
+   * - Cells added
+     - 16
+     - the 9 copies and one hold buffer for each of the 7 register inputs
+       that the plan lists
+   * - Cells removed
+     - 0
+     - the plan removes no cell
+   * - Cells resized
+     - 102
+     - the 101 swapped cells and the one upsized cell that was not swapped
+   * - Nets routed again
+     - 44
+     - the nets that the netlist step marks: the 16 nets of the added
+       cells, the 9 input nets of the copies, the 9 nets that lose a load to
+       a copy and the 7 that lose a register input to a hold buffer, and
+       the nets of the 2 upsized cells, whose pins move, less those counted
+       twice
+
+The bounds hold for this plan only. Utilization rises by 0.9 um2 (16 small
+cells, two cells one site wider), well inside the 119 um2 that the band
+allows, and the block figures still read 61.46% (design review G-5).

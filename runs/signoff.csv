@@ -33,3 +33,20 @@ foraker_ela-dr24,setup_slack_ns,0.033282
 foraker_ela-dr24,synth_cells,55168
 foraker_ela-dr24,timed_endpoints,91466
 foraker_ela-dr24,wire_length_um,710070
+foraker_ela_1500,bench_capture_bits_per_cycle,1024
+foraker_ela_1500,bench_capture_end_ns,8841
+foraker_ela_1500,bench_capture_start_ns,6108
+foraker_ela_1500,bench_trigger_latency_cycles,5
+foraker_ela_1500,cell_area_um2,12370
+foraker_ela_1500,core_area_um2,75582.7
+foraker_ela_1500,die_area_um2,75582.7
+foraker_ela_1500,excepted_endpoints,1612
+foraker_ela_1500,exceptions,9
+foraker_ela_1500,hold_slack_ns,0.009655
+foraker_ela_1500,max_delays_ns,0.6666
+foraker_ela_1500,period_ns,0.6666
+foraker_ela_1500,power_mw,139.629
+foraker_ela_1500,setup_slack_ns,0.003199
+foraker_ela_1500,synth_cells,55168
+foraker_ela_1500,timed_endpoints,91466
+foraker_ela_1500,wire_length_um,710091

@@ -1,4 +1,4 @@
-# Swaps, resizes and hold buffers of the grade's plan
+# Netlist edit of the grade's plan
 
 source eco/eco_common.tcl
 open_eco_step start

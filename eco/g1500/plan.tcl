@@ -1,15 +1,4 @@
 # Planning step of the grade's timing ECO
-#
-# The step reads the routed release 1.1 database with its extracted wires and the grade's constraints, and
-# walks the worst setup path of the worst failing endpoint, again and again. On that path it swaps every
-# cell to the next faster threshold flavour of the same function and drive (R to L, then L to SL), which
-# shares the cell's outline and pins, so no cell moves and no wire changes, and the extracted wires stay
-# valid. Registers swap like logic. Clock gates, latches, macros and the cells that drive the clock
-# network keep theirs, so that the clock tree keeps its cells, places and sinks. Once every endpoint meets
-# the margin or has no cell left to swap, each swap is undone in turn where the margins hold without it.
-# Cells on the paths of the endpoints left are then upsized where the wider cell fits in place, and
-# register inputs whose hold the swaps took under the margin get a buffer.
-# The step writes the plan as Tcl for the ECO steps, and changes no database.
 
 source flow/common.tcl
 source flow/clock_nets.tcl
@@ -35,9 +24,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Setup margin at the slow corner over the grade's period, in ps
-# The release 1.1 flow read setup 3.3 ps better than sign-off did on the same layout; the margin covers it
-# twice over.
+# Setup margin at the slow corner, in ps
+# The release 1.1 flow read setup 3.3 ps better than sign-off did on the same layout, and the margin covers
+# that twice over. The plan changes no database, so it writes its choices as Tcl for the ECO steps.
 set margin [expr {double($::env(ECO_SETUP_MARGIN))}]
 # Hold margin at either corner, in ps, that no swap may take an endpoint under
 set hold_margin [expr {double($::env(ECO_HOLD_MARGIN))}]

@@ -187,7 +187,7 @@ grade-check-floorplan: grade-final
 
 grade-block-figures: grade-final
 	$(MAKE) --no-print-directory $(GRADE_HOLD) block-figures FIGURE_DEF=$(GRADE_PNR)/final.def \
-	    FIGURE_DIR=$(GRADE_DIR)/figures FIGURE_SDC=$(GRADE_SDC) FIGURE_PERIOD_NS=$(GRADE_PERIOD_NS)
+	    FIGURE_DIR=$(GRADE_DIR)/figures FIGURE_SDC=$(GRADE_SDC) FIGURE_DESIGN=$(GRADE_DIR)/design.json
 
 grade-flow-gate: grade-final
 	python3 scripts/flow_gate.py $(GRADE_PNR) signoff/pending 3_route 6_time $(GRADE)

@@ -6,11 +6,14 @@ FIGURE_DIR ?= $(BUILD)/figures
 FIGURE_DEF ?= $(PNR_DIR)/final.def
 FIGURE_THREADS ?= 3
 FIGURE_SDC ?= constraints/$(TOP).sdc
-FIGURE_PERIOD_NS ?= 0.7407
+FIGURE_DESIGN ?= design.json
+FIGURE_PERIOD_NS ?= $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in \
+    json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_la"])' $(FIGURE_DESIGN))
 
 .PHONY: block-figures flow-gate-bad
 
 # Measure utilization, SLVT share, the clk_la tree and the port registers on the routed block
+# The port registers are judged against the functional clk_la period of the design file.
 block-figures:
 	python3 scripts/block_figures.py --def $(FIGURE_DEF) --sdc $(FIGURE_SDC) --period-ns $(FIGURE_PERIOD_NS) \
 	    --out $(FIGURE_DIR) --threads $(FIGURE_THREADS)

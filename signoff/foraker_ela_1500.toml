@@ -161,25 +161,25 @@ needs = ["build/g1500/pnr/final.def", "build/pnr/scan_chains.txt", "build/pnr/fl
 [[fault]]
 name = "extra_sram"
 build = "python3 tests/faults/extra_macro.py build/g1500/pnr/final.def"
-command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_DESIGN=build/g1500/design.json"
 says = "block_figures: FAIL utilization_pct"
-needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc", "build/g1500/design.json"]
 release = true
 
 [[fault]]
 name = "slvt_everywhere"
 build = "python3 tests/faults/swap_to_slvt.py build/g1500/pnr/final.def"
-command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_DESIGN=build/g1500/design.json"
 says = "block_figures: FAIL slvt_pct"
-needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc", "build/g1500/design.json"]
 release = true
 
 [[fault]]
 name = "weak_clock_branch"
 build = "python3 tests/faults/weaken_clock_branch.py build/g1500/pnr/final.def"
-command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.6666"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_DESIGN=build/g1500/design.json"
 says = "block_figures: FAIL clk_la_skew_func_slow_ps"
-needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc", "build/g1500/design.json"]
 release = true
 
 [[fault]]
@@ -189,9 +189,11 @@ command = "python3 scripts/flow_gate.py build/g1500/pnr signoff/pending 3_route 
 says = "flow_gate: FAIL router DRC violations"
 needs = ["build/g1500/pnr/reports/3_route_drc.rpt", "build/g1500/pnr/reports/6_time_summary.txt", "build/g1500/pnr/reports/6_time_checks.txt"]
 
+# A design file whose clk_la period the port registers cannot meet, at 5% of it
 [[fault]]
 name = "port_registers_at_short_period"
-command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_PERIOD_NS=0.3"
+build = "python3 eco/g1500/grade_design.py build/g1500/design.json 0.3 build/g1500/design.json"
+command = "make block-figures FIGURE_DEF=build/g1500/pnr/final.def FIGURE_SDC=build/g1500/src/constraints/foraker_ela.sdc FIGURE_DESIGN=build/g1500/design.json"
 says = "block_figures: FAIL port_arrival_off_mean_func_slow_ps"
-needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc"]
+needs = ["build/g1500/pnr/final.def", "build/g1500/src/constraints/foraker_ela.sdc", "build/g1500/design.json"]
 release = true

@@ -12,7 +12,8 @@ ring and capture status after the first full layout added DR-22 to DR-24.
 DR-22 held, and DR-23 is closed by a change after RTL freeze. DR-24 was an
 erratum of release 1.0, closed in release 1.1 by a functional ECO. The
 review of that fix worked packet sequences through the patched ring node
-against DR-15 to DR-24, which all hold under it, and added DR-25. Runs named
+against DR-15 to DR-24, which all hold under it, and added DR-25. The
+grade's sign-off found the bench weakness DR-26. Runs named
 ``test=...`` are runs of the top-level testbench, and layout and sign-off
 runs (r1 to r12, s1 to s10, e1 and g1) are those of *Layout runs*. The plan
 of release 1.2 was reviewed before its ECO, which added G-1 to G-5 at the
@@ -359,6 +360,21 @@ end.
      - Not covered by the bench, which runs at the specified period. The
        review's directed runs showed it from 3.0 ns on, in release 1.0 and
        1.1 alike, and no wrong data up to 2.5 ns
+   * - DR-26
+     - A mutant that inverts ``level_prev`` in the rising-edge term of
+       comparator 6 on port 1 (``rise & level_prev``) survives every bench
+       run of the grade's sign-off (s8, mutant 24 of its draw). The bench
+       sets each comparator's rising-edge bit at random (30%) with random
+       data, so whether one comparator sees two matching samples in a row
+       with the bit set rests on the draw, and for this one no run checked
+       it.
+     - low
+     - None in release 1.2, whose bench is that of 1.1 and stays as it is.
+       A directed run that sets the rising-edge bit on every comparator and
+       gives each two matching samples in a row would catch it. The RTL is
+       right: every other comparator's edge logic is the same code.
+     - Not covered, a listed miss. The mutant draw of release 1.1 (s6) did
+       not include it
 
 Plan review of release 1.2
 --------------------------
@@ -409,7 +425,7 @@ run that shows it did not.
        which the same layout must keep passing.
      - The 1.2 layout runs once against the base limits
        (``signoff/foraker_ela_r12.toml``).
-     - Run s10, SIGNOFF_BASE_RESULT
+     - Run s10, SIGNOFF PASS against the base limits (29 passed), setup +33.3 ps at 740.7 ps
    * - G-5
      - Swaps, resizes and buffers push the block's area out of the band
        around 61% that the block figures hold, or change more than the plan

@@ -423,7 +423,7 @@ for you:
    * - Grade
      - ``clk_la`` at 666.6 ps in ``func`` for the 1.5 GHz part, with the
        asynchronous bound at one such cycle. The port budgets keep their
-       values. Release 1.2 is signed off at 1.5 GHz: sign-off run s8 read +3.2 ps of setup at SS.
+       values. Release 1.2 is signed off at 1.5 GHz (release run s9, +3.2 ps of setup at SS) and at 1.35 GHz (run s10).
    * - Pins, outline, abstract
      - none. ``views/1.2/foraker_ela.lef`` equals ``views/1.1/foraker_ela.lef``
        but for its first line.
@@ -442,7 +442,10 @@ for you:
        checks the models' minimum period, waive it for ``clk_la`` at
        666.6 ps with that reference.
    * - Power
-     - POWER_CHANGE
+     - 139.6 mW at 1.5 GHz on the sign-off workload at TT (runs s8 and s9),
+       against 129.2 mW of release 1.1 at 1.35 GHz (s6). At 1.35 GHz the 1.2
+       block draws 129.2 mW (s10), 0.01 mW more than 1.1, with 2.2 mW of
+       leakage. The static IR drop is 1.17% at 1.5 GHz.
    * - Build
      - ``make grade`` builds the 1.2 block in ``build/g1500/pnr`` and its
        views in ``build/g1500/views`` (GDS, LEF, Liberty, netlist, SPEF, SDC

@@ -1243,7 +1243,9 @@ parts. The RTL, constraints, flow scripts and testbench of the earlier
 releases stay as they are. The grade's constraints are a patch in
 ``eco/g1500/`` that make applies to a copy in ``build/g1500/``, and release
 1.2 has a sign-off configuration of its own
-(``signoff/foraker_ela_1500.toml``) with the grade's limits.
+(``signoff/foraker_ela_1500.toml``) with the grade's limits, and a second
+one (``signoff/foraker_ela_r12.toml``) that judges the same layout against
+the limits of the 1.35 GHz part.
 
 Margins of the grade
 --------------------
@@ -1262,7 +1264,7 @@ budgets keep their absolute values.
      - Derivation
    * - ``clk_la`` period
      - 666.6 ps
-     - 1.35 GHz less 74.1 ps
+     - 1.5 GHz, 74.1 ps less than at 1.35 GHz
    * - Setup and hold uncertainty
      - 22 and 8 ps
      - unchanged
@@ -1502,3 +1504,15 @@ its frozen check by the plan:
 The bounds hold for this plan only. Utilization rises by 0.9 um2 (16 small
 cells, two cells one site wider), well inside the 119 um2 that the band
 allows, and the block figures still read 61.46% (design review G-5).
+
+Figures of release 1.2
+----------------------
+
+At 1.5 GHz, the grade's sign-off run s8 and its release run s9 measured
+the setup slack in ``func`` at SS at +3.2 ps, hold at +22.2 ps at SS and
++9.7 ps at FF, the port registers within 20.4 ps of their mean (of
+33.3 ps), the static IR drop at 1.17% and the workload's power at
+139.6 mW. The same layout at 1.35 GHz (run s10) measured the figures of
+release 1.1 (s6) but for hold at SS (+22.2 ps against +23.9 ps) and a power
+0.01 mW higher. The clock tree, utilization (61.46%) and die area are those
+of release 1.1, and SLVT is 8.26% of the cells.

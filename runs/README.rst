@@ -35,6 +35,10 @@ e1    ECO steps     +36.6     0         +10.1     0         162     12,369      
 s5    sign-off      +33.3     0         +9.7      0         0       12,369       `e1 <e1_dr24_eco.rst>`_
 s6    release       +33.3     0         +9.7      0         0       12,369       `s6 <s6_release_1.1.rst>`_
 s7    sign-off      +33.7     0         +9.7      0         0       12,369       ..
+g1    ECO steps     -3.6      -6.2      +10.1     0         162     12,370       `g1 <g1_grade_eco.rst>`_
+s8    sign-off      +3.2      0         +9.7      0         0       12,370       `g1 <g1_grade_eco.rst>`_
+s9    release       +3.2      0         +9.7      0         0       12,370       `s9 <s9_release_1.2.rst>`_
+s10   sign-off      +33.3     0         +9.7      0         0       12,370       `s10 <s10_r12.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -73,3 +77,14 @@ releases, ran the project's own checks on the 1.0 layout and gave SIGNOFF
 PASS with the 1.0 configuration (31 passed, the lock among them; not
 applicable frozen, antenna and levels), with every recorded figure within
 2% of s3. It needs no record of its own.
+
+Run g1 is the timing ECO of release 1.2 on the routed database of s6, at
+the grade's period of 666.6 ps, and its row gives the slacks of its timing
+step on its own extraction. Run s8 is the whole sign-off run of the grade
+with its configuration, which gave SIGNOFF PASS and wrote the figures of
+``foraker_ela_1500`` into runs/signoff.csv. Run s9 is the release run of
+release 1.2 from a clean checkout beside the working one, with the release
+bars, and it compared its figures with those of s8. Run s10 is the 1.2
+layout against the limits of the 1.35 GHz part, so its slacks are at
+740.7 ps. The rows of g1 and later are at 666.6 ps but for s10's.
+

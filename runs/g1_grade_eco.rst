@@ -7,8 +7,11 @@ grade's constraints (``eco/g1500/sdc.patch``: ``clk_la`` and the
 asynchronous bound at 666.6 ps in ``func``), in four attempts. Run s8 then
 signed the result off with the grade's configuration (``signoff run
 signoff/foraker_ela_1500.toml --record`` in the working checkout at commit
-a826cdf), which gave SIGNOFF PASS (31 passed; not applicable antenna, levels and record, whose figures the run wrote). The planning step, the six layout steps
-and the timing of both modes took about a minute and a half together.
+a826cdf), which gave SIGNOFF PASS (31 passed; not applicable antenna,
+levels and record, whose figures the run wrote), and the release run s9
+repeated both from a clean checkout. The planning step, the six layout
+steps and the timing of both modes took about a minute and a half
+together.
 
 Timed start
 -----------
@@ -239,8 +242,9 @@ The timing step reads the extracted 1.2 layout::
 In the flow only ``counter_flag[0]`` (-2.6 ps) and ``counter_flag[2]``
 (-3.6 ps) miss, on heads that have no driver of three loads left. Sign-off
 extracts the same layout and reads +3.2 ps in ``func`` at SS, worst at
-``count[65]`` to ``counter_flag[2]``, and hold +22.2 ps at SS and +9.7 ps at FF. Sign-off's worst path to ``counter_flag[2]``
-before the copies, in attempt 3, shows where the flow and sign-off part::
+``count[65]`` to ``counter_flag[2]``, and hold +22.2 ps at SS and +9.7 ps
+at FF. Sign-off's worst path to ``counter_flag[2]`` in attempt 3, before
+the copies, shows the loaded head inverter that a copy relieves::
 
     0.2724 ^ u_sequencer.count[66]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
     0.3420 v _071265_/Y (INVx1_ASAP7_75t_SL), fanout 6, 3.44 fF

@@ -39,6 +39,7 @@ g1    ECO steps     -3.6      -6.2      +10.1     0         162     12,370      
 s8    sign-off      +3.2      0         +9.7      0         0       12,370       `g1 <g1_grade_eco.rst>`_
 s9    release       +3.2      0         +9.7      0         0       12,370       `s9 <s9_release_1.2.rst>`_
 s10   sign-off      +33.3     0         +9.7      0         0       12,370       `s10 <s10_r12.rst>`_
+s11   release       +33.3     0         +9.7      0         0       12,369       ..
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -87,4 +88,14 @@ release 1.2 from a clean checkout beside the working one, with the release
 bars, and it compared its figures with those of s8. Run s10 is the 1.2
 layout against the limits of the 1.35 GHz part, so its slacks are at
 740.7 ps. The rows of g1 and later are at 666.6 ps but for s10's.
+
+Run s11 is ``make release-1.1-checkout`` again, at commit 99bfa45, after the
+project's own check scripts changed for release 1.2 (the block figures take
+the period from the design file and judge the port registers, the floorplan
+check judges the target's measure of utilization, the flow gate reads named
+flows). It gave SIGNOFF PASS for release 1.1 with the release bars (32
+passed; not applicable antenna and levels), with all nine faults and the
+record of s5. Its first start stopped in the 1.1 block figures when the
+machine's disk filled with clean checkouts, and ran through after they
+were removed. It needs no record of its own.
 

@@ -11,22 +11,27 @@ SIGNOFF_FLAGS ?=
 include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 
 # The ECO fragments build on the release flow's variables, the grade's on those of release 1.1
-include eco/bench.mk eco/eco.mk eco/g1500.mk
+include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk
 
-.PHONY: all ci eco-ci grade-ci eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
+.PHONY: all ci eco-ci grade-ci compare-ci eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
 
-# Build the routed block of release 1.0, the ECOs of releases 1.1 and 1.2, and the hand-off views of each
-all: final views eco grade
+# Build the routed block of release 1.0, the ECOs of releases 1.1, 1.2 and 1.3, and the hand-off views of each
+all: final views eco grade compare
 
 # Check every landing: function, the flow through detailed routing, constraints, floorplan, equivalence
 ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad \
-    eco-ci grade-ci
+    eco-ci grade-ci compare-ci
 
 # Check the ECO of release 1.1: its bench, coverage and mutants, its layout steps and the equivalence of its netlist
 eco-ci: eco-ci-function eco-bench-on-1.0 eco-final eco-equivalence eco-flow-gate
 
 # Check the timing ECO of release 1.2: its layout steps, the equivalence of its netlist and its flow reports
 grade-ci: grade-final grade-equivalence grade-flow-gate
+
+# Check the compare ECO of release 1.3: its bench on the DR-26 mutant, its layout steps, the equivalence of its
+# netlist, its flow reports, its loadless-driver check and the committed model's minimum period
+compare-ci: compare-mutant compare-final compare-equivalence compare-flow-gate compare-loadless-drivers \
+    compare-model-period
 
 eco-ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_ci_function

@@ -196,10 +196,10 @@ compare-equivalence: compare-final
 
 # Run the project's own checks on the 1.3 layout
 .PHONY: compare-own-checks compare-xprop compare-scan-sim compare-rule-report compare-reserved-track-drc \
-    compare-check-floorplan compare-block-figures compare-loadless-drivers compare-flow-gate
+    compare-check-floorplan compare-block-figures compare-loadless-drivers compare-flow-gate compare-model-period
 
 compare-own-checks: compare-xprop compare-scan-sim compare-rule-report compare-reserved-track-drc \
-    compare-check-floorplan compare-block-figures compare-loadless-drivers compare-flow-gate
+    compare-check-floorplan compare-block-figures compare-loadless-drivers compare-flow-gate compare-model-period
 
 compare-xprop: compare-final
 	$(MAKE) --no-print-directory $(COMPARE_HOLD) xprop XPROP_DIR=$(COMPARE_DIR)/xprop RTL_FILES="$(ECO_RTL)" \
@@ -226,6 +226,11 @@ compare-block-figures: compare-final compare-source
 
 compare-loadless-drivers: compare-final
 	$(MAKE) --no-print-directory loadless-drivers LOADLESS_DEF=$(COMPARE_PNR)/final.def CHECK_DIR=$(COMPARE_DIR)/checks
+
+# Read the minimum clk_la period from the committed slow model, which must meet the grade
+compare-model-period:
+	python3 scripts/liberty_min_period.py --lib $(COMPARE_HANDOFF_DIR)/$(TOP)_slow.lib --clock clk_la \
+	    --max-ps $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000, 1))')
 
 # Gate the tree step's routing and the final steps, with the 1.3 flow's own pending rows
 compare-flow-gate: compare-final

@@ -16,7 +16,7 @@ foreach total $totals {
     $wns $count $tns]
 }
 
-# Read each flag's setup slack and its place among the 100 worst endpoints
+# Read each flag's setup slack and its place among the 100 worst endpoints, and write their paths
 set worst [endpoints_under slow max 1000.0]
 set ranked [lmap item [lrange $worst 0 99] {lindex $item 0}]
 set flags_listed 0
@@ -32,6 +32,13 @@ foreach entry $eco_flags {
   eco_record [format "flag %d: setup %.1f ps at slow, %s" $index $slack \
     [expr {$rank < 0 ? "not among the 100 worst endpoints" : "rank [expr {$rank + 1}] of the worst endpoints"}]]
 }
+with_output_to_variable flag_paths {
+  report_checks -path_delay max -corner slow -to [get_pins [lmap entry $eco_flags {string cat [lindex $entry 1] /D}]] \
+    -group_path_count [llength $eco_flags] -endpoint_path_count 1 -fields {fanout cap slew input_pins} -digits 1
+}
+set stream [open $pnr_dir/reports/6_time_flag_paths.rpt w]
+puts $stream $flag_paths
+close $stream
 set hundredth [lindex $worst 99 1]
 eco_record [format "the 100th worst endpoint has %.1f ps; %d flags among the 100 worst" $hundredth $flags_listed]
 

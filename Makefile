@@ -13,7 +13,7 @@ include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 # The ECO fragments build on the release flow's variables, the grade's on those of release 1.1
 include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk
 
-.PHONY: all ci eco-ci grade-ci compare-ci eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
+.PHONY: all ci eco-ci grade-ci compare-ci compare-ci-function eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
 
 # Build the routed block of release 1.0, the ECOs of releases 1.1, 1.2 and 1.3, and the hand-off views of each
 all: final views eco grade compare
@@ -22,16 +22,23 @@ all: final views eco grade compare
 ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad \
     eco-ci grade-ci compare-ci
 
-# Check the ECO of release 1.1: its bench, coverage and mutants, its layout steps and the equivalence of its netlist
-eco-ci: eco-ci-function eco-bench-on-1.0 eco-final eco-equivalence eco-flow-gate
+# Check the ECO of release 1.1: its patched bench on the 1.0 RTL, its layout steps and its flow reports
+# The 1.3 function checks run the 1.1 RTL with a bench that holds every check of the 1.1 bench, and the
+# rebuilt 1.1 and 1.2 layouts must equal those that their release runs proved and signed off.
+eco-ci: eco-bench-on-1.0 eco-final eco-flow-gate
 
-# Check the timing ECO of release 1.2: its layout steps, the equivalence of its netlist and its flow reports
-grade-ci: grade-final grade-equivalence grade-flow-gate
+# Check the timing ECO of release 1.2: its layout steps and its flow reports
+grade-ci: grade-final grade-flow-gate
 
-# Check the compare ECO of release 1.3: its bench on the DR-26 mutant, its layout steps, the equivalence of its
-# netlist, its flow reports, its loadless-driver check and the committed model's minimum period
-compare-ci: compare-mutant compare-final compare-equivalence compare-flow-gate compare-loadless-drivers \
-    compare-model-period
+# Check the compare ECO of release 1.3: the rebuilt 1.0, 1.1 and 1.2 layouts against their release runs, the
+# function checks with the 1.3 bench, the bench on the DR-26 mutant, the layout steps, the equivalence of the
+# netlist, the flow reports, the loadless-driver check and the committed model's minimum period
+compare-ci: compare-start-hashes compare-ci-function compare-mutant compare-final compare-equivalence \
+    compare-flow-gate compare-loadless-drivers compare-model-period
+
+compare-ci-function: compare-source
+	signoff run $(COMPARE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/compare_ci_function
 
 eco-ci-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_ci_function

@@ -67,3 +67,20 @@ foraker_ela_1500,setup_slack_ns,0.003199
 foraker_ela_1500,synth_cells,55168
 foraker_ela_1500,timed_endpoints,91466
 foraker_ela_1500,wire_length_um,710091
+foraker_ela_1500-r13,bench_capture_bits_per_cycle,1024
+foraker_ela_1500-r13,bench_capture_end_ns,8841
+foraker_ela_1500-r13,bench_capture_start_ns,6108
+foraker_ela_1500-r13,bench_trigger_latency_cycles,5
+foraker_ela_1500-r13,cell_area_um2,12381.6
+foraker_ela_1500-r13,core_area_um2,75582.7
+foraker_ela_1500-r13,die_area_um2,75582.7
+foraker_ela_1500-r13,excepted_endpoints,1612
+foraker_ela_1500-r13,exceptions,9
+foraker_ela_1500-r13,hold_slack_ns,0.009655
+foraker_ela_1500-r13,max_delays_ns,0.6666
+foraker_ela_1500-r13,period_ns,0.6666
+foraker_ela_1500-r13,power_mw,139.634
+foraker_ela_1500-r13,setup_slack_ns,0.011479
+foraker_ela_1500-r13,synth_cells,55168
+foraker_ela_1500-r13,timed_endpoints,91466
+foraker_ela_1500-r13,wire_length_um,710995

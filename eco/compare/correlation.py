@@ -127,6 +127,10 @@ def read_signoff(path, side):
 
 
 # Check the flow's own dump against the grade's timing report, which rounds to 0.1 ps
+# The grade's timing report lists the endpoints under this bound
+REPORT_BOUND_PS = 10.0
+
+
 def check_flow_report(flow, report_path):
     report = read_flow(report_path, {("slow", "setup"): "setup", ("fast", "hold"): "hold"})
     agreed = 0
@@ -138,8 +142,11 @@ def check_flow_report(flow, report_path):
             if abs(dumped - slack) > 0.051:
                 fail(f"{report_path}: {check} slack of {endpoint} is {slack} ps, the dump has {dumped:.3f} ps")
             agreed += 1
-    if not agreed:
-        fail(f"{report_path}: no slow setup or fast hold lines")
+    # The report lists every endpoint under its bound, so the dump may hold none there that it lacks
+    for check, table in flow.items():
+        for endpoint, (slack, _, _) in table.items():
+            if slack < REPORT_BOUND_PS - 0.05 and endpoint not in report[check]:
+                fail(f"{report_path}: lacks the {check} endpoint {endpoint}, which the dump has at {slack:.1f} ps")
     return agreed
 
 

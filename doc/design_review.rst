@@ -13,11 +13,12 @@ DR-22 held, and DR-23 is closed by a change after RTL freeze. DR-24 was an
 erratum of release 1.0, closed in release 1.1 by a functional ECO. The
 review of that fix worked packet sequences through the patched ring node
 against DR-15 to DR-24, which all hold under it, and added DR-25. The
-grade's sign-off found the bench weakness DR-26. Runs named
-``test=...`` are runs of the top-level testbench, and layout and sign-off
-runs (r1 to r12, s1 to s10, e1 and g1) are those of *Layout runs*. The plan
-of release 1.2 was reviewed before its ECO, which added G-1 to G-5 at the
-end.
+grade's sign-off found the bench weakness DR-26, which release 1.3 closes,
+and the two mutants that survive the 1.3 draw are DR-27 and DR-28.
+Runs named ``test=...`` are runs of the top-level testbench, and layout and
+sign-off runs (r1 to r12, s1 to s14, e1, g1, c1 and corr_12) are those of
+*Layout runs*. The plans of releases 1.2 and 1.3 were reviewed before their
+ECOs, which added G-1 to G-5 and C-1 to C-5 at the end.
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +370,54 @@ end.
        with the bit set rests on the draw, and for this one no run checked
        it.
      - low
-     - None in release 1.2, whose bench is that of 1.1 and stays as it is.
-       A directed run that sets the rising-edge bit on every comparator and
-       gives each two matching samples in a row would catch it. The RTL is
-       right: every other comparator's edge logic is the same code.
-     - Not covered, a listed miss. The mutant draw of release 1.1 (s6) did
-       not include it
+     - Closed in release 1.3. The bench of 1.1 and 1.2 stays as it is. The
+       1.3 bench patch (``eco/compare/bench.patch``) adds to ``test=latency``
+       a step that sets every comparator's rising-edge bit and gives each a
+       miss and two matches in a row, checked against the bench's model. The
+       RTL is right: every comparator's edge logic is the same code.
+     - ``make compare-mutant`` (in CI): the mutant planted in comparator 6
+       of port 1 alone passes the 1.1 bench and fails the 1.3 bench on that
+       step (``ERROR DR-26: port 1 comparator 6 in rising-edge mode raised
+       channel 14 at edges { 6 } ... expected { 5 }``). The function checks
+       with the 1.3 bench under the grade's configuration caught mutant 24
+       of its draw. Releases 1.1 and 1.2 keep the miss
+   * - DR-27
+     - Mutant 23 of the 1.3 draw (s12) survives: ``read_launched`` of
+       capture unit 4 held at 0 in the condition that sets ``rsp_busy``.
+       The mutant answers busy where the RTL answers not busy only in a
+       cycle in which that unit's buffer read has just launched and a
+       second buffer read reaches the unit while the sequencer runs.
+     - low
+     - None needed: the mutant is equivalent from reset. A buffer read is
+       taken only when the sequencer was stopped two cycles before, so it
+       launches at once, and the ring bridge keeps one command in flight,
+       so the next request reaches any unit 11 cycles after a launch at
+       the earliest, where the mutant needs 2. Ring-only resets hold the
+       bridge's ``clk_la`` side off for longer than a read takes, and scan
+       ends in both resets.
+     - Simulation by hand (not in make): with the mutant in unit 4 alone
+       all twelve 1.3 runs pass, a monitor saw no request meet
+       ``read_launched`` on any unit in them or in ring stress runs, and
+       a unit-level bench shows the mutant differing only for a second
+       read 2 cycles behind the first
+   * - DR-28
+     - Mutant 103 of the 1.3 draw (s12, control) survives: the ring
+       bridge's ``resp_room`` held at 1, so a read is taken even when the
+       reply FIFO's ``clk_la`` side counts 7 of 8 entries.
+     - low
+     - None needed within the specified clocks. A read enters the command
+       FIFO at most once a ``clk_ring`` cycle, as its slot enters the
+       node, and its reply leaves when the slot reaches stage 6, about 3
+       ring cycles after it is asked against 6 of room, so the FIFO holds
+       7 entries at most, and ``resp_room`` only delays the newest read by
+       about one ``clk_la`` cycle. The mutant shows only with ``clk_la``
+       far slower than specified (5 ns), where ring reads are already not
+       exact (DR-25).
+     - Simulation by hand (not in make): outside resets the FIFO held 7
+       entries at most with and without the mutant in all twelve runs,
+       stress runs and random traffic at 666.6 and 740.7 ps, with
+       ``ring_out`` identical word for word; at 5 ns it reached 15 and
+       ``ring_out`` differed
 
 Plan review of release 1.2
 --------------------------
@@ -439,3 +482,93 @@ run that shows it did not.
        again at most
        (run s9)
 
+
+Plan review of release 1.3
+--------------------------
+
+The plan of release 1.3 was read against the 1.2 block, its sign-off and
+the flow's reports before the ECO was written. Each row is a case that
+broke the first version of the plan, with the fix that the plan now
+carries and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C-1
+     - The plan took the pending row ``g1500-flow-setup -3.6`` out, but CI
+       and ``make release-1.2`` still gate the 1.2 layout, which release 1.3
+       rebuilds to the hash of s9 and which still reads -3.6 ps in the
+       flow, so every CI run would fail.
+     - high
+     - The 1.2 row stays. The 1.3 ECO gates its layouts under a flow name
+       of its own (``compare``), and its target is that it needs no setup
+       row.
+     - CI's flow gates on the 1.2 and 1.3 layouts (``grade-flow-gate``,
+       ``compare-flow-gate``), and the release run s13
+   * - C-2
+     - The flag register has no reset, and the chain's last stage holds the
+       clear by ``rst | start_command``. A tree of the compare alone gives
+       flag 1 in the first running cycle when the limit is 0 and a count is
+       left from the last run, and 1 during reset, so a rule on that
+       counter fires a cycle early.
+     - medium
+     - The flag's whole D function is rebuilt, with the clear in the tree's
+       last stage (O2A1O1I), and only cells whose loads all lie in that
+       cone are removed. The plan checks each tree against its old cone
+       under a random clear.
+     - The equivalence proof of the 1.3 netlist against the 1.1 patched RTL
+       (``make compare-equivalence``, in CI) and the four-state reset
+       simulation of the 1.3 netlist (``make compare-xprop``, run s13)
+   * - C-3
+     - The gap between the flow's timer and sign-off's has no single sign:
+       6.8 to 7.5 ps slower on the 1.2 flags, 3.3 ps faster on the 1.1
+       worst paths. With the flags off the list, next-count and comparator
+       paths closed to a 6 ps flow margin could read about +2.7 ps in
+       sign-off, below 1.2, with every stated target met. The models cannot
+       come from sign-off's extraction, since the rebuilt check compares the
+       committed views with those that make builds.
+     - medium
+     - Both timers' slacks by family for every endpoint within 40 ps, and
+       where they part on each family's worst path; a swap step whose flow
+       margin (10 ps) covers the sign-off target of 6 ps and the largest
+       gap by which the flow read faster on those families; a sign-off
+       target of +6 ps at SS. The models stay from the flow, and the
+       integration notes say by how much they can read faster.
+     - The correlation tables of the 1.2 and 1.3 layouts
+       (``make compare-correlation``, runs corr_12 and s12), and the
+       sign-off figure of the release run s13 (+11.5 ps at SS, and in s12)
+   * - C-4
+     - The bench already has twelve runs, the most that sign-off takes, so
+       a new directed run for DR-26 makes thirteen. The comparator module
+       has no index, so a mutant planted in its file changes all 64
+       comparators, and the unpatched bench fails on it too.
+     - medium
+     - The new steps go into an existing run that walks every port and
+       comparator. The mutant is planted for port 1, comparator 6 alone,
+       through a copy of the port module that instantiates a mutated copy
+       of the comparator there.
+     - ``make compare-mutant`` (in CI): the unpatched bench passes on that
+       mutant and the patched bench fails; the bench, coverage and mutant
+       draw of the release run s13
+   * - C-5
+     - Removing the chain leaves the nine 1.2 load copies and head
+       inverters without a load, still on the count registers, and neither
+       the flow's unrouted-net check nor sign-off's structure check finds a
+       driver without a load. The edited count and limit nets include their
+       scan links, which 1.2 already had to buffer for hold.
+     - low
+     - Every cell left without a load is removed in the same step, and
+       ``cells_removed`` is bounded by the plan. A check of the project's
+       own finds drivers without a load. Rerouted scan links keep 10 ps of
+       hold at FF, with a hold buffer where they do not.
+     - The frozen goals of s12 and s13 (0 moved, 482 added, 152 removed, 27
+       resized, 999 nets routed again at most), ``make
+       compare-loadless-drivers`` (in CI) and its registered fault
+       ``loadless_driver``, and hold at FF in s12 and s13 (+9.7 ps; the flow's 10.1 ps on the buffered
+       links)

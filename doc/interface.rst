@@ -25,7 +25,7 @@ Ports
      - 1
      -
      - 740.7 ps (1.35 GHz) in ``func``, or 666.6 ps (1.5 GHz) in the
-       1.5 GHz part of release 1.2, and 10 ns in ``shift``
+       1.5 GHz part of releases 1.2 and 1.3, and 10 ns in ``shift``
    * - ``clk_ring``
      - in
      - 1

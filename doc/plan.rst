@@ -1463,8 +1463,8 @@ The margin is small, and it rests on the chain's depth. A compare written
 as two halves of 16 bits, whose greater and equal terms combine in one more
 stage, takes about 8 stages instead of 16, which would give back some
 250 ps at a cost of about 40 cells and 10 um2 for each of the four counters,
-and a new synthesis and layout of the sequencer. A later release that
-changes the sequencer's RTL should take it.
+and a new synthesis and layout of the sequencer. Release 1.3 builds such
+a compare as a tree by an ECO on the routed 1.2 block instead.
 
 Targets of the ECO
 ------------------
@@ -1516,3 +1516,311 @@ the setup slack in ``func`` at SS at +3.2 ps, hold at +22.2 ps at SS and
 release 1.1 (s6) but for hold at SS (+22.2 ps against +23.9 ps) and a power
 0.01 mW higher. The clock tree, utilization (61.46%) and die area are those
 of release 1.1, and SLVT is 8.26% of the cells.
+
+Release 1.3
+===========
+
+Release 1.3 gives the 1.5 GHz part margin in both timers. Release 1.2 meets
+666.6 ps in sign-off by +3.2 ps, but the flow's own timing of the same
+layout reads two limit flags 3.6 ps short, and the 1.2 timing models, which
+come from the flow's timing, give a minimum ``clk_la`` period of 670.2 ps.
+A chip-level timing run that checks the models fails the part on them.
+Release 1.3 rebuilds the four limit compares as trees by an ECO on the
+routed 1.2 database, with the function, pins, outline, abstract, clock tree
+and scan chains of 1.2, so one layout still serves both parts. The ECO's
+scripts are in ``eco/compare/``, its build in ``build/compare/``, and it
+has its own sign-off configurations, ``signoff/foraker_ela_1500_r13.toml``
+at 1.5 GHz and ``signoff/foraker_ela_r13.toml`` at 1.35 GHz. The grade's
+constraints are those of release 1.2.
+
+The cause
+---------
+
+Each flag registers ``count[i] >= limit[i]`` on 32 bits and clears on
+``rst | start_command``. Synthesis mapped the compare as a ripple of 16
+AO332 and OA332 stages, all SLVT already, and put the clear into the last
+stage. The chain takes about 550 ps of the 666.6 ps period, and the flag
+registers' clock arrives 38 to 42 ps before the count registers'. The 1.2
+swaps, resizes and nine load copies took the flags from -35.2 to -3.6 ps
+and left nothing to swap.
+
+Correlation of the two timers
+-----------------------------
+
+Before the ECO the routed 1.2 block was timed in ``func`` by both timers
+with the grade's constraints: the flow's timer on its own extraction
+(``make grade-timing``) and sign-off's timing alone with its own extraction
+(``signoff run signoff/foraker_ela_1500.toml --only timing``, run corr_12).
+Both list the same 45,733 setup endpoints. ``make compare-correlation``
+puts their slacks side by side for every endpoint within 40 ps of failing
+in either timer (326 endpoints), by path family. The gap is the flow's
+slack less sign-off's, so a positive gap means that the flow reads faster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 12 32
+
+   * - Family (setup at SS)
+     - Endpoints
+     - Flow worst
+     - Sign-off worst
+     - Gap, least / most / mean
+   * - Sequencer next count
+     - 127
+     - 6.3 ps
+     - 10.9 ps
+     - -8.3 / -2.4 / -5.7 ps
+   * - Sequencer limit flags
+     - 4
+     - -3.6 ps
+     - 3.2 ps
+     - -7.7 / -6.8 / -7.1 ps
+   * - Sequencer state, status and write
+     - 6
+     - 6.2 ps
+     - 11.5 ps
+     - -13.9 / -4.8 / -10.4 ps
+   * - Comparator hits
+     - 45
+     - 6.0 ps
+     - 7.9 ps
+     - -17.7 / +0.8 / -9.9 ps
+   * - Port read data
+     - 44
+     - 7.8 ps
+     - 17.9 ps
+     - -14.3 / -6.9 / -11.2 ps
+   * - Outbound requests
+     - 19
+     - 12.0 ps
+     - 22.8 ps
+     - -39.1 / -6.0 / -11.7 ps
+   * - Capture write data
+     - 18
+     - 14.4 ps
+     - 11.1 ps
+     - -11.3 / +9.2 / -1.3 ps
+   * - Port sample data from ``obs*``
+     - 5
+     - 37.0 ps
+     - 32.7 ps
+     - -6.6 / +15.3 / +3.8 ps
+
+Each family's worst path was timed again in the flow's timer with
+sign-off's SS extraction, with and without the derates and the common
+clock credit (``correlation_paths_1.2.txt`` in ``build/compare/reports``):
+
+* Wire resistance and capacitance make most of every gap. Sign-off's
+  extraction gives a median 13% less capacitance a net and 1.8% more
+  resistance, so on register paths its cells drive lighter loads and read
+  2.5 to 13.5 ps faster (next count at ``count[89]``: -4.2 of the -4.6 ps).
+  On a few long nets it has more capacitance in fewer segments, and there
+  the flow reads faster (``sample_data[17]`` from ``obs2_data[17]``: +17.0
+  of +15.3 ps, the comparator hit at ``g_comparator[7]`` of port 3: +1.4 of
+  +0.8 ps).
+* Cell delay at the same slew differs on one arc. The flow's timer adds
+  about 3.5 ps for inputs that switch together on the A1 arc of OA331x1,
+  which is 4.0 and 4.3 ps of the gaps at ``counter_flag[2]`` and
+  ``counter_flag[0]``. Elsewhere on these families the stages agree to
+  0.5 ps.
+* The derates cost the same on both extractions to 1 ps, and the common
+  clock credit agrees to 0.7 ps, so neither derates nor clock reconvergence
+  pessimism part the timers.
+* At the outbound ports the flow's timer reads 32.5 ps slower, because it
+  times the reference register of the output budget at the early derate.
+
+The flow reads faster than sign-off by +0.8 ps at most on the families
+that the ECO's swap step works on (next count and comparator hits), by
++3.3 ps on the worst paths of release 1.1, and by up to +15.3 ps on the
+port sample paths from ``obs*``, which keep over 30 ps in both timers. The
+swap step's flow margin is the sign-off target of 6 ps plus the largest of
+the first two, rounded up: 10 ps. Hold at FF is close in both (flow
+10.1 ps, sign-off 9.7 ps). The timing models stay built from the flow's
+extraction, because sign-off's rebuilt check compares the committed views
+with those that make builds. On the families within 40 ps they can read
+faster than sign-off by at most the gaps above.
+
+The trees
+---------
+
+Each flag's whole D function is rebuilt as a compare tree of the same
+function (``eco/compare/plan.py``). It takes the count bits in true
+polarity from the count registers' own head inverters, which also feed the
+incrementers, and the limit bits inverted from the limit registers' QN
+outputs, so no inverter is added. A greater and a greater-or-equal term of
+each bit (NAND2 and NOR2, active low) combine in pairs over five levels,
+which alternate OAI21 and AOI21 and give ``gt = gt_high | ge_high & gt_low``
+and ``ge = gt_high | ge_high & ge_low``. The last level folds in the clear as
+an O2A1O1I, ``D = ge & ~(rst | start_command)``, so that the flag keeps its
+clear at its last stage (design review C-2). The greater terms that no
+level reads are dropped. Each tree has 120 RVT cells (31 NAND2xp5, 32
+NOR2xp33, 38 OAI21xp5, 18 AOI21xp5 and one O2A1O1Ixp5) in six stages from
+the head inverters, against 16 stages of the chain. On the worst flag
+(``counter_flag[0]``) the tree takes 272 ps at SS, and the flag keeps
+165 ps of setup in the flow.
+
+The planning step reads the 1.2 netlist and finds each flag's cone by
+query: the cells whose every load lies in the cone of the four D inputs
+(145 cells: the chains, their clear logic and the nine 1.2 load copies),
+then every cell that the edit leaves without a load (none beyond them),
+and the cells that had no load at the start. The loadless-driver check
+(``make loadless-drivers``) found seven such cells in releases 1.0 to 1.2,
+inverters and buffers that the placement step's repair left behind, and
+the edit removes them too. The plan simulates each old cone and its tree
+on 4,096 patterns of count, limit and clear, a quarter of them with the
+count equal to the limit and half within one of it or one bit apart, and
+stops unless they agree and the old cone is ``count >= limit`` under the
+clear. The equivalence proof of the 1.3 netlist against the 1.1 RTL
+covers the whole block.
+
+The ECO
+-------
+
+``make compare`` runs two passes on ``build/g1500/pnr/final.odb``, each
+step saving its database in ``build/compare/tree`` or
+``build/compare/pnr``, with the thread count pinned. Each step runs again
+only when the hash of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - plan
+     - ``eco/compare/plan.py`` on the 1.2 netlist, as above
+   * - tree ``1_netlist``
+     - removes the planned cells and the nets left without a pin, adds the
+       trees by query, and marks every net whose pins change: the count
+       and limit register outputs, the head inverters' outputs, the clear,
+       the D nets and the trees' own nets (754 nets). It fails unless each
+       marked net has one driver and a load
+   * - tree ``2_place`` to ``5_extract``
+     - the steps of releases 1.1 and 1.2: each added cell goes to the
+       nearest free site to its target (the middle of its inputs' drivers,
+       or the flag register for the last stage) with a free site on each
+       side, so no padded neighbour loses its site; then routing of the
+       marked nets alone with every other net held, fill and extraction at
+       each corner
+   * - tree ``6_time``
+     - times the block, reports each flag's slack and place among the 100
+       worst endpoints, and lists the register inputs on marked nets with
+       under 10 ps of hold
+   * - swap plan
+     - the grade's planner (``eco/g1500/plan.tcl``) on the tree pass's
+       database with a 10 ps setup margin, swaps only, then
+       ``eco/compare/hold_links.py`` adds a hold buffer ahead of each scan
+       link that the tree pass left under 10 ps at FF (design review C-5)
+   * - swap ``1_netlist`` to ``6_time``
+     - the grade's netlist edit and timing steps and the shared placement,
+       routing, fill and extraction; ``6_time`` fails if an endpoint misses
+       setup or hold, runs the structural checks and writes ``final.odb``,
+       ``final.def`` and ``final.v``
+
+No register is added or moved and no cell of the 1.2 database moves, so
+the clock tree, the scan chains and the port registers are those of 1.2.
+The routing step holds every other net, but the router still moves a held
+wire where it must make way for the nets that it routes, and has no setting
+that stops it. In the tree pass it moved 101 held nets of the 69,000, each
+routed again clean, and the frozen bound below counts them.
+
+Attempts and figures
+--------------------
+
+Each attempt was judged at its timing step before the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Attempt
+     - Worst setup, flow
+     - Worst hold at FF, flow
+     - Changes
+   * - 1.2 as released
+     - -3.6 ps (flags)
+     - 10.1 ps
+     - 
+   * - 1: trees
+     - +5.3 ps
+     - 9.2 ps (``count[3]`` scan link)
+     - 152 cells removed, 480 added, 754 nets routed again
+   * - 2: trees, swaps at a 10 ps margin, hold buffers
+     - +10.1 ps
+     - 10.1 ps
+     - 27 cells swapped, 2 hold buffers
+
+With the flags off the list, the worst paths of attempt 1 are those that
+release 1.2 closed to its 6 ps margin: 16 next-count and 15 comparator-hit
+endpoints, two port read data and one matrix endpoint under 10 ps. Attempt
+2 swaps 27 cells on them, buffers the ``count[3]`` scan link (9.2 ps) and
+one comparator word link that a swap took to 9.8 ps, and leaves SLVT at
+8.10% of the cells.
+
+Targets of the ECO
+------------------
+
+At 666.6 ps the flow's setup slack at SS in ``func`` is at least 0 at every
+endpoint of the 1.3 layout, so that ``views/1.3/foraker_ela_slow.lib``
+gives a minimum ``clk_la`` period of at most 666.6 ps, and the 1.3 flow
+gate (``compare``) needs no setup row in ``signoff/pending``. Sign-off's
+setup slack at SS is at least +6 ps, about twice the largest gap by which
+the flow has read faster on these families. No limit flag is among the 100
+worst setup endpoints in either timer. Hold at SS and FF is at least 0, the
+scan links that the ECO routes again keep 10 ps at FF, and every other
+target is that of release 1.2: utilization in the band around 61% (about
+118 um2 above 1.2), SLVT at most 32%, the three rules at 0. The 1.2 row
+``g1500-flow-setup`` stays in ``signoff/pending``, because the 1.2 layout is
+still built and gated as released (design review C-1).
+
+The sign-off configuration keeps the ports, pin shapes, pin order, outline
+and clock tree of the 1.2 block and bounds the figures of its frozen check
+by the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - added cells use free sites, and swaps keep each cell's place
+   * - Cells added
+     - 482
+     - the four trees of 120 cells, and one hold buffer for each of the two
+       scan links that the swap plan lists
+   * - Cells removed
+     - 152
+     - the 145 cells of the old cones and the 7 cells without a load
+   * - Cells resized
+     - 27
+     - the swapped cells
+   * - Nets routed again
+     - 999
+     - the 478 nets that the steps create (476 tree outputs, the flags'
+       D nets being kept, and 2 behind the hold buffers), the 141 nets of
+       removed cells that had wires (the outputs of the seven cells without
+       a load had none), the 279 old nets that the steps mark, and the 101
+       held nets that the router moved to make way in the tree pass
+
+Figures of release 1.3
+----------------------
+
+At 1.5 GHz the grade's sign-off run s12 measured the setup slack in
+``func`` at SS at +11.5 ps (on a scan input path to a capture write-data
+register; the flow reads it at +14.4 ps), hold at +22.8 ps at SS and
++9.7 ps at FF, the port registers within 20.5 ps of their mean (of
+33.3 ps), the static IR drop at 1.17% and the workload's power at
+139.6 mW, as in release 1.2. The flags keep 177.2 to 212.8 ps in sign-off
+and 165.1 to 206.4 ps in the flow, and rank 6,164th and 5,963rd at best in
+the two timers' lists. The correlation of the 1.3 layout
+(``correlation_1.3.txt``, 312 endpoints within 40 ps) shows the flow
+reading slower than sign-off at every next-count and comparator-hit
+endpoint, by 1.4 ps at least, and faster only on the capture write data
+(+8.8 ps) and the ``obs*`` sample registers (+14.9 ps), which keep 11.5
+and 33.2 ps in sign-off. The slow model gives a minimum ``clk_la`` period
+of 656.8 ps. Utilization is 61.48% (12,382 um2 of cells, 11.6 um2 above
+1.2), SLVT 8.10%, the three rules 0, 0 and 0, and the router's 162
+markers at the notch are those of every release.

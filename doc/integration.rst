@@ -100,7 +100,7 @@ Clocks
      - 1.35 GHz, 10 ns in ``shift``
    * - ``clk_la``, 1.5 GHz part
      - 666.6 ps
-     - release 1.2, 10 ns in ``shift``
+     - releases 1.2 and 1.3, 10 ns in ``shift``
    * - ``clk_ring``
      - 10 ns
      - asynchronous to ``clk_la``, the same in both modes
@@ -438,9 +438,10 @@ for you:
        (701.8 ps in 1.1), because they come from the flow's own timing,
        which reads two of the sequencer's limit flags 3.6 ps short at
        666.6 ps. Sign-off extracts the same layout and meets 666.6 ps
-       (*Foraker-ELA specification*, Release 1.2). If your top-level timing
-       checks the models' minimum period, waive it for ``clk_la`` at
-       666.6 ps with that reference.
+       (*Foraker-ELA specification*, Release 1.2). A top-level timing run
+       that checks the 1.2 models' minimum period had to waive it for
+       ``clk_la`` at 666.6 ps with that reference. Release 1.3 removes the
+       cause, so use its models.
    * - Power
      - 139.6 mW at 1.5 GHz on the sign-off workload at TT (runs s8 and s9),
        against 129.2 mW of release 1.1 at 1.35 GHz (s6). At 1.35 GHz the 1.2
@@ -452,4 +453,65 @@ for you:
        of each mode). ``make grade-handoff-views`` copies the abstract and
        timing models to ``views/1.2/``.
 
-Use the 1.2 views in place of the 1.1 ones for either part.
+Use the 1.2 views in place of the 1.1 ones for either part, or better the
+1.3 views.
+
+Changes in release 1.3
+======================
+
+Release 1.3 gives the 1.5 GHz part margin in the models as well as in
+sign-off. It is the 1.2 block after an ECO that rebuilt the sequencer's four
+limit compares (``count >= limit`` on 32 bits) as trees of six stages in
+place of chains of sixteen, removed the old chains and seven cells without
+a load, swapped 27 cells to a faster threshold flavour and added two hold
+buffers on scan links: 482 cells added, 152 removed, no cell moved. The
+function, pins, outline, abstract, clock tree and scan chains are those of
+release 1.2, and one layout still serves both parts. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from release 1.2
+   * - Grade
+     - none: ``clk_la`` at 666.6 ps in ``func`` for the 1.5 GHz part and at
+       740.7 ps for the 1.35 GHz part. Release 1.3 is signed off at 1.5 GHz
+       (release run s13, +11.5 ps of setup at SS) and at 1.35 GHz (run
+       s14).
+   * - Pins, outline, abstract
+     - none. ``views/1.3/foraker_ela.lef`` equals ``views/1.2/foraker_ela.lef``
+       but for its first line.
+   * - Timing models
+     - ``views/1.3/foraker_ela_slow.lib`` gives a minimum ``clk_la`` period
+       of 656.8 ps (670.2 ps in 1.2), and ``_fast.lib`` 436.3 ps, both
+       within 666.6 ps, so no waiver is needed (``make compare-model-period``
+       reads it from the model). The models come from the flow's timing,
+       which reads the worst setup path 10.1 ps inside the period. Sign-off
+       reads the layout at +11.5 ps, and on the register paths within 40 ps
+       of failing the flow has read up to 0.8 ps faster than sign-off
+       (*Foraker-ELA specification*, Release 1.3). Of the 2,852 tables of
+       the slow model, 139 change by 0.5 ps or more: setup arcs of ``obs*``
+       pins whose first registers were swapped shorten by up to 15.4 ps at
+       SS (7.2 ps at FF) and their hold arcs lengthen by up to 12.3 ps
+       (4.2 ps), and setup arcs of ``obs1_data[0]`` and ``[22]`` and
+       ``obs2_tag[7]``, whose wires the router moved, lengthen by up to
+       7.0 ps (4.5 ps), against the 330 ps budget. Clock to output of
+       ``ring_out_data`` and ``chan_out_req`` grows by up to 2.7 ps at SS.
+       The area grows by 11.6 um2.
+   * - Power
+     - 139.6 mW at 1.5 GHz on the sign-off workload at TT (runs s12 and
+       s13), the same as release 1.2 (s8) to 0.1 mW. At 1.35 GHz the 1.3
+       block draws 129.2 mW (s14), as release 1.2 did (s10). The static IR
+       drop is 1.17% at 1.5 GHz and 1.06% at 1.35 GHz.
+   * - Area
+     - 482 small cells added and 152 removed: the standard-cell area grows
+       from 12,370 to 12,382 um2 and utilization from 61.46% to 61.48%, in
+       the band around 61%. The die is unchanged.
+   * - Build
+     - ``make compare`` builds the 1.3 block in ``build/compare/pnr`` and its
+       views in ``build/compare/views`` (GDS, LEF, Liberty, netlist, SPEF,
+       SDC of each mode). ``make compare-handoff-views`` copies the abstract
+       and timing models to ``views/1.3/``.
+
+Use the 1.3 views in place of the 1.2 ones for either part.

@@ -40,6 +40,10 @@ s8    sign-off      +3.2      0         +9.7      0         0       12,370      
 s9    release       +3.2      0         +9.7      0         0       12,370       `s9 <s9_release_1.2.rst>`_
 s10   sign-off      +33.3     0         +9.7      0         0       12,370       `s10 <s10_r12.rst>`_
 s11   release       +33.3     0         +9.7      0         0       12,369       ..
+c1    ECO steps     +10.1     0         +10.1     0         162     12,382       `c1 <c1_compare_eco.rst>`_
+s12   sign-off      +11.5     0         +9.7      0         0       12,382       `c1 <c1_compare_eco.rst>`_
+s13   release       +11.5     0         +9.7      0         0       12,382       `s13 <s13_release_1.3.rst>`_
+s14   sign-off      +33.7     0         +9.7      0         0       12,382       `s14 <s14_r13.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -99,3 +103,15 @@ record of s5. Its first start stopped in the 1.1 block figures when the
 machine's disk filled with clean checkouts, and ran through after they
 were removed. It needs no record of its own.
 
+
+Run c1 is the compare ECO of release 1.3 on the routed database of s9, at
+666.6 ps, and its row gives the slacks of its last timing step on its own
+extraction. Before it, sign-off's timing alone timed the 1.2 layout (run
+corr_12, ``signoff run signoff/foraker_ela_1500.toml --only timing``) for
+the correlation of the two timers, which the record of c1 gives. Run s12 is
+the whole sign-off run of release 1.3 with its configuration, which gave
+SIGNOFF PASS and wrote the figures of ``foraker_ela_1500-r13`` into
+runs/signoff.csv. Run s13 is the release run of release 1.3 from a clean checkout beside the
+working one, with the release bars, and it compared its figures with those
+of s12. Run s14 is the 1.3 layout against
+the limits of the 1.35 GHz part, so its slacks are at 740.7 ps.

@@ -50,6 +50,23 @@ foraker_ela-r12,setup_slack_ns,0.033282
 foraker_ela-r12,synth_cells,55168
 foraker_ela-r12,timed_endpoints,91466
 foraker_ela-r12,wire_length_um,710091
+foraker_ela-r13,bench_capture_bits_per_cycle,1024
+foraker_ela-r13,bench_capture_end_ns,9146
+foraker_ela-r13,bench_capture_start_ns,6109
+foraker_ela-r13,bench_trigger_latency_cycles,5
+foraker_ela-r13,cell_area_um2,12381.6
+foraker_ela-r13,core_area_um2,75582.7
+foraker_ela-r13,die_area_um2,75582.7
+foraker_ela-r13,excepted_endpoints,1612
+foraker_ela-r13,exceptions,9
+foraker_ela-r13,hold_slack_ns,0.009655
+foraker_ela-r13,max_delays_ns,0.7407
+foraker_ela-r13,period_ns,0.7407
+foraker_ela-r13,power_mw,129.168
+foraker_ela-r13,setup_slack_ns,0.03371
+foraker_ela-r13,synth_cells,55168
+foraker_ela-r13,timed_endpoints,91466
+foraker_ela-r13,wire_length_um,710995
 foraker_ela_1500,bench_capture_bits_per_cycle,1024
 foraker_ela_1500,bench_capture_end_ns,8841
 foraker_ela_1500,bench_capture_start_ns,6108

@@ -271,6 +271,7 @@ release-1.3-checkout: checkout-release-1.3
 # Draw the cells that the ECO removed and added, for its run record
 .PHONY: compare-picture
 compare-picture: runs/c1_compare_eco.png
-runs/c1_compare_eco.png: $(COMPARE_PNR)/final.def $(GRADE_PNR)/final.def eco/compare/picture.py
+runs/c1_compare_eco.png: $(COMPARE_PNR)/final.def $(GRADE_PNR)/final.def eco/compare/picture.py \
+    scripts/picture_view.py
 	$(PYTHON_EXE) eco/compare/picture.py --start $(GRADE_PNR)/final.def --final $(COMPARE_PNR)/final.def \
 	    --prefix $(COMPARE)_ --png $@

@@ -208,6 +208,6 @@ release-1.1-checkout: checkout-release-1.1
 ECO_ENDPOINTS = $(shell python3 -c 'import json; print(" ".join("\x27" + p.split("/")[0] + "\x27" for p in json.load(open("$(ECO_DIR)/plan.json"))["changed_endpoints"]))')
 .PHONY: eco-picture
 eco-picture: runs/e1_eco.png
-runs/e1_eco.png: $(ECO_PNR)/final.def $(ECO_DIR)/reports/changes.txt eco/eco_picture.py
+runs/e1_eco.png: $(ECO_PNR)/final.def $(ECO_DIR)/reports/changes.txt eco/eco_picture.py scripts/picture_view.py
 	$(PYTHON_EXE) eco/eco_picture.py --def $< --changes $(ECO_DIR)/reports/changes.txt --prefix $(ECO_NAME)_ \
 	    --endpoints $(ECO_ENDPOINTS) --png $@

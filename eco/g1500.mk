@@ -226,5 +226,5 @@ release-1.2-checkout: checkout-release-1.2
 # Draw the cells that the grade's ECO changed, for its run record
 .PHONY: grade-picture
 grade-picture: runs/g1_grade_eco.png
-runs/g1_grade_eco.png: $(GRADE_PNR)/final.def $(GRADE_PLAN) eco/$(GRADE)/grade_picture.py
+runs/g1_grade_eco.png: $(GRADE_PNR)/final.def $(GRADE_PLAN) eco/$(GRADE)/grade_picture.py scripts/picture_view.py
 	$(PYTHON_EXE) eco/$(GRADE)/grade_picture.py --def $< --plan $(GRADE_PLAN) --prefix $(GRADE)_ --png $@

@@ -7,7 +7,8 @@ PICTURE_RUN ?= s3
 
 # Draw the floorplan that the README shows: the L, the SRAM pairs, the regions and the pin sides
 floorplan-picture: doc/layout.png
-doc/layout.png: $(VIEW_DEF) $(PICTURE_PLAN) scripts/floorplan_picture.py scripts/layout_reader.py
+doc/layout.png: $(VIEW_DEF) $(PICTURE_PLAN) scripts/floorplan_picture.py scripts/layout_reader.py \
+    scripts/picture_view.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(VIEW_DEF) --plan $(PICTURE_PLAN) --png $@ --width 600
 
 # Draw the routed block with every signal layer for the run record

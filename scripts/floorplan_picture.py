@@ -7,10 +7,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_reader import Def, read_kit_lef, placed_size  # noqa: E402
+from picture_view import save_picture  # noqa: E402
 
 # Layer, fill colour, frame colour and dither pattern (0 solid, 1 hollow, 2 and up hatched)
 STYLE = {
@@ -113,30 +113,11 @@ def main():
     print(f"floorplan_picture: {cells} cells, {len(plan['macros'])} macros, {pins} signal pins")
 
     # Render with the styles above on a white ground
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(layout)
-    view.cellview(index).set_cell_name("floorplan")
-    view.clear_layers()
-    for name, (fill, frame, dither) in STYLE.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{list(STYLE).index(name) + 1}/0@{index + 1}"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.width = 2 if name == "die" else 0
-        properties.name = name
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
     margin = PIN_DEPTH_UM + 2.0
-    height = plan["height"]
-    width = plan["width"]
-    view.zoom_box(db.DBox(-margin, -margin, width + margin, height + margin))
-    pixels_high = int(round(args.width * (height + 2 * margin) / (width + 2 * margin)))
-    view.save_image(args.png, args.width, pixels_high)
+    pixels_high = save_picture(layout, "floorplan", STYLE, (-margin, -margin, plan["width"] + margin,
+                                                             plan["height"] + margin),
+                               args.png, args.width,
+                               layer_widths={name: 2 if name == "die" else 0 for name in STYLE}, texts=False)
     print(f"floorplan_picture: wrote {args.png}, {args.width} x {pixels_high} pixels")
 
 

@@ -6,10 +6,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from layout_reader import Def, read_kit_lef, placed_size  # noqa: E402
+from picture_view import save_picture  # noqa: E402
 
 # Layer, fill colour, frame colour and dither pattern (0 solid, 1 hollow)
 STYLE = {
@@ -90,25 +90,7 @@ def main():
         sys.exit("compare_picture: FAIL, the DEFs show no tree or no removed cell")
 
     # Render on a white ground
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(layout)
-    view.cellview(index).set_cell_name("compare")
-    view.clear_layers()
-    for name, (fill, frame, dither) in STYLE.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{list(STYLE).index(name) + 1}/0@{index + 1}"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.name = name
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(db.DBox(x1 - 2, y1 - 2, x2 + 2, y2 + 2))
-    height = int(round(args.width * (y2 - y1 + 4) / (x2 - x1 + 4)))
-    view.save_image(args.png, args.width, height)
+    height = save_picture(layout, "compare", STYLE, (x1 - 2, y1 - 2, x2 + 2, y2 + 2), args.png, args.width)
     print(f"compare_picture: wrote {args.png}, {args.width} x {height} pixels")
 
     # Draw the sequencer's corner again, around the trees and their registers
@@ -116,10 +98,8 @@ def main():
             and box(layout_def, name)[0] > (x1 + x2) / 2]
     zx1, zy1 = min(item[0] for item in near) - 4, min(item[1] for item in near) - 4
     zx2, zy2 = max(item[2] for item in near) + 4, max(item[3] for item in near) + 4
-    view.zoom_box(db.DBox(zx1, zy1, zx2, zy2))
     zoom = args.png.replace(".png", "_zoom.png")
-    zoom_height = int(round(args.width * (zy2 - zy1) / (zx2 - zx1)))
-    view.save_image(zoom, args.width, zoom_height)
+    zoom_height = save_picture(layout, "compare", STYLE, (zx1, zy1, zx2, zy2), zoom, args.width)
     print(f"compare_picture: wrote {zoom}, {args.width} x {zoom_height} pixels")
 
 

@@ -6,10 +6,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from layout_reader import Def, read_kit_lef, placed_size  # noqa: E402
+from picture_view import save_picture  # noqa: E402
 
 # Layer, fill colour, frame colour and dither pattern (0 solid, 1 hollow)
 STYLE = {
@@ -99,25 +99,7 @@ def main():
     print("grade_picture: " + ", ".join(f"{kind} {counts[kind]}" for kind in ("to L", "to SL", "upsized", "added")))
 
     # Render on a white ground
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(layout)
-    view.cellview(index).set_cell_name("grade")
-    view.clear_layers()
-    for name, (fill, frame, dither) in STYLE.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{list(STYLE).index(name) + 1}/0@{index + 1}"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.name = name
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(db.DBox(x1 - 2, y1 - 2, x2 + 2, y2 + 2))
-    height = int(round(args.width * (y2 - y1 + 4) / (x2 - x1 + 4)))
-    view.save_image(args.png, args.width, height)
+    height = save_picture(layout, "grade", STYLE, (x1 - 2, y1 - 2, x2 + 2, y2 + 2), args.png, args.width)
     print(f"grade_picture: wrote {args.png}, {args.width} x {height} pixels")
 
 

@@ -11,7 +11,8 @@ SIGNOFF_FLAGS ?=
 include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 
 # The ECO fragments build on the release flow's variables, the grade's on those of release 1.1
-include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk
+include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk \
+    eco/dr25/source.mk
 
 .PHONY: all ci eco-ci grade-ci compare-ci compare-ci-function eco-ci-function ci-function ci-early flow-gate signoff signoff-run own-checks
 

@@ -25,7 +25,7 @@ Ports
      - 1
      -
      - 740.7 ps (1.35 GHz) in ``func``, or 666.6 ps (1.5 GHz) in the
-       1.5 GHz part of releases 1.2 and 1.3, and 10 ns in ``shift``
+       1.5 GHz part of releases 1.2 to 1.4, and 10 ns in ``shift``
    * - ``clk_ring``
      - in
      - 1
@@ -517,28 +517,22 @@ no status is written into it.
 - The status slot of every packet that the node acts on is overwritten with
   the status word. Each error bit is the OR over all accesses of the packet.
 
-The rule that every write of a packet without bit 3 has been made before its
-status word leaves ``ring_out`` holds for a ``clk_la`` period shorter than
-1.2 ns, with ``clk_ring`` at 10 ns. The status word leaves six ``clk_ring``
-periods (60 ns) after the run ends. The closing entry crosses to ``clk_la``
-in one to two periods, the first write reaches the register bus two cycles
-later, each further write follows six cycles after the one before, and a
-write has taken effect four cycles after its bus cycle. The last write of an
-eight-word packet thus takes effect up to 50 ``clk_la`` periods after the
-run ends, which must be less than 60 ns. At the specified 740.7 ps it takes
-effect 23.0 to 23.7 ns (31 or 32 cycles) before the status word leaves. The
-1.2 ns bound is an upper bound on the period, so the rule holds in the
-1.5 GHz part, where the same count at 666.6 ps leaves 26.7 to 27.3 ns (40 or
-41 cycles). At a slower ``clk_la``, read a register back before you rely on
-a write to it.
+From release 1.4 this behaviour holds at every ``clk_la`` period from 666.6 ps
+to 10 ns, with ``clk_ring`` at 10 ns and any phase between the two clocks. No
+read slot ever holds the data of another address, under any status. A status
+without bit 3 means that every access that bits 1, 2 and 4 do not name was
+made in time: each such read slot holds the data of its own address, and each
+such write was made before the status word left ``ring_out``. Otherwise bit 3
+is set, and a slot that was not filled in time holds 0. At 666.6 and 740.7 ps
+every reply is word for word that of release 1.3.
 
-Reads are exact only for a ``clk_la`` period shorter than 1.66 ns. A read
-takes six ``clk_la`` cycles on the register bus, so at a longer period the
-``clk_la`` side falls behind the ring, and after a long read up to 15
-replies can still be queued. They can outlive the two-bit packet number and
-fill a slot of a later packet, under a status of 0x0001. This holds for
-release 1.0 and 1.1 alike. The 666.6 ps of the 1.5 GHz part is well inside
-the bound, so its reads are exact.
+As ``clk_la`` slows, more packets get bit 3. The last write of an eight-word
+packet is confirmed in time at any phase up to a ``clk_la`` period of about
+0.75 ns, and at slower periods such a packet can answer 0x0009 although its
+writes are made. A one-word read on an idle node is exact at any phase up to
+a period of 5.47 ns. Above it, and for longer reads at shorter periods, a slot
+whose data comes back late holds 0 under bit 3. Send such a packet again, or read a register back,
+where you need the data or the confirmation at a slow ``clk_la``.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +556,9 @@ the bound, so its reads are exact.
      - a read's data was not back when its slot left the node, a write
        arrived while more than two commands of earlier packets were still
        in the command queue (its writes are still made, possibly after the
-       status word has left), or a write found the command queue full
+       status word has left), a write found the command queue full, or,
+       from release 1.4, a write of the packet was not yet made when the
+       status word left
    * - 4
      - ``clk_la`` in reset
      - the ``clk_la`` domain was in reset, and the packet had no effect
@@ -617,6 +613,35 @@ its write data. For example, with 0xA010 to 0xA012 at 0x0010 to 0x0012:
 
    ring_in    2003 0010 2001 0000 0000 0000
    ring_out   2003 0010 a010 a011 a012 0001
+
+Erratum of releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.3 the behaviour above holds only for a short enough
+``clk_la`` period, with ``clk_ring`` at 10 ns. Both bounds lie well above the
+specified 740.7 and 666.6 ps.
+
+The rule that every write of a packet without bit 3 has been made before its
+status word leaves ``ring_out`` holds for a ``clk_la`` period shorter than
+1.2 ns. The status word leaves six ``clk_ring`` periods (60 ns) after the run
+ends. The closing entry crosses to ``clk_la`` in one to two periods, the first
+write reaches the register bus two cycles later, each further write follows
+six cycles after the one before, and a write has taken effect four cycles
+after its bus cycle. The last write of an eight-word packet thus takes effect
+up to 50 ``clk_la`` periods after the run ends, which must be less than 60 ns.
+These releases decide the status as the run ends and do not wait for the
+writes, so a slower ``clk_la`` gives a status without bit 3 for writes that
+are made after it has left.
+
+Reads are exact only for a ``clk_la`` period shorter than 1.66 ns. A read
+takes six ``clk_la`` cycles on the register bus, so at a longer period the
+``clk_la`` side falls behind the ring, and after a long read up to 15 replies
+can still be queued. They can outlive the two-bit packet number and fill a
+slot of a later packet, under a status of 0x0001. At 3.0 ns, for example, a
+read of 255 words followed by four one-word reads one idle cycle apart
+returns the word at 0x0070 of the long read in the fourth. In these releases
+read a register back before you rely on a write to it, and use no read data
+taken at a ``clk_la`` period above 1.66 ns.
 
 Erratum of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1824,3 +1824,133 @@ and 33.2 ps in sign-off. The slow model gives a minimum ``clk_la`` period
 of 656.8 ps. Utilization is 61.48% (12,382 um2 of cells, 11.6 um2 above
 1.2), SLVT 8.10%, the three rules 0, 0 and 0, and the router's 162
 markers at the notch are those of every release.
+
+Release 1.4
+===========
+
+Release 1.4 makes the ring replies exact or flagged at every ``clk_la``
+period from 666.6 ps to 10 ns, with ``clk_ring`` at 10 ns. It corrects
+erratum DR-25 by an RTL change in the ring node and the bridge, made as a
+functional ECO with added registers on the routed 1.3 database. The
+function at the specified periods, the pins, the outline and the abstract
+stay those of release 1.3, so one layout still serves both parts. The RTL
+and bench changes are patches in ``eco/dr25/``, applied to a copy of the 1.3
+sources in ``build/dr25/src``, and the ECO has its own sign-off
+configurations, ``signoff/foraker_ela_1500_r14.toml`` at 1.5 GHz and
+``signoff/foraker_ela_r14.toml`` at 1.35 GHz. The constraints are those of
+release 1.3, because the fix adds no path between the clocks.
+
+The cause
+---------
+
+The ``clk_la`` side of the bridge serves one register access every six
+``clk_la`` cycles, and the ring node issues a read as its slot enters the
+node, one a ``clk_ring`` cycle. At a ``clk_la`` period above about 1.66 ns
+the ``clk_la`` side falls behind, and a long read leaves up to 15 replies
+queued after its packet has passed. Each packet for the node takes a
+number, and a reply carries the two-bit number of its packet, so the output
+takes a reply one number ahead for the next packet's and one two or three
+numbers away for a stale one. A reply that is four or more packets old is
+judged as current or next, and fills a later packet's slot under 0x0001.
+Writes have the same cause. Releases 1.0 to 1.3 decide a write's status
+when its run ends and count on the writes being made within the 60 ns that
+the status word takes to leave, which holds only below a period of 1.2 ns.
+
+The rule
+--------
+
+For every ``clk_la`` period from 666.6 ps to 10 ns, with ``clk_ring`` at
+10 ns and any phase between the clocks, no read slot holds the data of
+another address, under any status. Bits 1, 2 and 4 keep their meanings, and
+bit 3 covers every other access of the packet. A status without bit 3
+means that every such access was made in time: each such read slot holds
+its own address's data, and each such write was made before the status word
+left ``ring_out``. Otherwise bit 3 is set, and a slot that was not filled in
+time holds 0. At 666.6 and 740.7 ps every reply is word for word that of
+release 1.3. Ring timing, packet formats and status bits stay as specified.
+
+The fix
+-------
+
+Two changes make the rule hold, and neither adds a crossing.
+
+Packet numbers are six bits wide (``PID_BITS``) in the node, in both FIFOs
+of the bridge and in the reply register. The output still takes a reply
+with its own number as current, one number ahead as the next packet's, and
+every other as stale. A reply is therefore judged right while at most 62
+packets have passed the output since its read was queued. The width
+comes from time, not from the FIFO depths:
+
+- The packets that take numbers closest together are headers for the node
+  cut after their address word, one idle cycle apart: one number every
+  three ``clk_ring`` cycles (30 ns).
+- The longest flight is at a ``clk_la`` period of 10 ns. A queued read
+  waits behind at most seven command entries. The most work among them is
+  a committing closing entry at the head with eight held writes (48
+  cycles) and six more entries of reads, or of writes with their own
+  closing entry (36 cycles). With the crossing into ``clk_la`` (2 cycles),
+  the read's own bus access and reply (7 cycles), the crossing back (two
+  ``clk_ring`` cycles) and at most seven older replies ahead of it on the
+  ring side (at most two ``clk_ring`` cycles each), the reply is judged at
+  most about 1.1 us after its read was queued.
+- In that time at most 38 packets take numbers, so a reply is at most 38
+  numbers old. Five bits would wrap after 30 (design review R-1, where an
+  eight-word write, a read of eight buffer words and cut packets one idle
+  cycle apart advance the number by about 40). Six bits leave a factor of
+  1.6.
+
+A write's status now waits for its writes. The bridge keeps a closing entry
+that commits held writes at the head of the command FIFO until the hub has
+replied to the packet's last write, which it does one cycle after the write
+has taken effect, and only then advances the read pointer. The read pointer
+already crosses to the ring side in Gray code for the FIFO's fill level, so
+the node learns from it, with no new crossing, whether the entry has left.
+The node carries the entry's index and whether the packet pushed writes in
+bits 15 to 10 of the status word from the first stage to the last, which
+are 0 in every status word and never leave the node. At the last stage it
+sets bit 3 where the entry is still queued or was never queued, and clears
+bits 15 to 5.
+
+The margin at the specified periods follows from the count of the erratum.
+The closing entry is pushed at the ``clk_ring`` edge that ends the run. The
+clk_la side sees it after two of its edges, the first within one period,
+starts the held writes on the next edge, launches the first on the edge
+after, and launches each further write six cycles later. The last write's
+reply comes five cycles after its launch, and the read pointer moves on the
+next edge, at most 52 ``clk_la`` periods after the run ends. The pointer
+must reach the first synchronizer stage, within the crossing bound of one
+``clk_la`` period, before the fourth ``clk_ring`` edge after the run ends,
+so that the second stage shows it to the last stage before the status word
+leaves at the sixth. At 740.7 ps, 52 periods and the bound take 39.26 ns of
+those 40 ns and leave 0.74 ns, and at 666.6 ps they leave 4.67 ns. No
+other command delays the closing entry at these periods, because the
+``clk_la`` side serves a read in under half a ``clk_ring`` cycle and has
+finished the writes of an earlier packet before the next packet's run
+ends, so every 1.3 status without bit 3 stays without it. The same count
+confirms an eight-word write at any phase only up to a period of
+(40 - 0.74) ns / 52 = 0.755 ns. Above it such a packet can answer with
+bit 3 although its writes are made.
+
+Holding the closing entry delays the ``clk_la`` side's next command by up to
+one cycle after the last write's reply, where release 1.3 took it in the
+same cycle. At the specified periods no reply moves across a ``clk_ring``
+edge because of it, and the unchanged 1.3 testbench passes on the 1.4 RTL
+at 666.6 and 740.7 ps.
+
+The fix adds 81 registers: 44 on ``clk_ring`` (the four new number bits of
+the eight command entries, of ``in_pid``, ``out_pid`` and the reply
+register) and 37 on ``clk_la`` (the four new bits of the eight reply entries
+and of ``outstanding_tag``, and ``close_wait``). ``close_wait`` is reset with
+the ``clk_la`` side, as ``hold_issue`` is, and the numbers are reset as
+before. The FIFO entries and the reply register hold data, which the FIFO
+pointers qualify, and are not reset.
+
+A one-word read on an idle node is exact at any phase while its reply
+reaches the slot in time. The read is queued at the ``clk_ring`` edge after
+its address word (edge 2 after the header), and the slot is at the last
+stage in the cycle before edge 9. The ``clk_la`` side launches the read two
+edges after it has seen the pointer, and the reply pointer moves six cycles
+after the launch, at most nine periods after the read was queued. The first
+ring-side stage must sample it at edge 7, so 9 periods and the crossing
+bound must fit in 50 ns, and the read is exact up to a period of
+(50 - 0.74) ns / 9 = 5.47 ns.

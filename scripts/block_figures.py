@@ -33,7 +33,11 @@ SESSION_FIGURES = (
     "port_arrival_max_{s}_ps", "port_arrival_spread_{s}_ps", "port_arrival_off_mean_{s}_ps",
     "clk_la_tree_pins_{s}", "clk_la_slew_max_{s}_ps", "clk_la_slew_limit_{s}_ps", "clk_la_slew_over_{s}",
     "clk_ring_tree_pins_{s}", "clk_ring_slew_max_{s}_ps", "clk_ring_slew_limit_{s}_ps", "clk_ring_slew_over_{s}",
+    "clk_ring_sinks_{s}", "clk_ring_untimed_sinks_{s}", "clk_ring_latency_min_{s}_ps", "clk_ring_insertion_{s}_ps",
+    "clk_ring_skew_{s}_ps",
 )
+# Measured for the record and held to no target
+RECORD_FIGURES = ("clk_ring_skew_{s}_ps", "clk_ring_insertion_{s}_ps")
 LINE = re.compile(r"([a-z][a-z0-9_]*) (-?[0-9]+(?:\.[0-9]+)?|none)$")
 
 
@@ -176,6 +180,10 @@ def main():
         f"{100 * PORT_OFFSET_SHARE:g}% of the {args.period_ns:g} ns period")
     for corner in CORNERS:
         at_most(f"port_arrival_off_mean_func_{corner}_ps", port_offset_ps)
+    for mode, corner in sessions:
+        for pattern in RECORD_FIGURES:
+            name = pattern.format(s=f"{mode}_{corner}")
+            say(f"{name} {figures.get(name, 'none')}, no target")
 
     # Write and print the figures
     path = os.path.join(args.out, "block_figures.txt")

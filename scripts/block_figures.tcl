@@ -330,31 +330,35 @@ proc clock_network {port} {
   return [list $tree $sinks $others]
 }
 
+# Take each sink's late arrival at its active edge
+# Returns {latencies by pin} {untimed pins}. The late arrival carries the constraints' 5% derate, so the
+# figures err on the safe side.
+proc sink_latencies {clock_name sinks} {
+  set fall_time [sta::time_sta_ui [[sta::find_clock $clock_name] time fall]]
+  set latencies {}
+  set untimed {}
+  foreach sink $sinks {
+    lassign $sink pin inverted master
+    set pin_edge [expr {[regexp {^(DFFL|SDFL|DLL)} $master] ? "fall" : "rise"}]
+    set source_edge [expr {($pin_edge eq "rise") != $inverted ? "rise" : "fall"}]
+    set arrival [get_property $pin arrival_max_$pin_edge]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    set latency [expr {$arrival - ($source_edge eq "fall" ? $fall_time : 0.0)}]
+    dict set latencies [get_full_name $pin] $latency
+  }
+  return [list $latencies $untimed]
+}
+
 # Find the clk_la sinks: register clock pins and the SRAM clock pins
 lassign [clock_network clk_la] tree sinks others
-set clock [sta::find_clock clk_la]
-set fall_time [sta::time_sta_ui [$clock time fall]]
 figure clk_la_other_loads_${session} [llength $others]
 foreach pin $others {
   puts "block_figures: $session clk_la reaches [get_full_name $pin], which is neither a tree cell nor a sink"
 }
-
-# Take each sink's late arrival at its active edge
-# The late arrival carries the constraints' 5% derate, so the figures err on the safe side.
-set latencies {}
-set untimed {}
-foreach sink $sinks {
-  lassign $sink pin inverted master
-  set pin_edge [expr {[regexp {^(DFFL|SDFL|DLL)} $master] ? "fall" : "rise"}]
-  set source_edge [expr {($pin_edge eq "rise") != $inverted ? "rise" : "fall"}]
-  set arrival [get_property $pin arrival_max_$pin_edge]
-  if {$arrival eq "" || abs($arrival) > 1e6} {
-    lappend untimed [get_full_name $pin]
-    continue
-  }
-  set latency [expr {$arrival - ($source_edge eq "fall" ? $fall_time : 0.0)}]
-  dict set latencies [get_full_name $pin] $latency
-}
+lassign [sink_latencies clk_la $sinks] latencies untimed
 if {![dict size $latencies]} {
   error "block_figures: no timed clk_la sink in $session"
 }
@@ -441,6 +445,30 @@ foreach clock_name {clk_la clk_ring} {
   figure ${clock_name}_slew_limit_${session}_ps [expr {$limit eq "" ? "none" : $limit}]
   figure ${clock_name}_slew_over_${session} $over
   puts "block_figures: $session worst $clock_name slew at $worst_pin"
+}
+
+# Measure the clk_ring tree in the same way, for the record
+lassign [clock_network clk_ring] tree sinks others
+lassign [sink_latencies clk_ring $sinks] latencies untimed
+figure clk_ring_sinks_${session} [llength $sinks]
+figure clk_ring_untimed_sinks_${session} [llength $untimed]
+if {[dict size $latencies]} {
+  set values [dict values $latencies]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  figure clk_ring_latency_min_${session}_ps [format %.1f $earliest]
+  figure clk_ring_insertion_${session}_ps [format %.1f $latest]
+  figure clk_ring_skew_${session}_ps [format %.1f [expr {$latest - $earliest}]]
+  set ranked [lsort -real -stride 2 -index 1 $latencies]
+  puts "block_figures: $session earliest clk_ring sinks [lrange $ranked 0 5]"
+  puts "block_figures: $session latest clk_ring sinks [lrange $ranked end-5 end]"
+} else {
+  foreach name {latency_min insertion skew} {
+    figure clk_ring_${name}_${session}_ps none
+  }
+}
+foreach pin [lrange $untimed 0 9] {
+  puts "block_figures: $session no clock arrival at $pin"
 }
 
 # Write the figures

@@ -28,6 +28,8 @@ def main():
         content = text.read()
     start = content.find(f" \\{flop} ")
     if start < 0:
+        start = content.find(f" {flop} (")
+    if start < 0:
         sys.exit(f"break_scan_link: {flop} is not in {netlist}")
     end = content.index(";", start)
     instance, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", content[start:end])

@@ -586,9 +586,12 @@ bit is set, so the node answers with these words:
      - the ``clk_la`` domain was in reset, and nothing else is reported
 
 Bits 1 to 3 can combine, for example 0x000B for an address error in a
-write queued behind earlier commands. A packet with ``N = 1`` that the node
-receives while none of its earlier accesses is pending always gets its
-status without bit 3. A packet sent before the status of an earlier packet
+write queued behind earlier commands. At the specified ``clk_la`` periods a
+packet with ``N = 1`` that the node receives while none of its earlier
+accesses is pending always gets its status without bit 3. From release 1.4
+a one-word write gets bit 3 above a period of about 3.9 ns, and a one-word
+read above 5.47 ns, because the node no longer answers before the access is
+made. A packet sent before the status of an earlier packet
 to the same node has returned can find its accesses queued behind the
 earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
 
@@ -638,8 +641,8 @@ takes six ``clk_la`` cycles on the register bus, so at a longer period the
 ``clk_la`` side falls behind the ring, and after a long read up to 15 replies
 can still be queued. They can outlive the two-bit packet number and fill a
 slot of a later packet, under a status of 0x0001. At 3.0 ns, for example, a
-read of 255 words followed by four one-word reads one idle cycle apart
-returns the word at 0x0070 of the long read in the fourth. In these releases
+read of 255 buffer words followed by four one-word reads one idle cycle
+apart returns a buffer word of the long read in the fourth. In these releases
 read a register back before you rely on a write to it, and use no read data
 taken at a ``clk_la`` period above 1.66 ns.
 

@@ -260,9 +260,11 @@ compare-signoff: compare compare-own-checks
 compare-signoff-base: compare compare-source
 	signoff run $(BASE_COMPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_r13
 
-# Rebuild releases 1.0, 1.1 and 1.2, apply the 1.3 ECO, run the project's checks on it, then sign off with
-# the release bars
-release-1.3: final eco grade compare-start-hashes compare compare-source compare-own-checks
+# Rebuild releases 1.0, 1.1 and 1.2, apply the 1.3 ECO, run the project's checks on it, the function checks of
+# its configuration, the DR-26 mutant demonstration and the equivalence check, then sign off with the release
+# bars
+release-1.3: final eco grade compare-start-hashes compare compare-source compare-own-checks compare-ci-function \
+    compare-mutant compare-equivalence
 	signoff run $(COMPARE_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_1.3
 
 # Run the 1.3 release in a clean checkout beside this one

@@ -14,11 +14,13 @@ erratum of release 1.0, closed in release 1.1 by a functional ECO. The
 review of that fix worked packet sequences through the patched ring node
 against DR-15 to DR-24, which all hold under it, and added DR-25. The
 grade's sign-off found the bench weakness DR-26, which release 1.3 closes,
-and the two mutants that survive the 1.3 draw are DR-27 and DR-28.
+and the two mutants that survive the 1.3 draw are DR-27 and DR-28, whose
+claims the 1.4 bench asserts. Release 1.4 closes DR-25.
 Runs named ``test=...`` are runs of the top-level testbench, and layout and
-sign-off runs (r1 to r12, s1 to s14, e1, g1, c1 and corr_12) are those of
-*Layout runs*. The plans of releases 1.2 and 1.3 were reviewed before their
-ECOs, which added G-1 to G-5 and C-1 to C-5 at the end.
+sign-off runs (r1 to r12, s1 to s17, e1, g1, c1, d1 and corr_12) are those
+of *Layout runs*. The plans of releases 1.2, 1.3 and 1.4 were reviewed
+before their ECOs, which added G-1 to G-5, C-1 to C-5 and R-1 to R-5 at the
+end.
 
 .. list-table::
    :header-rows: 1
@@ -354,13 +356,18 @@ ECOs, which added G-1 to G-5 and C-1 to C-5 at the end.
        replies outlive the two-bit packet number. At 1.5 ns a read that
        missed its slot also lost its address-error bit.
      - low
-     - None in the RTL, in either release. The specified period is
-       740.7 ps, and a wider packet number would widen both FIFOs of the
-       bridge. *Foraker-ELA interface* (Node behaviour) states that ring
-       reads are exact only below a period of 1.66 ns.
-     - Not covered by the bench, which runs at the specified period. The
-       review's directed runs showed it from 3.0 ns on, in release 1.0 and
-       1.1 alike, and no wrong data up to 2.5 ns
+     - Closed in release 1.4. Releases 1.0 to 1.3 keep it as their
+       erratum (*Foraker-ELA interface*, Erratum of releases 1.0 to 1.3).
+       The 1.4 RTL patch (``eco/dr25/rtl.patch``) numbers packets with six
+       bits, a width derived from time, and gives a write bit 3 while its
+       closing entry, which the bridge now holds until its last write is
+       made, is still queued (*Foraker-ELA specification*, Release 1.4).
+     - The ring run of the 1.4 bench sweeps ``clk_la`` through 1.2, 1.66,
+       3.0, 5.0 and 10 ns with the DR-25 sequence, the R-1 case, timed
+       writes and random traffic. ``make dr25-ring-fix`` (in CI) shows the
+       1.3 RTL failing it with 20 errors, wrong slots of the DR-25 sequence
+       at 3.0 (a read of 255 buffer words), 5.0 and 10 ns among them, and
+       the 1.4 RTL passing. Function checks of the release run s16
    * - DR-26
      - A mutant that inverts ``level_prev`` in the rising-edge term of
        comparator 6 on port 1 (``rise & level_prev``) survives every bench
@@ -395,11 +402,15 @@ ECOs, which added G-1 to G-5 and C-1 to C-5 at the end.
        the earliest, where the mutant needs 2. Ring-only resets hold the
        bridge's ``clk_la`` side off for longer than a read takes, and scan
        ends in both resets.
-     - Simulation by hand (not in make): with the mutant in unit 4 alone
-       all twelve 1.3 runs pass, a monitor saw no request meet
-       ``read_launched`` on any unit in them or in ring stress runs, and
-       a unit-level bench shows the mutant differing only for a second
-       read 2 cycles behind the first
+     - Simulation by hand in release 1.3: with the mutant in unit 4 alone
+       all twelve 1.3 runs pass, and a unit-level bench shows the mutant
+       differing only for a second read 2 cycles behind the first. From
+       release 1.4 the assertion ``DR-27`` of the bench's probes
+       (``tb/ela_tb_probes.sv`` of the 1.4 bench patch) fails when a buffer
+       request reaches a capture unit in the cycle of its
+       ``read_launched``. It holds in every run of ``make dr25-bench`` and
+       ``make dr25-bench-base`` (``dr25-bench`` in CI), and fires on a
+       bridge that launches without waiting for a reply
    * - DR-28
      - Mutant 103 of the 1.3 draw (s12, control) survives: the ring
        bridge's ``resp_room`` held at 1, so a read is taken even when the
@@ -413,11 +424,15 @@ ECOs, which added G-1 to G-5 and C-1 to C-5 at the end.
        about one ``clk_la`` cycle. The mutant shows only with ``clk_la``
        far slower than specified (5 ns), where ring reads are already not
        exact (DR-25).
-     - Simulation by hand (not in make): outside resets the FIFO held 7
-       entries at most with and without the mutant in all twelve runs,
-       stress runs and random traffic at 666.6 and 740.7 ps, with
-       ``ring_out`` identical word for word; at 5 ns it reached 15 and
-       ``ring_out`` differed
+     - Simulation by hand in release 1.3: the FIFO held 7 entries at most
+       with and without the mutant at 666.6 and 740.7 ps. From release 1.4
+       the assertion ``DR-28`` of the bench's probes fails when the reply
+       FIFO holds more than 7 entries while ``clk_la`` runs at a specified
+       period, outside resets. It holds in every run of ``make dr25-bench``
+       and ``make dr25-bench-base`` (peak 7). The probes run only in make's
+       runs on the RTL, since sign-off's bench check refuses a bench that
+       reaches inside the design. It fires on a bridge whose ring side
+       never takes a reply and that ignores the FIFO's room
 
 Plan review of release 1.2
 --------------------------
@@ -572,3 +587,96 @@ carries and the test or run that covers it.
        compare-loadless-drivers`` (in CI) and its registered fault
        ``loadless_driver``, and hold at FF in s12 and s13 (+9.7 ps; the flow's 10.1 ps on the buffered
        links)
+
+Plan review of release 1.4
+--------------------------
+
+The plan of release 1.4 was read against the built 1.3 block (ring node,
+bridge, register hub and capture RTL, interface, bench runs, scan and
+floorplan checks, ECO configurations) before the fix was written, looking
+for what breaks when DR-25 is fixed by a functional ECO with added
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-1
+     - The plan sized the packet number by the replies that can be in
+       flight (17 packets, 5 bits). Every packet for the node takes a
+       number, cut ones included. With both clocks at 10 ns, an eight-word
+       write commits, a read of eight buffer words queues behind it, and
+       packets cut after their address word follow one idle cycle apart.
+       The read's seventh reply reaches the ring side about 120 ring edges
+       later, when the number has advanced by 32, so a one-word read then
+       takes the word at A+6 into its slot under 0x0001.
+     - high
+     - The number's width comes from time: the longest flight at 10 ns
+       (about 1.1 us) over the closest spacing of numbered packets (30 ns)
+       gives at most 38 numbers, so six bits, which judge a reply right up
+       to 62 (*Foraker-ELA specification*, Release 1.4).
+     - The R-1 case (31 cut packets, then a one-word read) at every period
+       of the 1.4 ring run. ``make dr25-ring-fix`` (in CI) shows the 1.3
+       RTL failing it at 10 ns, the 1.4 RTL with five-bit numbers failing
+       it alone (0x0ea9 under 0x0001), and the 1.4 RTL passing
+   * - R-2
+     - The plan's rule (no bit 3 means every write was made) contradicts
+       1.3's own answers at the specified periods: the eight-word write with
+       three unmapped words answers 0x0003 with those words not written, a
+       nine-word write 0x0003 with nothing written, and the first write
+       after ``rst_la_n`` 0x0011. The unchanged bench requires exactly
+       these, so an RTL built to the rule fails all twelve runs.
+     - medium
+     - Bits 1, 2 and 4 keep their meanings, and bit 3 covers only the
+       accesses that they do not name, in the rule, in the interface and in
+       the bench's checker.
+     - The 1.3 bench passing unchanged on the 1.4 RTL at 666.6 and
+       740.7 ps (``make dr25-bench-1.3``, 24 runs), ``ring_out`` of 1.3 and
+       1.4 identical word for word in every run (``make dr25-ring-words``),
+       and the new checks of the 1.4 bench
+   * - R-3
+     - Every ECO check reads the chain list of the 1.0 flow. A chain that
+       gains one flop is one cycle longer and of opposite polarity, so the
+       scan shift simulation fails, and the floorplan check fails on a
+       changed chain and on ``clk_la`` chains more than one flop apart
+       (1,034 to 1,035 today). Joining each added flop to the nearest chain
+       puts many bridge flops on one chain. The stages of a new synchronizer
+       must not be scan flops.
+     - medium
+     - The ECO traces its own chain list from its netlist, and the scan
+       simulation, the floorplan check and the broken-link fault read it.
+       The 37 added ``clk_la`` flops are spread so that the chains hold
+       1,035 or 1,036. The fix adds no synchronizer.
+     - Scan shift through all 21 chains of the 1.4 netlist, the floorplan
+       and scan check on the 1.4 layout and the broken-link fault planted
+       there (``make dr25-own-checks``, release run s16); with the 1.0 list
+       the same checks fail on the 1.4 layout. The tracer gives the 1.0
+       list from the 1.3 netlist byte for byte and fails a broken link and a
+       loop (``make dr25-trace-chains-1.3``, in CI)
+   * - R-4
+     - Every ECO configuration keeps ``clock_tree``, which added sinks fail
+       by construction, and the plan's skew and insertion target "on each
+       clock" cannot be judged for ``clk_ring``, which the block figures do
+       not measure and which was never held to the ``clk_la`` limits.
+     - low
+     - ``clock_tree`` leaves ``keep`` with a written reason, and
+       ``placement`` stays. ``clk_la`` is held to its limits, and
+       ``clk_ring``'s skew and insertion are measured on 1.3 and 1.4 and
+       reported with no target.
+     - The frozen check and the block figures of the release run s16
+       (``clk_ring`` skew 6.1 ps and insertion 119.8 ps at SS on 1.4,
+       4.0 and 116.9 ps on 1.3)
+   * - R-5
+     - CI ran in 29.2 minutes against its 30-minute aim, and a 1.4 chain
+       (ECO steps, clock and scan hookup, extraction, gate, equivalence,
+       function checks) adds several minutes.
+     - low
+     - The 1.4 chain replaces the 1.3 function checks, mutant demonstration
+       and equivalence check in CI, which move to ``make release-1.3``. CI
+       holds 1.3 by its s13 DEF hash.
+     - CI's measured time on a clean clone, in the README

@@ -1954,3 +1954,147 @@ after the launch, at most nine periods after the read was queued. The first
 ring-side stage must sample it at edge 7, so 9 periods and the crossing
 bound must fit in 50 ns, and the read is exact up to a period of
 (50 - 0.74) ns / 9 = 5.47 ns.
+
+The ECO
+-------
+
+``make dr25`` runs two passes on ``build/compare/pnr/final.odb``, each step
+saving its database in ``build/dr25/pnr/edit`` or ``build/dr25/pnr``, with
+the thread count pinned. Each step runs again only when the hash of its
+inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - plan
+     - ``eco/dr25/plan.py`` checks that the 1.3 layout netlist equals the
+       1.1 synthesis, then compares the 1.1 and 1.4 syntheses with registers
+       matched by name. It finds the 338 endpoints whose function changes, all
+       in the ring node and bridge, proves the other 760 endpoints of the two
+       units unchanged with a SAT solver, and gives 27 layout nets a new
+       driver, which puts all 338 right with no cone replaced. The edited
+       netlist is proved equal to the 1.4 synthesis, and every counterexample
+       of a proof goes back into the random patterns
+   * - edit ``1_netlist``
+     - removes the plan's 30 gates, adds its 81 registers as scan flops
+       (``SDFHx1``, with ``SE`` on ``scan_en``) and its 304 gates, and marks
+       every net whose pins change
+   * - edit ``2_cells``
+     - puts each added cell on the nearest free sites to its target, with a
+       free site on each side of a cell with five or more signal pins and
+       two between two such cells, so no start cell moves and no padded
+       neighbour loses its site
+   * - edit ``2_scan``
+     - joins each added register to a chain of its clock, between two
+       registers already adjacent on it whose later one captures on the rising
+       edge (the falling-edge flops lead their chains), and buffers a link of
+       more than 25 um at its driving end
+   * - edit ``2_place``
+     - hangs each added register on the nearest leaf net of its clock's tree
+       that has room (at most 25% above the largest existing leaf), with no
+       clock buffer moved
+   * - edit ``3_route`` to ``6_time``
+     - the steps of the earlier ECOs: routing of the marked nets alone, with
+       every other net held and the clock nets on M5 to M7, fill, extraction
+       in one session for each corner, and timing
+   * - repair plan and pass
+     - the grade's planner on the edit pass's database with a 10 ps setup
+       margin, and a hold buffer ahead of each scan link under 10 ps at FF,
+       then the same steps again
+   * - final
+     - timing at both grades, in one session for each mode and corner,
+       the GDS merge, and the chain list traced from the hand-off netlist
+       (``scripts/trace_chains.py``)
+
+The 44 ``clk_ring`` registers go on chain 20, the only ``clk_ring`` chain,
+which grows from 578 to 622 flops. The 37 ``clk_la`` registers are spread
+over the 20 ``clk_la`` chains, which held 1,034 or 1,035 flops and now hold
+1,035 or 1,036, so that the chains stay within one flop of each other
+(design review R-3). The ring bridge lies on only a few chains, so most of
+these registers join a chain up to 206 um away, and 29 such links get a
+buffer. The scan shift simulation, the floorplan and scan check and the
+broken-link fault read the chain list that the ECO traces from its own
+netlist, not the release flow's. The new registers hang on 21 existing leaf
+nets, 10 of ``clk_la`` and 11 of ``clk_ring``, none behind a clock gate.
+
+Attempts and figures
+--------------------
+
+Each attempt was judged at its timing step before the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Attempt
+     - Worst setup, flow
+     - Worst hold at FF, flow
+     - Changes
+   * - 1.3 as released
+     - +10.1 ps
+     - 10.1 ps
+     - 
+   * - 1: edit pass
+     - -59.4 ps
+     - 10.2 ps
+     - 81 registers and 304 gates added, 30 gates removed, 29 link buffers
+   * - 2: repair pass at a 10 ps margin
+     - +10.0 ps
+     - 10.2 ps
+     - 8 cells swapped to LVT, 1 hold buffer
+
+The edit pass missed at 248 endpoints, all behind the bridge's new take and
+pop logic: the path from ``cmd_rptr_gray[0]`` through the head compare, the
+``close_wait`` gate and the pointer increment to ``cmd_rptr`` and the
+held-write registers. Attempt 2 swaps the two Gray pointer registers on that
+path, a buffer and an inverter of the 1.3 layout and four added gates, and
+buffers the rerouted ``resp_wptr[3]`` scan link.
+
+Targets of the ECO
+------------------
+
+Every 1.3 target holds on the 1.4 layout. At 666.6 ps the flow's setup slack
+at SS in ``func`` is at least 0, so that ``views/1.4/foraker_ela_slow.lib``
+gives a minimum ``clk_la`` period of at most 666.6 ps, and the 1.4 flow gate
+(``dr25``) needs no setup row. Sign-off's setup slack at SS is at least
++6 ps, and hold at SS and FF at least 0. ``clk_la`` keeps its skew within
+60 ps and its insertion within 380 ps with the added sinks, utilization
+stays in the band around 61% (about 125 um2 above 1.3), SLVT at most 32%,
+the three rules at 0, and the router adds no marker. The block figures also
+give the skew and insertion of ``clk_ring`` at both corners for 1.3 and 1.4,
+with no target (design review R-4).
+
+The sign-off configuration keeps the ports, pin shapes, pin order, outline
+and placement of the 1.3 block. It does not keep the clock tree, because the
+added registers are new sinks, and it lists the plan's 30 removed gates as
+allowed changes of the placement. It bounds the figures of its frozen check
+by the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - added cells use free sites, and swaps keep each cell's place
+   * - Cells added
+     - 415
+     - the plan's 81 registers and 304 gates, the 29 link buffers of the
+       scan step and the hold buffer of the repair plan
+   * - Cells removed
+     - 30
+     - the gates that the plan removes
+   * - Cells resized
+     - 4
+     - the start cells among the 8 swaps of the repair plan
+   * - Nets routed again
+     - 764
+     - the 394 nets that the steps create, the 3 nets of removed gates left
+       without a pin, the 320 old nets that the steps mark, and the 47 held
+       nets that the router moved to make way

@@ -29,3 +29,10 @@ release-1.4: final eco grade compare dr25-start-hashes dr25 dr25-source dr25-vie
 
 # Run the 1.4 release in a clean checkout beside this one
 release-1.4-checkout: checkout-release-1.4
+
+# Draw the cells that the ECO added, removed and swapped, for its run record
+.PHONY: dr25-picture
+dr25-picture: runs/d1_dr25_eco.png
+runs/d1_dr25_eco.png: $(DR25_PNR)/final.def $(COMPARE_PNR)/final.def eco/$(DR25)/picture.py scripts/picture_view.py
+	$(PYTHON_EXE) eco/$(DR25)/picture.py --start $(COMPARE_PNR)/final.def --final $(DR25_PNR)/final.def \
+	    --prefix $(DR25)_ --png $@

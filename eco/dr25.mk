@@ -17,7 +17,8 @@ $(DR25_DIR)/plan.sum: FORCE
 	   $(COMPARE_PNR)/final.v; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "dr25: inputs of the plan changed"; fi
 
-$(DR25_DIR)/plan.sum: $(DR25_SYNTH) $(COMPARE_PNR)/final.v
+# The two syntheses stamp their inputs by content, and the plan's stamp hashes their netlists
+$(DR25_DIR)/plan.sum: $(COMPARE_PNR)/final.v | eco-synth dr25-synth
 
 $(DR25_PLAN): $(DR25_DIR)/plan.sum
 	python3 eco/$(DR25)/plan.py --old $(ECO_DIR)/synth/$(TOP).v --new $(DR25_SYNTH) --layout $(COMPARE_PNR)/final.v \

@@ -2098,3 +2098,21 @@ by the plan:
      - the 394 nets that the steps create, the 3 nets of removed gates left
        without a pin, the 320 old nets that the steps mark, and the 47 held
        nets that the router moved to make way
+
+Figures of release 1.4
+----------------------
+
+At 1.5 GHz the grade's sign-off run s15 measured the setup slack in
+``func`` at SS at +10.5 ps (the flow reads +10.0 ps, on a sequencer
+next-count path of release 1.3), hold at +22.8 ps at SS and +9.7 ps at FF,
+the port registers within 20.5 ps of their mean (of 33.3 ps), the static IR
+drop at 1.17% and the workload's power at 139.7 mW, 0.1 mW above release
+1.3. The slow model gives a minimum ``clk_la`` period of 656.8 ps, as in
+1.3. ``clk_la`` keeps a skew of 48.9 ps and an insertion of 300.7 ps at SS
+with its 37 added sinks, and ``clk_ring`` has a skew of 6.1 ps and an
+insertion of 119.8 ps at SS (4.0 and 116.9 ps on 1.3) and 5.4 and 79.8 ps
+at FF (4.6 and 78.2 ps). Utilization is 61.59% (12,439 um2 of cells, 57 um2
+above 1.3, so about 68 um2 remain below the band's top), SLVT 8.06%, the
+three rules 0, 0 and 0, and the router's 162 markers at the notch are
+those of every release. The bench's twelve runs took 22.6 s of simulation
+in sign-off, within the 25 s of the design file.

@@ -2112,7 +2112,7 @@ drop at 1.17% and the workload's power at 139.7 mW, 0.1 mW above release
 with its 37 added sinks, and ``clk_ring`` has a skew of 6.1 ps and an
 insertion of 119.8 ps at SS (4.0 and 116.9 ps on 1.3) and 5.4 and 79.8 ps
 at FF (4.6 and 78.2 ps). Utilization is 61.59% (12,439 um2 of cells, 57 um2
-above 1.3, so about 68 um2 remain below the band's top), SLVT 8.06%, the
+above 1.3, so about 50 um2 remain below the band's top), SLVT 8.06%, the
 three rules 0, 0 and 0, and the router's 162 markers at the notch are
 those of every release. The bench's twelve runs took 22.6 s of simulation
 in sign-off, within the 25 s of the design file.

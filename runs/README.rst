@@ -44,6 +44,8 @@ c1    ECO steps     +10.1     0         +10.1     0         162     12,382      
 s12   sign-off      +11.5     0         +9.7      0         0       12,382       `c1 <c1_compare_eco.rst>`_
 s13   release       +11.5     0         +9.7      0         0       12,382       `s13 <s13_release_1.3.rst>`_
 s14   sign-off      +33.7     0         +9.7      0         0       12,382       `s14 <s14_r13.rst>`_
+d1    ECO steps     +10.0     0         +10.2     0         162     12,439       `d1 <d1_dr25_eco.rst>`_
+s15   sign-off      +10.5     0         +9.7      0         0       12,439       `d1 <d1_dr25_eco.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -115,3 +117,9 @@ runs/signoff.csv. Run s13 is the release run of release 1.3 from a clean checkou
 working one, with the release bars, and it compared its figures with those
 of s12. Run s14 is the 1.3 layout against
 the limits of the 1.35 GHz part, so its slacks are at 740.7 ps.
+
+Run d1 is the ring ECO of release 1.4 on the routed database of s13, at
+666.6 ps, and its row gives the slacks of its last timing step on its own
+extraction. Run s15 is the whole sign-off run of release 1.4 with its
+configuration, which gave SIGNOFF PASS and wrote the figures of
+``foraker_ela_1500-r14`` into runs/signoff.csv.

@@ -382,7 +382,8 @@ end.
        a step that sets every comparator's rising-edge bit and gives each a
        miss and two matches in a row, checked against the bench's model. The
        RTL is right: every comparator's edge logic is the same code.
-     - ``make compare-mutant`` (in CI): the mutant planted in comparator 6
+     - ``make compare-mutant`` (in CI until release 1.4, then in ``make
+       release-1.3``): the mutant planted in comparator 6
        of port 1 alone passes the 1.1 bench and fails the 1.3 bench on that
        step (``ERROR DR-26: port 1 comparator 6 in rising-edge mode raised
        channel 14 at edges { 6 } ... expected { 5 }``). The function checks
@@ -409,8 +410,9 @@ end.
        (``tb/ela_tb_probes.sv`` of the 1.4 bench patch) fails when a buffer
        request reaches a capture unit in the cycle of its
        ``read_launched``. It holds in every run of ``make dr25-bench`` and
-       ``make dr25-bench-base`` (``dr25-bench`` in CI), and fires on a
-       bridge that launches without waiting for a reply
+       ``make dr25-bench-base`` (``dr25-bench`` in CI). It was seen to
+       fire once, in a simulation by hand that is not in make, on a bridge
+       that launches without waiting for a reply
    * - DR-28
      - Mutant 103 of the 1.3 draw (s12, control) survives: the ring
        bridge's ``resp_room`` held at 1, so a read is taken even when the
@@ -431,7 +433,8 @@ end.
        period, outside resets. It holds in every run of ``make dr25-bench``
        and ``make dr25-bench-base`` (peak 7). The probes run only in make's
        runs on the RTL, since sign-off's bench check refuses a bench that
-       reaches inside the design. It fires on a bridge whose ring side
+       reaches inside the design. It was seen to fire once, in a
+       simulation by hand that is not in make, on a bridge whose ring side
        never takes a reply and that ignores the FIFO's room
 
 Plan review of release 1.2
@@ -538,7 +541,8 @@ carries and the test or run that covers it.
        cone are removed. The plan checks each tree against its old cone
        under a random clear.
      - The equivalence proof of the 1.3 netlist against the 1.1 patched RTL
-       (``make compare-equivalence``, in CI) and the four-state reset
+       (``make compare-equivalence``, in CI until release 1.4, then in
+       ``make release-1.3``) and the four-state reset
        simulation of the 1.3 netlist (``make compare-xprop``, run s13)
    * - C-3
      - The gap between the flow's timer and sign-off's has no single sign:
@@ -568,7 +572,8 @@ carries and the test or run that covers it.
        comparator. The mutant is planted for port 1, comparator 6 alone,
        through a copy of the port module that instantiates a mutated copy
        of the comparator there.
-     - ``make compare-mutant`` (in CI): the unpatched bench passes on that
+     - ``make compare-mutant`` (in CI until release 1.4, then in ``make
+       release-1.3``): the unpatched bench passes on that
        mutant and the patched bench fails; the bench, coverage and mutant
        draw of the release run s13
    * - C-5
@@ -608,17 +613,17 @@ registers.
      - Covered by
    * - R-1
      - The plan sized the packet number by the replies that can be in
-       flight (17 packets, 5 bits). Every packet for the node takes a
-       number, cut ones included. With both clocks at 10 ns, an eight-word
+       flight (17 packets, 5 bits). Every packet for the node that reaches
+       its address word takes a number, cut ones included. With both clocks at 10 ns, an eight-word
        write commits, a read of eight buffer words queues behind it, and
        packets cut after their address word follow one idle cycle apart.
        The read's seventh reply reaches the ring side about 120 ring edges
        later, when the number has advanced by 32, so a one-word read then
        takes the word at A+6 into its slot under 0x0001.
      - high
-     - The number's width comes from time: the longest flight at 10 ns
-       (about 1.1 us) over the closest spacing of numbered packets (30 ns)
-       gives at most 38 numbers, so six bits, which judge a reply right up
+     - The number's width comes from time. The longest flight at 10 ns
+       (about 1.25 us) over the closest spacing of numbered packets (30 ns)
+       gives at most 42 numbers, so six bits, which judge a reply right up
        to 62 (*Foraker-ELA specification*, Release 1.4).
      - The R-1 case (31 cut packets, then a one-word read) at every period
        of the 1.4 ring run. ``make dr25-ring-fix`` (in CI) shows the 1.3

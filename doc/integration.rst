@@ -169,7 +169,7 @@ From release 1.4 its replies are exact or flagged by bit 3 at every
 ``clk_la`` period up to 10 ns, so you can slow ``clk_la`` in bring-up and
 low-power states and keep reading the block over the ring. Releases 1.0 to
 1.3 answer writes correctly only below a period of 1.2 ns and reads below
-1.66 ns.
+1.25 ns.
 
 Port budgets
 ============
@@ -527,11 +527,12 @@ Changes in release 1.4
 
 Release 1.4 makes the register ring's replies exact or flagged at every
 ``clk_la`` period from 666.6 ps to 10 ns, with ``clk_ring`` at 10 ns. It is
-the 1.3 block after a functional ECO that widened the ring packet numbers
-from two to six bits and lets a write's status wait for its writes: 81
-registers (scan flops) and 304 gates added, 30 gates removed, 8 cells
-swapped, no cell moved. The pins, outline and abstract are those of release
-1.3, and one layout still serves both parts. What changes for you:
+the 1.3 block after a functional ECO that widens the ring packet numbers
+from two to six bits and lets a write's status wait for its writes. The ECO
+adds 81 registers (scan flops), 304 gates, 29 scan-link buffers and a hold
+buffer, removes 30 gates and swaps 8 cells, and moves no cell. The pins,
+outline and abstract are those of release 1.3, and one layout still serves
+both parts. What changes for you:
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +544,12 @@ swapped, no cell moved. The pins, outline and abstract are those of release
      - At the specified 666.6 and 740.7 ps every ring reply is word for word
        that of release 1.3. At a slower ``clk_la``, as in bring-up or a
        low-power state, no read slot holds the data of another address, and
-       a status without bit 3 means that every read and write of the packet
-       was made in time. Slow periods therefore give more statuses with
-       bit 3: an eight-word write above about 0.75 ns, a one-word write
-       above about 3.9 ns and a one-word read above 5.47 ns (*Foraker-ELA
-       interface*, Node behaviour). Releases 1.0 to 1.3 keep the 1.2 ns
-       and 1.66 ns bounds as their erratum.
+       a status without bit 3 means that every access that bits 1, 2 and 4
+       do not report was made in time. Slow periods therefore give more
+       statuses with bit 3, for writes because the node now waits for them
+       (*Foraker-ELA interface*, Node behaviour). Releases 1.0 to 1.3 keep
+       the bounds of 1.2 ns for writes and 1.66 ns for reads (1.25 ns for
+       buffer words) as their erratum.
    * - Grade
      - none: ``clk_la`` at 666.6 ps in ``func`` for the 1.5 GHz part and at
        740.7 ps for the 1.35 GHz part. Release 1.4 is signed off at 1.5 GHz
@@ -564,7 +565,7 @@ swapped, no cell moved. The pins, outline and abstract are those of release
        1,602.7 to 1,646.9 ps at SS (772.4 to 792.9 ps at FF), against the
        10 ns clock. Of the 2,712 arcs of the slow model, 84 change by 0.5 ps
        or more: the setup arc of ``ring_in_valid`` lengthens by up to
-       33.4 ps at SS (15.6 ps at FF) to 1,272.7 ps, setup arcs of
+       33.4 ps at SS (15.7 ps at FF) to 1,272.7 ps, setup arcs of
        ``ring_in_data`` shorten by up to 3.3 ps, the ``clk_ring`` insertion
        grows by up to 3.1 ps and clock to output of ``ring_out_data`` and
        ``scan_out[20]`` by up to 1.9 ps. Ten tables of ``obs2_data[9]``,
@@ -575,7 +576,7 @@ swapped, no cell moved. The pins, outline and abstract are those of release
        ``clk_ring`` 44 more (646), with a skew of 6.1 ps and an insertion
        of 119.8 ps at SS (4.0 and 116.9 ps in 1.3), and 5.4 and 79.8 ps at
        FF (4.6 and 78.2 ps). The port registers stay within 20.5 ps of their
-       mean arrival in sign-off.
+       mean arrival in sign-off, against the 33.3 ps allowed.
    * - Scan
      - The 21 chains and their ports are unchanged. ``clk_la`` chains hold
        1,035 or 1,036 flops and chain 20 (``clk_ring``) 622. A chip's scan
@@ -588,9 +589,9 @@ swapped, no cell moved. The pins, outline and abstract are those of release
        12,382 to 12,439 um2 and utilization from 61.48% to 61.59%, in the
        band around 61%. The die is unchanged.
    * - Build
-     - ``make dr25`` builds the 1.4 block in ``build/dr25/pnr`` and its
-       views in ``build/dr25/views`` (GDS, LEF, Liberty, netlist, SPEF, SDC
-       of each mode). ``make dr25-handoff-views`` copies the abstract and
+     - ``make dr25`` builds the 1.4 block and its GDS in ``build/dr25/pnr``
+       and its views in ``build/dr25/views`` (LEF, Liberty, netlist, SPEF,
+       SDC of each mode). ``make dr25-handoff-views`` copies the abstract and
        timing models to ``views/1.4/``.
 
 Use the 1.4 views in place of the 1.3 ones for either part.

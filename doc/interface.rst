@@ -526,13 +526,16 @@ such write was made before the status word left ``ring_out``. Otherwise bit 3
 is set, and a slot that was not filled in time holds 0. At 666.6 and 740.7 ps
 every reply is word for word that of release 1.3.
 
-As ``clk_la`` slows, more packets get bit 3. The last write of an eight-word
-packet is confirmed in time at any phase up to a ``clk_la`` period of about
-0.75 ns, and at slower periods such a packet can answer 0x0009 although its
-writes are made. A one-word read on an idle node is exact at any phase up to
-a period of 5.47 ns. Above it, and for longer reads at shorter periods, a slot
-whose data comes back late holds 0 under bit 3. Send such a packet again, or read a register back,
-where you need the data or the confirmation at a slow ``clk_la``.
+As ``clk_la`` slows, more packets get bit 3. The node confirms the writes of
+an eight-word packet in time at any phase up to a ``clk_la`` period of about
+0.74 ns, and those of a one-word packet up to about 3.87 ns. At slower
+periods such a packet can answer with bit 3 although its writes are made.
+A one-word register read on an idle node is exact at any phase up to a
+period of 5.41 ns, and a one-word buffer read up to 4.42 ns, in every
+release. Above them, and for longer reads at shorter periods, a slot whose
+data comes back late holds 0 under bit 3. Send such a packet again, or read
+a register back, where you need the data or the confirmation at a slow
+``clk_la``.
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +560,8 @@ where you need the data or the confirmation at a slow ``clk_la``.
        arrived while more than two commands of earlier packets were still
        in the command queue (its writes are still made, possibly after the
        status word has left), a write found the command queue full, or,
-       from release 1.4, a write of the packet was not yet made when the
-       status word left
+       from release 1.4, the node could not confirm before the status word
+       left that every write of the packet was made
    * - 4
      - ``clk_la`` in reset
      - the ``clk_la`` domain was in reset, and the packet had no effect
@@ -588,10 +591,8 @@ bit is set, so the node answers with these words:
 Bits 1 to 3 can combine, for example 0x000B for an address error in a
 write queued behind earlier commands. At the specified ``clk_la`` periods a
 packet with ``N = 1`` that the node receives while none of its earlier
-accesses is pending always gets its status without bit 3. From release 1.4
-a one-word write gets bit 3 above a period of about 3.9 ns, and a one-word
-read above 5.47 ns, because the node no longer answers before the access is
-made. A packet sent before the status of an earlier packet
+accesses is pending always gets its status without bit 3. At slow periods
+it can get bit 3, as described above. A packet sent before the status of an earlier packet
 to the same node has returned can find its accesses queued behind the
 earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
 
@@ -636,15 +637,16 @@ These releases decide the status as the run ends and do not wait for the
 writes, so a slower ``clk_la`` gives a status without bit 3 for writes that
 are made after it has left.
 
-Reads are exact only for a ``clk_la`` period shorter than 1.66 ns. A read
-takes six ``clk_la`` cycles on the register bus, so at a longer period the
-``clk_la`` side falls behind the ring, and after a long read up to 15 replies
-can still be queued. They can outlive the two-bit packet number and fill a
+Reads are exact only for a ``clk_la`` period shorter than 1.66 ns for
+register words and 1.25 ns for buffer words. A read takes six ``clk_la``
+cycles on the register bus, or eight for a buffer word, so at a longer
+period the ``clk_la`` side falls behind the ring, and after a long read up
+to 15 replies can still be queued. They can outlive the two-bit packet number and fill a
 slot of a later packet, under a status of 0x0001. At 3.0 ns, for example, a
 read of 255 buffer words followed by four one-word reads one idle cycle
 apart returns a buffer word of the long read in the fourth. In these releases
 read a register back before you rely on a write to it, and use no read data
-taken at a ``clk_la`` period above 1.66 ns.
+taken at a ``clk_la`` period above 1.25 ns.
 
 Erratum of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1838,23 +1838,25 @@ and bench changes are patches in ``eco/dr25/``, applied to a copy of the 1.3
 sources in ``build/dr25/src``, and the ECO has its own sign-off
 configurations, ``signoff/foraker_ela_1500_r14.toml`` at 1.5 GHz and
 ``signoff/foraker_ela_r14.toml`` at 1.35 GHz. The constraints are those of
-release 1.3, because the fix adds no path between the clocks.
+release 1.3.
 
 The cause
 ---------
 
 The ``clk_la`` side of the bridge serves one register access every six
-``clk_la`` cycles, and the ring node issues a read as its slot enters the
-node, one a ``clk_ring`` cycle. At a ``clk_la`` period above about 1.66 ns
+``clk_la`` cycles, or a buffer word every eight, and the ring node issues a
+read as its slot enters the node, one a ``clk_ring`` cycle. At a ``clk_la``
+period above about 1.66 ns for register reads (1.25 ns for buffer words)
 the ``clk_la`` side falls behind, and a long read leaves up to 15 replies
 queued after its packet has passed. Each packet for the node takes a
-number, and a reply carries the two-bit number of its packet, so the output
+number, and a reply carries the two-bit number of its packet. The output
 takes a reply one number ahead for the next packet's and one two or three
-numbers away for a stale one. A reply that is four or more packets old is
-judged as current or next, and fills a later packet's slot under 0x0001.
-Writes have the same cause. Releases 1.0 to 1.3 decide a write's status
-when its run ends and count on the writes being made within the 60 ns that
-the status word takes to leave, which holds only below a period of 1.2 ns.
+numbers away for a stale one, so a reply three or four packets old is
+judged as the next packet's or as current, and fills a later packet's slot
+under 0x0001. Writes have a cause of the same kind. Releases 1.0 to 1.3
+decide a write's status when its run ends and count on the writes being
+made within the 60 ns that the status word takes to leave, which holds only
+below a period of 1.2 ns.
 
 The rule
 --------
@@ -1863,16 +1865,18 @@ For every ``clk_la`` period from 666.6 ps to 10 ns, with ``clk_ring`` at
 10 ns and any phase between the clocks, no read slot holds the data of
 another address, under any status. Bits 1, 2 and 4 keep their meanings, and
 bit 3 covers every other access of the packet. A status without bit 3
-means that every such access was made in time: each such read slot holds
-its own address's data, and each such write was made before the status word
-left ``ring_out``. Otherwise bit 3 is set, and a slot that was not filled in
-time holds 0. At 666.6 and 740.7 ps every reply is word for word that of
-release 1.3. Ring timing, packet formats and status bits stay as specified.
+means that every such access was made in time. Each such read slot then
+holds its own address's data, and each such write was made before the
+status word left ``ring_out``. Otherwise bit 3 is set, and a slot that was
+not filled in time holds 0. At 666.6 and 740.7 ps every reply is word for
+word that of release 1.3. Ring timing, packet formats and status bits stay
+as specified.
 
 The fix
 -------
 
-Two changes make the rule hold, and neither adds a crossing.
+Two changes make the rule hold. Neither adds a new kind of crossing, and
+the wider FIFO words fall under the existing crossing constraints.
 
 Packet numbers are six bits wide (``PID_BITS``) in the node, in both FIFOs
 of the bridge and in the reply register. The output still takes a reply
@@ -1882,22 +1886,24 @@ packets have passed the output since its read was queued. The width
 comes from time, not from the FIFO depths:
 
 - The packets that take numbers closest together are headers for the node
-  cut after their address word, one idle cycle apart: one number every
-  three ``clk_ring`` cycles (30 ns).
+  cut after their address word, one idle cycle apart. They take one number
+  every three ``clk_ring`` cycles (30 ns).
 - The longest flight is at a ``clk_la`` period of 10 ns. A queued read
   waits behind at most seven command entries. The most work among them is
-  a committing closing entry at the head with eight held writes (48
-  cycles) and six more entries of reads, or of writes with their own
-  closing entry (36 cycles). With the crossing into ``clk_la`` (2 cycles),
-  the read's own bus access and reply (7 cycles), the crossing back (two
-  ``clk_ring`` cycles) and at most seven older replies ahead of it on the
-  ring side (at most two ``clk_ring`` cycles each), the reply is judged at
-  most about 1.1 us after its read was queued.
-- In that time at most 38 packets take numbers, so a reply is at most 38
+  a committing closing entry at the head, which holds it for 50 cycles
+  (the take, eight writes of six cycles, and the pop after the last reply),
+  and six reads of buffer words of eight cycles each (48 cycles; five
+  writes with their closing entry take 37). With the crossing into
+  ``clk_la`` (two cycles and the crossing bound), the read's own take,
+  access and reply pointer (9 cycles for a buffer word), the crossing back
+  (two ``clk_ring`` cycles) and at most seven older replies ahead of it on
+  the ring side (at most two ``clk_ring`` cycles each), the reply is judged
+  at most about 1.25 us after its read was queued.
+- In that time at most 42 packets take numbers, so a reply is at most 42
   numbers old. Five bits would wrap after 30 (design review R-1, where an
   eight-word write, a read of eight buffer words and cut packets one idle
-  cycle apart advance the number by about 40). Six bits leave a factor of
-  1.6.
+  cycle apart advance the number by 32 before a one-word read is judged).
+  Six bits leave a factor of 1.5.
 
 A write's status now waits for its writes. The bridge keeps a closing entry
 that commits held writes at the head of the command FIFO until the hub has
@@ -1905,31 +1911,39 @@ replied to the packet's last write, which it does one cycle after the write
 has taken effect, and only then advances the read pointer. The read pointer
 already crosses to the ring side in Gray code for the FIFO's fill level, so
 the node learns from it, with no new crossing, whether the entry has left.
-The node carries the entry's index and whether the packet pushed writes in
-bits 15 to 10 of the status word from the first stage to the last, which
-are 0 in every status word and never leave the node. At the last stage it
-sets bit 3 where the entry is still queued or was never queued, and clears
-bits 15 to 5.
+The node carries in bits 15 to 10 of the status word, from the first stage
+to the last, whether the packet pushed writes, whether its closing entry
+was held back for a full queue, and the entry's index. These bits are 0 in
+every status word and never leave the node. At the last stage the node sets
+bit 3 where the entry is still queued or not yet queued, and clears bits 15
+to 5.
 
 The margin at the specified periods follows from the count of the erratum.
-The closing entry is pushed at the ``clk_ring`` edge that ends the run. The
-clk_la side sees it after two of its edges, the first within one period,
-starts the held writes on the next edge, launches the first on the edge
-after, and launches each further write six cycles later. The last write's
-reply comes five cycles after its launch, and the read pointer moves on the
-next edge, at most 52 ``clk_la`` periods after the run ends. The pointer
-must reach the first synchronizer stage, within the crossing bound of one
-``clk_la`` period, before the fourth ``clk_ring`` edge after the run ends,
-so that the second stage shows it to the last stage before the status word
-leaves at the sixth. At 740.7 ps, 52 periods and the bound take 39.26 ns of
-those 40 ns and leave 0.74 ns, and at 666.6 ps they leave 4.67 ns. No
-other command delays the closing entry at these periods, because the
-``clk_la`` side serves a read in under half a ``clk_ring`` cycle and has
-finished the writes of an earlier packet before the next packet's run
-ends, so every 1.3 status without bit 3 stays without it. The same count
-confirms an eight-word write at any phase only up to a period of
-(40 - 0.74) ns / 52 = 0.755 ns. Above it such a packet can answer with
-bit 3 although its writes are made.
+The closing entry is pushed at the ``clk_ring`` edge that ends the run, and
+its write pointer reaches the first ``clk_la`` synchronizer stage after the
+crossing delay d1. The ``clk_la`` side sees it one edge after that stage
+has taken it, the first edge within one period of its arrival, starts the
+held writes on the next edge, launches the first on the edge after, and
+launches each further write six cycles later. The last write's reply comes
+five cycles after its launch, and the read pointer moves on the next edge,
+at most 52 ``clk_la`` periods and d1 after the run ends. The read pointer
+must then reach the first ``clk_ring`` stage, after its own crossing delay
+d2, before the fourth ``clk_ring`` edge after the run ends, so that the
+second stage shows it to the last stage before the status word leaves at
+the sixth. The clock insertion delays of the two domains cancel in this
+count, so 52 periods, d1 and d2 must fit in 40 ns. The crossing delays of
+the 1.4 layout are at most 147 ps (write pointer) and 122 ps (read
+pointer) at SS, setup included. At 740.7 ps they leave 1.21 ns, and at
+666.6 ps 5.07 ns. The crossing constraint bounds each delay by one
+``clk_la`` period of the grade (666.6 ps), which alone still leaves
+0.15 ns at 740.7 ps. No other command delays the closing entry at these
+periods, because the ``clk_la`` side serves any read within one
+``clk_ring`` cycle and has finished the writes of an earlier packet before
+the next packet's run ends. Every 1.3 status without bit 3 therefore stays
+without it. Under the grade's bound the same count confirms an eight-word
+write at any phase up to a period of (40 - 1.33) ns / 52 = 0.74 ns, and a
+one-word write up to (40 - 1.33) ns / 10 = 3.87 ns. Above them such a
+packet can answer with bit 3 although its writes are made.
 
 Holding the closing entry delays the ``clk_la`` side's next command by up to
 one cycle after the last write's reply, where release 1.3 took it in the
@@ -1946,14 +1960,18 @@ before. The FIFO entries and the reply register hold data, which the FIFO
 pointers qualify, and are not reset.
 
 A one-word read on an idle node is exact at any phase while its reply
-reaches the slot in time. The read is queued at the ``clk_ring`` edge after
-its address word (edge 2 after the header), and the slot is at the last
-stage in the cycle before edge 9. The ``clk_la`` side launches the read two
-edges after it has seen the pointer, and the reply pointer moves six cycles
-after the launch, at most nine periods after the read was queued. The first
-ring-side stage must sample it at edge 7, so 9 periods and the crossing
-bound must fit in 50 ns, and the read is exact up to a period of
-(50 - 0.74) ns / 9 = 5.47 ns.
+reaches the slot in time, in release 1.4 as in the releases before. The
+read is queued at the ``clk_ring`` edge after its address word (edge 2
+after the header), and the slot is at the last stage in the cycle before
+edge 9. The ``clk_la`` side launches a register read on the edge after it
+has seen the pointer, and the reply pointer moves six cycles after the
+launch, at most nine periods and the crossing delay d1 after the read was
+queued. The first ring-side stage must take it, after the reply pointer's
+crossing delay, by edge 7, so nine periods and both crossing delays must
+fit in 50 ns. Under the grade's bound the read is exact up to a period of
+(50 - 1.33) ns / 9 = 5.41 ns (5.52 ns with the layout's crossing delays),
+and the bench checks it at 5.4 ns. A read of one buffer word takes two
+cycles more, and is exact up to (50 - 1.33) ns / 11 = 4.42 ns.
 
 The ECO
 -------
@@ -2046,7 +2064,7 @@ Each attempt was judged at its timing step before the next.
      - 10.2 ps
      - 8 cells swapped to LVT, 1 hold buffer
 
-The edit pass missed at 248 endpoints, all behind the bridge's new take and
+The edit pass missed at 249 endpoints, all behind the bridge's new take and
 pop logic: the path from ``cmd_rptr_gray[0]`` through the head compare, the
 ``close_wait`` gate and the pointer increment to ``cmd_rptr`` and the
 held-write registers. Attempt 2 swaps the two Gray pointer registers on that
@@ -2062,7 +2080,7 @@ gives a minimum ``clk_la`` period of at most 666.6 ps, and the 1.4 flow gate
 (``dr25``) needs no setup row. Sign-off's setup slack at SS is at least
 +6 ps, and hold at SS and FF at least 0. ``clk_la`` keeps its skew within
 60 ps and its insertion within 380 ps with the added sinks, utilization
-stays in the band around 61% (about 125 um2 above 1.3), SLVT at most 32%,
+stays in the band around 61% (about 110 um2 above 1.3), SLVT at most 32%,
 the three rules at 0, and the router adds no marker. The block figures also
 give the skew and insertion of ``clk_ring`` at both corners for 1.3 and 1.4,
 with no target (design review R-4).
@@ -2105,13 +2123,13 @@ Figures of release 1.4
 At 1.5 GHz the grade's sign-off run s15 measured the setup slack in
 ``func`` at SS at +10.5 ps (the flow reads +10.0 ps, on a sequencer
 next-count path of release 1.3), hold at +22.8 ps at SS and +9.7 ps at FF,
-the port registers within 20.5 ps of their mean (of 33.3 ps), the static IR
-drop at 1.17% and the workload's power at 139.7 mW, 0.1 mW above release
+the port registers within 20.5 ps of their mean arrival (33.3 ps allowed),
+the static IR drop at 1.17% and the workload's power at 139.7 mW, 0.1 mW above release
 1.3. The slow model gives a minimum ``clk_la`` period of 656.8 ps, as in
 1.3. ``clk_la`` keeps a skew of 48.9 ps and an insertion of 300.7 ps at SS
 with its 37 added sinks, and ``clk_ring`` has a skew of 6.1 ps and an
 insertion of 119.8 ps at SS (4.0 and 116.9 ps on 1.3) and 5.4 and 79.8 ps
-at FF (4.6 and 78.2 ps). Utilization is 61.59% (12,439 um2 of cells, 57 um2
+at FF (4.6 and 78.2 ps). Utilization is 61.59% (12,439 um2 of cells, 58 um2
 above 1.3, so about 50 um2 remain below the band's top), SLVT 8.06%, the
 three rules 0, 0 and 0, and the router's 162 markers at the notch are
 those of every release. The bench's twelve runs took 22.6 s of simulation

@@ -71,8 +71,8 @@ Scan and clock hookup
 
 The 44 ``clk_ring`` registers join chain 20, which grows from 578 to 622.
 The 37 ``clk_la`` registers go to the 20 ``clk_la`` chains, two to each
-chain of 1,034 and one to those of 1,035, so the chains hold 1,035 or
-1,036. Each goes between two adjacent registers of the chain whose later
+chain of 1,034 but chain 1, which takes one, and one to each chain of
+1,035, so the chains hold 1,035 or 1,036. Each goes between two adjacent registers of the chain whose later
 one captures on the rising edge. In a first layout two flops went in ahead
 of chain 3's falling-edge flops, and the scan shift simulation failed on
 that chain (121 of 257 bits), which led to the rule. The bridge lies on
@@ -110,7 +110,7 @@ Attempt                                Setup, SS   Hold, FF    Changes
 2: repair pass at a 10 ps margin       +10.0 ps    10.2 ps     8 swapped to LVT, 1 hold buffer
 =====================================  ==========  ==========  ======================================
 
-Attempt 1 missed at 248 endpoints (TNS -3,933 ps), all behind the bridge's
+Attempt 1 missed at 249 endpoints (TNS -3,933 ps), all behind the bridge's
 new take and pop logic. The worst path runs from ``cmd_rptr_gray[0]``
 through the head compare, the ``close_wait`` gate and the pointer increment::
 
@@ -123,8 +123,8 @@ and a buffer of the 1.3 layout and four added gates to LVT, and buffers
 the rerouted ``resp_wptr[3]`` scan link, which had dropped below 10 ps at
 FF. Its worst setup path is a 1.3 path (``u_event_reg.q[55]`` to the
 sequencer's ``count[68]``, +10.0 ps), and the bridge's paths keep more.
-At the 740.7 ps of the 1.35 GHz part the flow reads +37.2 ps. SLVT stays at
-8.06% of the cells.
+At the 740.7 ps of the 1.35 GHz part the flow reads +37.2 ps. SLVT is
+8.06% of the cells (8.10% in 1.3).
 
 Frozen figures
 --------------
@@ -167,7 +167,7 @@ minutes::
 
 Setup at SS is +10.5 ps, hold +22.8 ps at SS and +9.7 ps at FF, shift
 +115.9 ps and +9.7 ps, the port registers within 20.5 ps of their mean
-(of 33.3 ps), power 139.7 mW, IR drop 1.17%, the bench's simulation 22.6 s
+arrival (33.3 ps allowed), power 139.7 mW, IR drop 1.17%, the bench's simulation 22.6 s
 (the design file says 25 s), coverage 99.5% and 99.6%, mutants 96.7% and
 95.0%. The survivors are the DR-27 and DR-28 mutants again (24 and 105 of
 this draw).

@@ -312,14 +312,16 @@ before the status word leaves the node. A write whose address word arrives
 while more than two commands of earlier packets are still queued gets bit 3 in
 its status, since its writes can then land later. Up to two fit in the margin,
 and the read pointer, seen through its synchronizer, can show that many
-already taken entries as queued.
+already taken entries as queued. From release 1.4 the status also waits for
+the writes themselves (see Release 1.4).
 
 Reads are issued as soon as the address word has arrived, and only reads
 return replies. Each command carries a 2-bit packet number, and each reply
 brings it back. At the output the node fills a slot only from a reply of the
 packet that is passing, waits for the header of the next packet before using
 its replies, and drops the replies of older packets. Data that comes back late
-therefore never fills another packet's slot.
+therefore never fills another packet's slot. From release 1.4 the number has
+six bits, so that this holds at any ``clk_la`` period (see Release 1.4).
 
 Ring bridge
 -----------

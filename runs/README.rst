@@ -46,6 +46,7 @@ s13   release       +11.5     0         +9.7      0         0       12,382      
 s14   sign-off      +33.7     0         +9.7      0         0       12,382       `s14 <s14_r13.rst>`_
 d1    ECO steps     +10.0     0         +10.2     0         162     12,439       `d1 <d1_dr25_eco.rst>`_
 s15   sign-off      +10.5     0         +9.7      0         0       12,439       `d1 <d1_dr25_eco.rst>`_
+s16   release       +10.5     0         +9.7      0         0       12,439       `s16 <s16_release_1.4.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -122,4 +123,6 @@ Run d1 is the ring ECO of release 1.4 on the routed database of s13, at
 666.6 ps, and its row gives the slacks of its last timing step on its own
 extraction. Run s15 is the whole sign-off run of release 1.4 with its
 configuration, which gave SIGNOFF PASS and wrote the figures of
-``foraker_ela_1500-r14`` into runs/signoff.csv.
+``foraker_ela_1500-r14`` into runs/signoff.csv. Run s16 is the release run
+of release 1.4 from a clean checkout beside the working one, with the
+release bars, and it compared its figures with those of s15.

@@ -47,6 +47,7 @@ s14   sign-off      +33.7     0         +9.7      0         0       12,382      
 d1    ECO steps     +10.0     0         +10.2     0         162     12,439       `d1 <d1_dr25_eco.rst>`_
 s15   sign-off      +10.5     0         +9.7      0         0       12,439       `d1 <d1_dr25_eco.rst>`_
 s16   release       +10.5     0         +9.7      0         0       12,439       `s16 <s16_release_1.4.rst>`_
+s17   sign-off      +32.7     0         +9.7      0         0       12,439       `s17 <s17_r14.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -125,4 +126,6 @@ extraction. Run s15 is the whole sign-off run of release 1.4 with its
 configuration, which gave SIGNOFF PASS and wrote the figures of
 ``foraker_ela_1500-r14`` into runs/signoff.csv. Run s16 is the release run
 of release 1.4 from a clean checkout beside the working one, with the
-release bars, and it compared its figures with those of s15.
+release bars, and it compared its figures with those of s15. Run s17 is the
+1.4 layout against the limits of the 1.35 GHz part, so its slacks are at
+740.7 ps.

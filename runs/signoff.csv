@@ -67,6 +67,23 @@ foraker_ela-r13,setup_slack_ns,0.03371
 foraker_ela-r13,synth_cells,55168
 foraker_ela-r13,timed_endpoints,91466
 foraker_ela-r13,wire_length_um,710995
+foraker_ela-r14,bench_capture_bits_per_cycle,1024
+foraker_ela-r14,bench_capture_end_ns,9146
+foraker_ela-r14,bench_capture_start_ns,6109
+foraker_ela-r14,bench_trigger_latency_cycles,5
+foraker_ela-r14,cell_area_um2,12439.4
+foraker_ela-r14,core_area_um2,75582.7
+foraker_ela-r14,die_area_um2,75582.7
+foraker_ela-r14,excepted_endpoints,1648
+foraker_ela-r14,exceptions,9
+foraker_ela-r14,hold_slack_ns,0.009655
+foraker_ela-r14,max_delays_ns,0.7407
+foraker_ela-r14,period_ns,0.7407
+foraker_ela-r14,power_mw,129.258
+foraker_ela-r14,setup_slack_ns,0.032692
+foraker_ela-r14,synth_cells,55612
+foraker_ela-r14,timed_endpoints,91790
+foraker_ela-r14,wire_length_um,715577
 foraker_ela_1500,bench_capture_bits_per_cycle,1024
 foraker_ela_1500,bench_capture_end_ns,8841
 foraker_ela_1500,bench_capture_start_ns,6108

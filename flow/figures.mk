@@ -7,16 +7,18 @@ FIGURE_DEF ?= $(PNR_DIR)/final.def
 FIGURE_THREADS ?= 3
 FIGURE_SDC ?= constraints/$(TOP).sdc
 FIGURE_DESIGN ?= design.json
+FIGURE_PLAN ?=
 FIGURE_PERIOD_NS ?= $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in \
     json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_la"])' $(FIGURE_DESIGN))
 
 .PHONY: block-figures flow-gate-bad
 
 # Measure utilization, SLVT share, the clk_la tree and the port registers on the routed block
-# The port registers are judged against the functional clk_la period of the design file.
+# The port registers are judged against the functional clk_la period of the design file. A floorplan plan in
+# FIGURE_PLAN that names a rectangle sets the outline's width step.
 block-figures:
 	python3 scripts/block_figures.py --def $(FIGURE_DEF) --sdc $(FIGURE_SDC) --period-ns $(FIGURE_PERIOD_NS) \
-	    --out $(FIGURE_DIR) --threads $(FIGURE_THREADS)
+	    --out $(FIGURE_DIR) --threads $(FIGURE_THREADS)$(if $(FIGURE_PLAN), --plan $(FIGURE_PLAN))
 
 # Show that the gate fails a flow with a planted miss of each kind it reads
 flow-gate-bad:

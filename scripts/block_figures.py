@@ -2,6 +2,7 @@
 # Block figures of the routed layout
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -52,7 +53,8 @@ def run_session(args, layout, mode, corner):
     if os.path.exists(result):
         os.remove(result)
     env = dict(os.environ, PLATFORM_DIR=args.platform, FIGURE_CORNER=corner, MODE=mode,
-               FIGURE_DIR=args.out, FIGURE_DEF=layout, FIGURE_SDC=args.sdc)
+               FIGURE_DIR=args.out, FIGURE_DEF=layout, FIGURE_SDC=args.sdc,
+               FIGURE_WIDTH_STEP="" if args.width_step is None else str(args.width_step))
     command = [args.openroad, "-threads", "1", "-no_splash", "-exit", args.script]
     say(f"{session}: started, log in {log}")
     start = time.time()
@@ -79,7 +81,35 @@ def read_figures(path, faults):
     return figures
 
 
-def check_utilization(number, faults):
+def read_shape(args):
+    """Width step of a rectangle's plan, or None for the L. Returns (step, fault)."""
+    if not args.plan:
+        return None, None
+    if not os.path.exists(args.plan):
+        return None, f"{args.plan} is missing"
+    with open(args.plan) as text:
+        plan = json.load(text)
+    shape = plan.get("shape", "L")
+    if shape == "L":
+        return None, None
+    if shape != "rect":
+        return None, f"{args.plan} gives the shape {shape!r}, neither 'L' nor 'rect'"
+    step = plan.get("width_step")
+    if not isinstance(step, (int, float)) or step <= 0:
+        return None, f"{args.plan} gives a rectangle without a positive width_step"
+
+    # Hold the layout to the plan's shape
+    with open(args.layout) as text:
+        for line in text:
+            if line.startswith("DIEAREA"):
+                corners = len(re.findall(r"\(\s*-?\d+\s+-?\d+\s*\)", line))
+                if corners not in (2, 4):
+                    return None, f"{args.plan} gives a rectangle, but the die of {args.layout} has {corners} corners"
+                return step, None
+    return None, f"{args.layout} has no DIEAREA line"
+
+
+def check_utilization(number, faults, width_step=None):
     names = ("utilization_pct", "outline_width_um", "outline_height_um", "core_area_smaller_um2",
              "core_area_larger_um2", "cell_area_um2", "macro_area_um2")
     values = [number(name) for name in names]
@@ -92,11 +122,20 @@ def check_utilization(number, faults):
     at_larger = 100 * used / larger
     low = UTILIZATION_TARGET - (at_smaller - utilization) / 2
     high = UTILIZATION_TARGET + (utilization - at_larger) / 2
-    say(f"utilization {utilization:.2f}% on the {width:.2f} x {height:.2f} um outline, "
-        f"{at_smaller:.2f}% one step smaller and {at_larger:.2f}% one step larger")
-    say(f"utilization band {low:.2f} to {high:.2f}% around {UTILIZATION_TARGET:g}%")
+    if width_step is None:
+        say(f"utilization {utilization:.2f}% on the {width:.2f} x {height:.2f} um outline, "
+            f"{at_smaller:.2f}% one step smaller and {at_larger:.2f}% one step larger")
+        say(f"utilization band {low:.2f} to {high:.2f}% around {UTILIZATION_TARGET:g}%")
+    else:
+        say(f"utilization {utilization:.2f}% on the {width:.2f} x {height:.2f} um rectangle, "
+            f"{at_smaller:.2f}% one {width_step:g} um step narrower and {at_larger:.2f}% one step wider")
+        say(f"utilization band {low:.2f} to {high:.2f}% around {UTILIZATION_TARGET:g}%, "
+            f"half a {width_step:g} um width step either side at the height of {height:.2f} um")
     if not low <= utilization <= high:
-        nearer = "smaller" if utilization < low else "larger"
+        if width_step is None:
+            nearer = "smaller" if utilization < low else "larger"
+        else:
+            nearer = "narrower" if utilization < low else "wider"
         faults.append(f"utilization_pct {utilization:.2f} is outside {low:.2f} to {high:.2f}, "
                       f"so the next {nearer} outline comes nearer {UTILIZATION_TARGET:g}%")
 
@@ -113,12 +152,19 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--period-ns", type=float, required=True, help="functional clk_la period")
+    parser.add_argument("--plan", help="floorplan plan, whose shape and width_step set the outline's step")
     args = parser.parse_args()
 
     faults = []
     if not os.path.exists(args.layout):
         say(f"FAIL: {args.layout} is missing")
         return 1
+    args.width_step, fault = read_shape(args)
+    if fault:
+        say(f"FAIL: {fault}")
+        return 1
+    if args.width_step is not None:
+        say(f"outline is a rectangle whose width moves in steps of {args.width_step:g} um, from {args.plan}")
     os.makedirs(args.out, exist_ok=True)
 
     # Copy the layout so that every session reads the same one
@@ -165,7 +211,7 @@ def main():
         if value is not None and value > limit:
             faults.append(f"{name} {value:g} is above {limit:g}")
 
-    check_utilization(number, faults)
+    check_utilization(number, faults, args.width_step)
     at_most("slvt_pct", SLVT_MAX_PCT)
     for mode in MODES:
         for corner in CORNERS:

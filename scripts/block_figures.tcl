@@ -85,18 +85,25 @@ for {set i 0} {$i < [$polygon_points size]} {incr i} {
 set core [$block getCoreArea]
 set core_area [expr {[clipped_area $die_points [$core xMin] [$core yMin] [$core xMax] [$core yMax]] / double($dbu * $dbu)}]
 
-# Measure the L one outline step smaller and one larger
-# The height moves by eight rows and the width by twice that. The die's corners scale with the box, and
-# the rows keep their margins from the die.
-set outline_step [expr {round(2.16 * $dbu)}]
+# Measure the outline one step smaller and one larger
+# The L's height moves by eight rows and its width by twice that. A rectangle keeps its height and moves its
+# width by FIGURE_WIDTH_STEP. The die's corners scale with the box, and the rows keep their margins from
+# the die.
+if {[info exists ::env(FIGURE_WIDTH_STEP)] && $::env(FIGURE_WIDTH_STEP) ne ""} {
+  set width_step [expr {round($::env(FIGURE_WIDTH_STEP) * $dbu)}]
+  set height_step 0
+} else {
+  set height_step [expr {round(2.16 * $dbu)}]
+  set width_step [expr {2 * $height_step}]
+}
 set die_box [$block getDieArea]
 set x0 [$die_box xMin]
 set y0 [$die_box yMin]
 set width [expr {[$die_box xMax] - $x0}]
 set height [expr {[$die_box yMax] - $y0}]
 foreach {label steps} {smaller -1 larger 1} {
-  set new_width [expr {$width + 2 * $steps * $outline_step}]
-  set new_height [expr {$height + $steps * $outline_step}]
+  set new_width [expr {$width + $steps * $width_step}]
+  set new_height [expr {$height + $steps * $height_step}]
   set scaled {}
   foreach point $die_points {
     lassign $point x y

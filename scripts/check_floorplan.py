@@ -31,6 +31,22 @@ PIN_SIDES = [
     (r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "notch_horizontal"),
 ]
 
+# The rectangle keeps the ports on the west edge, port 0 at the top, and moves the ring to the east edge and
+# the clocks, resets and scan to the north edge
+RECT_PIN_SIDES = [
+    (r"obs\d_.*", "west"),
+    (r"chan_(in|out)_(req|ack)\[\d+\]", "south"),
+    (r"ring_(in|out)_.*", "east"),
+    (r"clk_la|clk_ring|rst_la_n|rst_ring_n", "north"),
+    (r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "north"),
+]
+PORTS = 8
+# A macro counts as placed against an edge within this distance of it
+ROW_EDGE_TOLERANCE_UM = 0.5
+# The power grid's shapes that end on the die edge reach up to 23 nm past it, half a rail or a via's
+# enclosure, so the rectangle's bounds let metal overhang by this much
+EDGE_OVERHANG_UM = 0.05
+
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 POWER_ONLY_LAYERS = {"M8", "M9", "V7", "V8", "Pad", "V9"}
 
@@ -58,6 +74,38 @@ def microns(value, design):
     return value / design.units
 
 
+class Rectangle:
+    """The rectangular outline, with its edges named as the pin plan names them."""
+
+    def __init__(self, die):
+        xs = [p[0] for p in die]
+        ys = [p[1] for p in die]
+        self.x_min, self.x_max, self.y_min, self.y_max = min(xs), max(xs), min(ys), max(ys)
+        corners = {(self.x_min, self.y_min), (self.x_max, self.y_min), (self.x_max, self.y_max),
+                   (self.x_min, self.y_max)}
+        self.is_rect = len(die) == 4 and set(die) == corners
+
+    def box(self):
+        return layout.Rect(self.x_min, self.y_min, self.x_max, self.y_max)
+
+    def polygon(self):
+        return [(self.x_min, self.y_min), (self.x_max, self.y_min), (self.x_max, self.y_max),
+                (self.x_min, self.y_max)]
+
+    def edge_of(self, rect, tolerance):
+        """Name the edge that a pin shape lies on, or None."""
+        edges = (
+            ("west", abs(rect.x1 - self.x_min) <= tolerance),
+            ("south", abs(rect.y1 - self.y_min) <= tolerance),
+            ("east", abs(rect.x2 - self.x_max) <= tolerance),
+            ("north", abs(rect.y2 - self.y_max) <= tolerance),
+        )
+        for name, hit in edges:
+            if hit:
+                return name
+        return None
+
+
 def check_outline(design, plan, report):
     outline = layout.Outline(design.die)
     faults = []
@@ -80,6 +128,26 @@ def check_outline(design, plan, report):
     return outline
 
 
+def check_rect_outline(design, plan, report):
+    outline = Rectangle(design.die)
+    faults = []
+    width = microns(outline.x_max - outline.x_min, design)
+    height = microns(outline.y_max - outline.y_min, design)
+    step = plan["width_step"]
+    steps = round(width / step)
+    if not outline.is_rect:
+        faults.append(f"the die area has {len(design.die)} corners, not the four of a rectangle")
+    if abs(steps * step - width) > 0.001:
+        faults.append(f"width {width:.3f} um is not a whole number of {step:g} um steps")
+    for key, value in (("width", width), ("height", height)):
+        if abs(plan[key] - value) > 0.01:
+            faults.append(f"{key} {value:.3f} um differs from the floorplan plan's {plan[key]}")
+    if abs(plan.get("arm", 0) - plan["height"]) > 0.01:
+        faults.append(f"the floorplan plan's arm {plan.get('arm')} is not its height {plan['height']}")
+    report.result("outline", faults, f"rectangle {width:.2f} x {height:.2f} um, width step {step:g} um")
+    return outline
+
+
 def core_polygon(design, outline):
     """The L shrunk by the margin that the rows keep from the die."""
     if not design.rows:
@@ -90,7 +158,7 @@ def core_polygon(design, outline):
     return layout.inset(outline.polygon(), margin) if margin else outline.polygon()
 
 
-def check_utilization(design, lef, outline, plan, report):
+def check_utilization(design, lef, outline, plan, report, width_step=None):
     core = core_polygon(design, outline)
     core_area = layout.polygon_area(core) / design.units ** 2
     cell_area = 0.0
@@ -109,14 +177,18 @@ def check_utilization(design, lef, outline, plan, report):
             cell_area += area
     utilization = 100 * (cell_area + macro_area) / core_area
     with_taps = 100 * (cell_area + tap_area + macro_area) / core_area
-    low, high = UTILIZATION_BAND
-    faults = []
-    if not low <= utilization <= high:
-        faults.append(f"utilization {utilization:.2f}% is outside {low:.0f} to {high:.0f}% "
-                      f"(target {UTILIZATION_TARGET:.0f}%)")
-    report.result("utilization", faults, f"{utilization:.2f}% over the L-shaped core without taps and "
-                  f"endcaps, the measure of the {UTILIZATION_TARGET:.0f}% target (cells {cell_area:.0f} um2, "
-                  f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    if width_step is None:
+        low, high = UTILIZATION_BAND
+        faults = []
+        if not low <= utilization <= high:
+            faults.append(f"utilization {utilization:.2f}% is outside {low:.0f} to {high:.0f}% "
+                          f"(target {UTILIZATION_TARGET:.0f}%)")
+        report.result("utilization", faults, f"{utilization:.2f}% over the L-shaped core without taps and "
+                      f"endcaps, the measure of the {UTILIZATION_TARGET:.0f}% target (cells {cell_area:.0f} um2, "
+                      f"macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    else:
+        check_step_band(design, core, core_area, cell_area + macro_area, width_step, report)
+        report.line(f"  cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     if taps:
         report.line(f"  {with_taps:.2f}% with the {taps} taps and endcaps ({tap_area:.0f} um2), "
                     f"which add {with_taps - utilization:.2f} points")
@@ -143,6 +215,75 @@ def check_utilization(design, lef, outline, plan, report):
             area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
             if area > 0:
                 report.line(f"  region {region}: density {100 * used[region] / area:.1f}% of {area:.0f} um2")
+
+
+def check_step_band(design, core, core_area, used, width_step, report):
+    """Hold a rectangle's utilization below the band that one width step gives.
+
+    The band is half a step either side of the target, at the fixed height, as the block figures judge the
+    routed block. The tree and timing repair only add cells after placement, so a placed design above the
+    band's top has outgrown its outline already. Below the band it may lie as far as the L's lower bound.
+    """
+    core_height = (max(y for _, y in core) - min(y for _, y in core)) / design.units
+    step_area = width_step * core_height
+    utilization = 100 * used / core_area
+    narrower = 100 * used / (core_area - step_area)
+    wider = 100 * used / (core_area + step_area)
+    low = UTILIZATION_TARGET - (narrower - utilization) / 2
+    high = UTILIZATION_TARGET + (utilization - wider) / 2
+    faults = []
+    if utilization > high:
+        faults.append(f"utilization {utilization:.2f}% is above {high:.2f}%, the top of the band, so the next "
+                      f"wider outline comes nearer {UTILIZATION_TARGET:.0f}%")
+    elif utilization < UTILIZATION_BAND[0]:
+        faults.append(f"utilization {utilization:.2f}% is below {UTILIZATION_BAND[0]:.0f}%, more than the tree "
+                      f"and repair add")
+    report.result("utilization", faults, f"{utilization:.2f}% over the rectangular core without taps and "
+                  f"endcaps, the measure of the {UTILIZATION_TARGET:.0f}% target")
+    report.line(f"  one {width_step:g} um step in width gives {narrower:.2f}% narrower and {wider:.2f}% wider, "
+                f"so the routed block's band is {low:.2f} to {high:.2f}%")
+
+
+def check_bounds(design, lef, outline, padded, report):
+    """Keep instances, rows, signal pins and wires within the rectangle."""
+    faults = []
+    die = outline.box()
+    for name, component in design.components.items():
+        if component["status"] == "UNPLACED":
+            continue
+        if not design.instance_box(name, lef).inside(die):
+            faults.append(f"{name} ({component['master']}) reaches outside the die")
+    for row in design.rows:
+        site_width, site_height = lef.sites[row["site"]]
+        box = layout.Rect(row["x"], row["y"], row["x"] + max(1, row["count"]) * row["step"],
+                          row["y"] + round(site_height * design.units))
+        if not box.inside(die):
+            faults.append(f"row {row['name']} reaches outside the die")
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["special"]:
+            continue
+        for layer, rect in design.pin_rects(name):
+            if not rect.inside(die):
+                faults.append(f"pin {name} reaches outside the die")
+
+    # Let wires reach a little past the edge, as the rails, straps and vias that end on it do
+    wires = 0
+    reach = die.grown(EDGE_OVERHANG_UM * design.units)
+    for table in (design.nets, design.special):
+        for net_name, net in table.items():
+            for layer, rect in design.wire_rects(net, lef):
+                wires += 1
+                if not rect.inside(reach):
+                    faults.append(f"net {net_name} has {layer} metal outside the die at {rect}")
+                    break
+    report.result("bounds", faults, f"{len(design.components)} instances, {len(design.rows)} rows, "
+                  f"{len(design.pins)} pins and {wires} wire shapes read")
+
+    site_width = round(lef.sites["asap7sc7p5t"][0] * design.units)
+    checked, faults = layout.padding_faults(design, lef, padded, site_width)
+    report.result("padding", [f"{name} ({master}) touches {other} on its {side}"
+                              for name, master, side, other in faults],
+                  f"{checked} cells with five or more signal pins, {len(faults)} without a free site beside them")
 
 
 def check_keepouts(design, lef, outline, padded, report):
@@ -225,7 +366,57 @@ def check_pins(design, outline, report):
                   f"from the inner corner: {', '.join(near)}")
 
 
-def check_macros(design, lef, report):
+def check_rect_pins(design, outline, report):
+    faults = []
+    sides = {}
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["special"]:
+            continue
+        rects = design.pin_rects(name)
+        if not rects:
+            faults.append(f"{name} is not placed")
+            continue
+        edge = outline.edge_of(rects[0][1], tolerance=2)
+        sides[name] = (edge, rects[0][1])
+        expected = None
+        for pattern, side in RECT_PIN_SIDES:
+            if re.fullmatch(pattern, name):
+                expected = side
+                break
+        if expected is None:
+            faults.append(f"{name} has no planned side")
+        elif edge != expected:
+            faults.append(f"{name} is on the {edge or 'inside'} edge, not the {expected}")
+
+    # Keep each port's pins in its own band, port 0 at the top
+    band = (outline.y_max - outline.y_min) / PORTS
+    for name, (edge, rect) in sides.items():
+        match = re.match(r"obs(\d)_", name)
+        if edge != "west" or not match:
+            continue
+        port = int(match.group(1))
+        top = outline.y_max - port * band
+        if rect.y1 < top - band or rect.y2 > top:
+            faults.append(f"{name} lies outside the band of port {port}, {microns(top - band, design):.2f} to "
+                          f"{microns(top, design):.2f} um")
+
+    # Keep each channel's four pins together
+    south = sorted((n for n, (e, _) in sides.items() if e == "south"), key=lambda n: sides[n][1].x1)
+    channels = [int(re.search(r"\[(\d+)\]", n).group(1)) for n in south if n.startswith("chan_")]
+    runs = [c for index, c in enumerate(channels) if index == 0 or c != channels[index - 1]]
+    if len(runs) != len(set(runs)):
+        faults.append("the four pins of a channel are not together on the south edge")
+
+    near = []
+    for name in ("clk_la", "clk_ring", "rst_la_n", "rst_ring_n"):
+        if name in sides:
+            rect = sides[name][1]
+            near.append(f"{name} {microns((rect.x1 + rect.x2) / 2 - outline.x_min, design):.1f} um")
+    report.result("pins", faults, f"{len(sides)} signal pins read, port bands of {microns(band, design):.2f} um; "
+                  f"from the west edge: {', '.join(near)}")
+
+
+def check_macros(design, lef, report, outline=None):
     east_facing = {"FN", "S"}
     west_facing = {"N", "FS"}
     macros = []
@@ -269,6 +460,22 @@ def check_macros(design, lef, report):
     summary = f"{len(macros)} macros in {len(gaps)} facing pairs"
     if gaps:
         summary += f", channels {min(gaps):.2f} to {max(gaps):.2f} um"
+
+    # Hold a rectangle's macros to two rows, one against the north edge and one against the south
+    if outline is not None:
+        tolerance = ROW_EDGE_TOLERANCE_UM * design.units
+        rows = {"north": 0, "south": 0}
+        for name, box, facing in macros:
+            if abs(box.y2 - outline.y_max) <= tolerance:
+                rows["north"] += 1
+            elif abs(box.y1 - outline.y_min) <= tolerance:
+                rows["south"] += 1
+            else:
+                faults.append(f"{name} is against neither the north nor the south edge")
+        for row, count in rows.items():
+            if macros and not count:
+                faults.append(f"no macro is against the {row} edge")
+        summary += f", {rows['north']} against the north edge and {rows['south']} against the south"
     report.result("macros", faults, summary)
 
 
@@ -436,6 +643,15 @@ def main():
     else:
         report.line(f"no floorplan plan at {args.plan}, so regions are not reported")
 
+    # Take the outline's shape from the plan, an L where it names none
+    shape = plan.get("shape", "L") if plan else "L"
+    if shape not in ("L", "rect"):
+        report.line(f"FAIL, {args.plan} gives the shape {shape!r}, neither 'L' nor 'rect'")
+        return 1
+    if shape == "rect" and not plan.get("width_step", 0) > 0:
+        report.line(f"FAIL, {args.plan} gives a rectangle without a positive width_step")
+        return 1
+
     report.line(f"reading {args.def_path}")
     lef = layout.read_kit_lef(args.lef)
     design = layout.Def(args.def_path)
@@ -446,11 +662,18 @@ def main():
         return 1
     padded = {name for name, count in counts.items() if count >= 5}
 
-    outline = check_outline(design, plan, report)
-    check_utilization(design, lef, outline, plan, report)
-    check_keepouts(design, lef, outline, padded, report)
-    check_pins(design, outline, report)
-    check_macros(design, lef, report)
+    if shape == "rect":
+        outline = check_rect_outline(design, plan, report)
+        check_utilization(design, lef, outline, plan, report, plan["width_step"])
+        check_bounds(design, lef, outline, padded, report)
+        check_rect_pins(design, outline, report)
+        check_macros(design, lef, report, outline)
+    else:
+        outline = check_outline(design, plan, report)
+        check_utilization(design, lef, outline, plan, report)
+        check_keepouts(design, lef, outline, padded, report)
+        check_pins(design, outline, report)
+        check_macros(design, lef, report)
     check_chains(design, lef, args.chains, report)
     check_layers(design, lef, args.flow, report)
 

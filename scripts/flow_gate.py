@@ -17,6 +17,9 @@ STRUCTURAL = {
     "unrouted_nets": "unrouted nets",
 }
 NUMBER = re.compile(r"-?[0-9]+(\.[0-9]+)?$")
+# A new layout is judged on its own routes, so its gate reads only its own rows. The plain rows stay for the
+# L and its ECOs.
+NEW_LAYOUTS = ("rect",)
 
 
 class Gate:
@@ -34,7 +37,8 @@ class Gate:
 def read_pending(path, gate, flow):
     """Rows of the project's own flow keys, as {key: (figure, reason)}.
 
-    A named flow reads the rows of every flow, and its own rows (NAME-flow-...) over them.
+    A named flow reads the rows of every flow, and its own rows (NAME-flow-...) over them. A flow of a new
+    layout reads its own rows alone.
     """
     rows = {}
     own = {}
@@ -50,7 +54,7 @@ def read_pending(path, gate, flow):
             mine = flow is not None and key.startswith(f"{flow}-flow-")
             if mine:
                 key = key[len(flow) + 1:]
-            elif not key.startswith("flow-"):
+            elif not key.startswith("flow-") or flow in NEW_LAYOUTS:
                 continue
             if key not in LISTABLE:
                 gate.fail(f"{path} line {number}: {key} cannot be listed, only {', '.join(LISTABLE)}")
@@ -128,7 +132,8 @@ def judge(gate, rows, key, missed, figure, worse, label, flow=None):
     listed = rows.get(key)
     if not missed:
         if listed:
-            gate.fail(f"{label} is met ({figure:g}), so the row {key} must go from the pending list")
+            row = f"{flow}-{key}" if flow in NEW_LAYOUTS else key
+            gate.fail(f"{label} is met ({figure:g}), so the row {row} must go from the pending list")
         else:
             gate.say(f"{label}: {figure:g}, ok")
         return
@@ -150,7 +155,10 @@ def main():
     flow = sys.argv[5] if len(sys.argv) == 6 else None
     reports = os.path.join(pnr_dir, "reports")
     gate = Gate()
-    gate.say(f"reading {reports} against {pending}" + (f", with the rows of {flow}" if flow else ""))
+    if flow in NEW_LAYOUTS:
+        gate.say(f"reading {reports} against the rows of {flow} alone in {pending}")
+    else:
+        gate.say(f"reading {reports} against {pending}" + (f", with the rows of {flow}" if flow else ""))
     rows = read_pending(pending, gate, flow)
 
     # Router violations

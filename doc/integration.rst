@@ -166,10 +166,43 @@ that needs another ID for this block needs the views rebuilt with that
 value. The node passes every word with a fixed latency of 8 ``clk_ring``
 cycles, and never inserts or removes a word except after its own reset.
 From release 1.4 its replies are exact or flagged by bit 3 at every
-``clk_la`` period up to 10 ns, so you can slow ``clk_la`` in bring-up and
-low-power states and keep reading the block over the ring. Releases 1.0 to
-1.3 answer writes correctly only below a period of 1.2 ns and reads below
-1.25 ns.
+``clk_la`` period up to 10 ns, so a slow ``clk_la`` in bring-up or a low-power
+state never gives you wrong data under a clean status. A late read slot
+holds 0 and a late write is not confirmed, though, so the ring can read the
+block and confirm its writes only while ``clk_la`` runs fast enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Packet to an idle node
+     - Answered at every phase up to
+     - Never answered in time above
+   * - One-word register read
+     - 5.40 ns (5.47 ns in release 2.0)
+     - 6.25 ns
+   * - One-word buffer read
+     - 4.42 ns (4.48 ns in release 2.0)
+     - 5.00 ns
+   * - Longer reads
+     - 1.66 ns, or 1.25 ns for buffer words
+     -
+   * - One-word write, confirmed
+     - 3.86 ns (3.93 ns in release 2.0)
+     - 4.45 ns
+   * - Eight-word write, confirmed
+     - 0.74 ns (0.75 ns in release 2.0)
+     - 0.79 ns
+
+Between the two figures the outcome depends on the phase between the clocks,
+and a packet sent again can be answered. Above the last figure, sending it
+again does not help. Every read slot then holds 0 under bit 3, and a write,
+which is still made unless the command queue was full, is never confirmed.
+Keep ``clk_la`` at 5.40 ns or faster while the ring master reads the block or
+checks its writes by reading them back, and at 1.66 ns or faster for long
+reads (1.25 ns for buffer reads). *Foraker-ELA interface* (Slow ``clk_la``)
+gives the rule for every packet length. Releases 1.0 to 1.3 answer writes
+correctly only below a period of 1.2 ns and reads below 1.25 ns.
 
 Port budgets
 ============
@@ -547,7 +580,9 @@ both parts. What changes for you:
        a status without bit 3 means that every access that bits 1, 2 and 4
        do not report was made in time. Slow periods therefore give more
        statuses with bit 3, for writes because the node now waits for them
-       (*Foraker-ELA interface*, Node behaviour). Releases 1.0 to 1.3 keep
+       (*Foraker-ELA interface*, Node behaviour). Above 6.25 ns no read is
+       answered in time and above 4.45 ns no write is confirmed, however
+       often it is sent (see Register ring). Releases 1.0 to 1.3 keep
        the bounds of 1.2 ns for writes and 1.66 ns for reads (1.25 ns for
        buffer words) as their erratum.
    * - Grade

@@ -526,16 +526,8 @@ such write was made before the status word left ``ring_out``. Otherwise bit 3
 is set, and a slot that was not filled in time holds 0. At 666.6 and 740.7 ps
 every reply is word for word that of release 1.3.
 
-As ``clk_la`` slows, more packets get bit 3. The node confirms the writes of
-an eight-word packet in time at any phase up to a ``clk_la`` period of about
-0.74 ns, and those of a one-word packet up to about 3.87 ns. At slower
-periods such a packet can answer with bit 3 although its writes are made.
-A one-word register read on an idle node is exact at any phase up to a
-period of 5.41 ns, and a one-word buffer read up to 4.42 ns, in every
-release. Above them, and for longer reads at shorter periods, a slot whose
-data comes back late holds 0 under bit 3. Send such a packet again, or read
-a register back, where you need the data or the confirmation at a slow
-``clk_la``.
+As ``clk_la`` slows, more packets get bit 3, and above 6.25 ns no access is
+made in time (see Slow ``clk_la`` below).
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +584,10 @@ Bits 1 to 3 can combine, for example 0x000B for an address error in a
 write queued behind earlier commands. At the specified ``clk_la`` periods a
 packet with ``N = 1`` that the node receives while none of its earlier
 accesses is pending always gets its status without bit 3. At slow periods
-it can get bit 3, as described above. A packet sent before the status of an earlier packet
-to the same node has returned can find its accesses queued behind the
-earlier ones, and can get bit 3. A packet with ``N = 0`` passes unchanged.
+it can get bit 3 (see Slow ``clk_la``). A packet sent before the status of an
+earlier packet to the same node has returned can find its accesses queued
+behind the earlier ones, and can get bit 3. A packet with ``N = 0`` passes
+unchanged.
 
 A packet for this node that is cut after its header, or after its address
 word, passes unchanged and has no effect. A packet that follows it after one
@@ -617,6 +610,73 @@ its write data. For example, with 0xA010 to 0xA012 at 0x0010 to 0x0012:
 
    ring_in    2003 0010 2001 0000 0000 0000
    ring_out   2003 0010 a010 a011 a012 0001
+
+Slow ``clk_la``
+~~~~~~~~~~~~~~~
+
+A packet's accesses must be made within a fixed number of ``clk_ring``
+cycles, while the ``clk_la`` side needs a fixed number of its own cycles for
+them. Slowing ``clk_la`` therefore turns more answers into bit 3, and above
+the periods below no answer comes in time at all. The table holds for a
+packet that reaches an idle node, with ``clk_ring`` at 10 ns. Up to the
+first period the packet is answered in time at every phase between the
+clocks. Between that period and the last column the outcome depends on the
+phase, which moves from packet to packet, so a packet sent again can be
+answered. Above the last column the packet always gets bit 3, however often
+you send it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Packet
+     - In time at every phase up to, release 1.4
+     - Release 2.0
+     - In time at no phase above
+   * - One-word register read
+     - 5.40 ns
+     - 5.47 ns
+     - 6.25 ns
+   * - One-word buffer read
+     - 4.42 ns
+     - 4.48 ns
+     - 5.00 ns
+   * - One-word write, confirmed
+     - 3.86 ns
+     - 3.93 ns
+     - 4.45 ns
+   * - Eight-word write, confirmed
+     - 0.74 ns
+     - 0.75 ns
+     - 0.79 ns
+
+A packet is answered in time, or its writes confirmed, when its status has
+no bit 3. A write of ``N`` words is confirmed at every phase while ``6N + 4``
+``clk_la`` periods and the two crossing delays of the bridge fit in 40 ns,
+and at no phase once ``6N + 3`` periods exceed 40 ns. The crossing delays
+are at most 0.70 ns together in release 2.0 and 1.33 ns in release 1.4. The
+cycle counts are the same in both releases, and release 2.0 only bounds the
+crossings more tightly, so its figures lie a little above those of
+release 1.4. The last column does not depend on the crossings. A read of
+several words is answered in full at every phase up to 1.66 ns for
+register words and 1.25 ns for buffer words, whatever its length, because
+the ``clk_la`` side serves one register word every six cycles, or one buffer
+word every eight, while the ring brings one every ``clk_ring`` cycle.
+
+Above the last column, sending a packet again does not help:
+
+- No read is answered in time above 6.25 ns (5.00 ns for a buffer word).
+  Every slot then holds 0 under bit 3, so the block cannot be read over the
+  ring at such a period.
+- No one-word write is confirmed above 4.45 ns, and no eight-word write above
+  0.79 ns. Bit 3 does not tell you whether the writes were made, because a
+  write that found the command queue full gets the same status. Read the
+  register back at a period where reads are answered to see whether it was.
+
+To read the block, or to check a write by reading it back, run ``clk_la`` at
+5.40 ns or faster (4.42 ns for a buffer word), or at 1.66 ns or faster for
+longer register reads (1.25 ns for buffer words). In release 2.0 the first
+two figures are 5.47 and 4.48 ns.
 
 Erratum of releases 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

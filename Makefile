@@ -14,15 +14,23 @@ include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk \
     eco/dr25/source.mk eco/dr25/bench.mk eco/dr25.mk eco/dr25/checks.mk eco/dr25/release.mk
 
-.PHONY: all ci eco-ci grade-ci compare-ci compare-ci-function eco-ci-function dr25-ci dr25-ci-function ci-function ci-early \
-    flow-gate signoff signoff-run own-checks
+# Release 2.0, a new layout of the 1.4 RTL on a rectangle
+include $(sort $(wildcard rect/*.mk))
+
+.PHONY: all ci ci-1x eco-ci grade-ci compare-ci compare-ci-function eco-ci-function dr25-ci dr25-ci-function ci-function \
+    ci-early flow-gate signoff signoff-run own-checks
 
 # Build the routed block of release 1.0, the ECOs of releases 1.1 to 1.4, and the hand-off views of each
 all: final views eco grade compare dr25
 
-# Check every landing: function, the flow through detailed routing, constraints, floorplan, equivalence
-ci: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate flow-gate-bad \
-    eco-ci grade-ci compare-ci dr25-ci
+# Check every landing: the chain of releases 1.0 to 1.4 and the chain of release 2.0, which rect/ci.mk defines
+# The two chains write disjoint build folders, so CI runs them as two calls of make side by side.
+ci: ci-1x ci-rect
+
+# Check releases 1.0 to 1.4: function, the flow through detailed routing, constraints, floorplan, equivalence,
+# and the ECO chains
+ci-1x: ci-function cases-check model-test final ci-early check-floorplan check-floorplan-bad equivalence flow-gate \
+    flow-gate-bad eco-ci grade-ci compare-ci dr25-ci
 
 # Check the ECO of release 1.1: its patched bench on the 1.0 RTL, its layout steps and its flow reports
 # The 1.3 function checks run the 1.1 RTL with a bench that holds every check of the 1.1 bench, and the
@@ -37,12 +45,13 @@ grade-ci: grade-final grade-flow-gate
 # make release-1.3, and its layout must equal that of its release run, which dr25-start-hashes compares.
 compare-ci: compare-final compare-flow-gate compare-loadless-drivers compare-model-period
 
-# Check the ring ECO of release 1.4: the rebuilt 1.0 to 1.3 layouts against their release runs, the function
-# checks with the 1.4 bench, its runs with the DR-27 and DR-28 assertions, the ring checks failing on the 1.3
-# RTL and passing on the 1.4 RTL, the layout steps, the chain tracer on the 1.3 netlist and on broken ones,
-# the equivalence of the netlist, the flow reports, the loadless-driver check and the model's period
-dr25-ci: dr25-start-hashes dr25-ci-function dr25-bench dr25-ring-fix dr25-final dr25-trace-chains-1.3 \
-    dr25-equivalence dr25-flow-gate dr25-loadless-drivers dr25-model-period
+# Check the ring ECO of release 1.4: the rebuilt 1.0 to 1.3 layouts against their release runs, the layout
+# steps, the 1.4 layout against that of its release run, the chain tracer on the 1.3 netlist and on broken
+# ones, the equivalence of the netlist, the flow reports, the loadless-driver check and the model's period.
+# Its function checks, its bench runs with the DR-27 and DR-28 assertions and the ring checks on the 1.3 and
+# 1.4 RTL run in make release-1.4.
+dr25-ci: dr25-start-hashes dr25-final dr25-release-hash dr25-trace-chains-1.3 dr25-equivalence dr25-flow-gate \
+    dr25-loadless-drivers dr25-model-period
 
 dr25-ci-function: dr25-source
 	signoff run $(DR25_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/dr25_ci_function

@@ -72,12 +72,32 @@ rect-early: rect-place
 
 .PHONY: rect-pictures
 
-# Draw the routed 2.0 block and its congestion at global route for the run record
+# Draw the floorplan of the routed 2.0 block and its congestion at global route for the run record
 RECT_PICTURE_RUN ?= p1
+RECT_CONGESTION := $(BUILD)/rect/pictures/congestion.png
 rect-pictures: runs/$(RECT_PICTURE_RUN)_rect.png runs/$(RECT_PICTURE_RUN)_rect_congestion.png
-runs/$(RECT_PICTURE_RUN)_rect.png: $(RECT_PNR)/final.def flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/picture.tcl
-runs/$(RECT_PICTURE_RUN)_rect_congestion.png: $(RECT_PNR)/4_groute.def flow/congestion_map.tcl
+runs/$(RECT_PICTURE_RUN)_rect.png: $(RECT_PNR)/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --plan $(RECT_PNR)/floorplan.json --png $@ --width 600
+$(RECT_CONGESTION): $(RECT_PNR)/4_groute.def flow/congestion_map.tcl
+	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(VIEW_THREADS) -no_splash -exit flow/congestion_map.tcl
+runs/$(RECT_PICTURE_RUN)_rect_congestion.png: $(RECT_CONGESTION) scripts/shrink_picture.py
+	$(PYTHON_EXE) scripts/shrink_picture.py $< $@
+
+.PHONY: rect-block-figures-bad
+
+# Plant a seventeenth SRAM in a copy of the routed 2.0 layout and show that the block figures fail utilization
+RECT_EXTRA_SRAM := $(RECT_OWN_DIR)/extra_sram
+rect-block-figures-bad: rect-final rect-source
+	@rm -rf $(RECT_EXTRA_SRAM) && mkdir -p $(RECT_EXTRA_SRAM)
+	cp $(RECT_PNR)/final.def $(RECT_EXTRA_SRAM)/final.def
+	python3 tests/faults/extra_macro.py $(RECT_EXTRA_SRAM)/final.def
+	@if python3 scripts/block_figures.py --def $(RECT_EXTRA_SRAM)/final.def --sdc $(RECT_SDC) \
+	    --period-ns $(RECT_PERIOD_NS) --plan $(RECT_PNR)/floorplan.json --out $(RECT_EXTRA_SRAM)/figures \
+	    --threads $(FIGURE_THREADS) > $(RECT_EXTRA_SRAM)/figures.log 2>&1; then \
+	    cat $(RECT_EXTRA_SRAM)/figures.log; echo "rect-block-figures-bad: the figures passed an extra SRAM"; exit 1; fi
+	@grep "utilization\|FAIL" $(RECT_EXTRA_SRAM)/figures.log
+	@grep -q "block_figures: FAIL utilization_pct" $(RECT_EXTRA_SRAM)/figures.log || \
+	    { echo "rect-block-figures-bad: the figures did not fail utilization_pct"; exit 1; }
+	@echo "rect-block-figures-bad: the extra SRAM fails utilization_pct"

@@ -17,10 +17,11 @@ grade's sign-off found the bench weakness DR-26, which release 1.3 closes,
 and the two mutants that survive the 1.3 draw are DR-27 and DR-28, whose
 claims the 1.4 bench asserts. Release 1.4 closes DR-25.
 Runs named ``test=...`` are runs of the top-level testbench, and layout and
-sign-off runs (r1 to r12, s1 to s17, e1, g1, c1, d1 and corr_12) are those
-of *Layout runs*. The plans of releases 1.2, 1.3 and 1.4 were reviewed
-before their ECOs, which added G-1 to G-5, C-1 to C-5 and R-1 to R-5 at the
-end.
+sign-off runs (r1 to r12, s1 to s19, e1, g1, c1, d1, t1 to t5, p1 and
+corr_12) are those of *Layout runs*. The plans of releases 1.2, 1.3 and 1.4
+were reviewed before their ECOs, which added G-1 to G-5, C-1 to C-5 and R-1
+to R-5 at the end, and the plan of release 2.0 before its work, which added
+P-1 to P-4.
 
 .. list-table::
    :header-rows: 1
@@ -685,3 +686,77 @@ registers.
        and equivalence check in CI, which move to ``make release-1.3``. CI
        holds 1.3 by its s13 DEF hash.
      - CI's measured time on a clean clone, in the README
+
+Plan review of release 2.0
+--------------------------
+
+The plan of release 2.0, a new layout of the 1.4 RTL on a rectangle, was
+read against the project's checks, CI and the 1.3 compare trees before the
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - The flow gate gives a named flow every plain ``flow-...`` row of
+       ``signoff/pending``. The ``flow-router-drc 162`` row must stay for
+       the L's gates, so a rectangle that routes with no marker fails the
+       ``rect`` gate (met, so the row must go), and a
+       ``rect-flow-router-drc`` row against a met figure fails as well. CI
+       would fail on every landing.
+     - medium
+     - The ``rect`` gate reads only its own ``rect-flow-...`` rows, since it
+       judges a new layout and not an ECO of the L.
+     - ``make rect-flow-gate`` passing on the route of p1 (no marker) with
+       the L's row listed, ``make rect-flow-gate-bad`` failing it with
+       planted router violations, and the 1.0 to 1.4 gates passing in CI
+       with the rows as they were
+   * - P-2
+     - CI took 32.0 minutes for the 1.x chain alone. A second full-size
+       synthesis and flow through detailed routing, a second function check
+       with coverage and mutants, early sign-off and two more proofs, run
+       serially, take it to about 50 minutes.
+     - medium
+     - The 1.4 function checks and its 1.3-fails demonstration move to
+       ``make release-1.4``, and CI holds 1.4 by its s16 DEF hash. The 1.x
+       and 2.0 chains run as parallel calls of make, each layout at its own
+       pinned thread count (8 and 6).
+     - CI's measured time on a clean clone, in the README
+   * - P-3
+     - The utilization band is half an outline step either side of 61%.
+       With the rectangle's width on the 0.054 um site grid, a step is about
+       10.5 um2 of core, so the band is about 3 um2 of cells wide, and the
+       first later change would fail it.
+     - medium
+     - The width moves in steps of 4.32 um (839.8 um2 of core), which gives
+       a band of about 61% plus or minus 0.45 points. The block figures and
+       the floorplan check read that step, and the width is sized from the
+       routed area at RTL freeze.
+     - ``make rect-block-figures`` on the layout of p1 printing the band
+       (60.55% to 61.44%) and passing, and ``make rect-block-figures-bad``
+       failing ``utilization_pct`` with the ``extra_sram`` fault planted in
+       a copy of that layout
+   * - P-4
+     - The tree form of the limit compares brings mutant sites that no run
+       can reach: a greater term of bits 20 and up stuck at 0 changes a
+       flag only after more than 2^20 counted events. The single
+       ``count >= limit`` of 1.4 has no such site.
+     - low
+     - The compare sits in its own module, and a formal proof in make shows
+       it equal to ``count >= limit`` for all 32-bit inputs. A mutant that
+       survives there is listed with that proof as its test. The draw and
+       the design are not changed to remove it.
+     - ``make rect-compare-proof`` (in CI) and ``make
+       rect-compare-proof-bad`` failing on a planted wrong term, and the
+       mutants check on the 2.0 RTL at 93.3% of all and 95.0% of control
+       mutants. Its one survivor in the module (bit 9 of counter 3's
+       compare inverted) fails the compare proof. It survives because no
+       run of the bench looks at counter 3's flag, a weakness of the bench
+       that the 1.4 draw did not show.
+

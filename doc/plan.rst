@@ -1944,7 +1944,7 @@ periods, because the ``clk_la`` side serves any read within one
 the next packet's run ends. Every 1.3 status without bit 3 therefore stays
 without it. Under the grade's bound the same count confirms an eight-word
 write at any phase up to a period of (40 - 1.33) ns / 52 = 0.74 ns, and a
-one-word write up to (40 - 1.33) ns / 10 = 3.87 ns. Above them such a
+one-word write up to (40 - 1.33) ns / 10 = 3.86 ns, rounded down. Above them such a
 packet can answer with bit 3 although its writes are made.
 
 Holding the closing entry delays the ``clk_la`` side's next command by up to
@@ -1971,7 +1971,7 @@ launch, at most nine periods and the crossing delay d1 after the read was
 queued. The first ring-side stage must take it, after the reply pointer's
 crossing delay, by edge 7, so nine periods and both crossing delays must
 fit in 50 ns. Under the grade's bound the read is exact up to a period of
-(50 - 1.33) ns / 9 = 5.41 ns (5.52 ns with the layout's crossing delays),
+(50 - 1.33) ns / 9 = 5.40 ns, rounded down (5.52 ns with the layout's crossing delays),
 and the bench checks it at 5.4 ns. A read of one buffer word takes two
 cycles more, and is exact up to (50 - 1.33) ns / 11 = 4.42 ns.
 
@@ -2136,3 +2136,711 @@ above 1.3, so about 50 um2 remain below the band's top), SLVT 8.06%, the
 three rules 0, 0 and 0, and the router's 162 markers at the notch are
 those of every release. The bench's twelve runs took 22.6 s of simulation
 in sign-off, within the 25 s of the design file.
+
+Release 2.0
+===========
+
+Release 2.0 is the block of release 1.4 for a die that gives it a
+rectangular slot, with the trace port controller outside its bounding box.
+It keeps the function, ports, clocks, modes, resets and scan ports of 1.4,
+and it is implemented from RTL through the whole flow as a new layout, not
+as an ECO. One layout serves both parts: it is closed at 666.6 ps and
+confirmed at 740.7 ps. Release 1.4 stays the block of the compute die, on the
+L, and releases 1.0 to 1.4 keep their make targets and their layouts.
+
+The 2.0 files are in ``rect/`` and its build in ``build/rect/``. The RTL is
+the 1.4 RTL with ``rect/rtl.patch``, and the constraints are those of the
+grade with ``rect/sdc.patch``, both applied to copies. The sign-off
+configurations are ``signoff/foraker_ela_rect_1500.toml`` at 1.5 GHz and
+``signoff/foraker_ela_rect.toml`` at 1.35 GHz, and ``make rect`` builds the
+layout. The flow uses the 1.0 scripts for every step except the floorplan,
+the pins and a scan-pin step after placement, which the rectangle needs
+(``rect/floorplan.tcl``, ``rect/floorplan.py``, ``rect/pins.py``,
+``rect/place.tcl``).
+
+This section covers the first step of the release: RTL, floorplan,
+placement, the first full pass and RTL freeze. Closure to sign-off, the
+hand-off views and the release run follow.
+
+Outline of release 2.0
+----------------------
+
+The outline keeps the L's height, 194.40 um, which holds the two 84 um macro
+rows against the north and south edges and the 26.40 um corridor between
+them. A lower outline would narrow the corridor, which already carries the
+buses of two ports, the events and the register tree. A taller one would
+add corridor rows that nothing needs and shorten the block, pulling the
+macro rows west into the front-end.
+
+The width is the one at which the routed standard cells and the macros fill
+61% of the rectangle, rounded to a step of 4.32 um (80 sites, 90 M5
+pitches). One step is 839.8 um2 of core, so the project's utilization band,
+half a step either side of the outline that 61% gives, is about 61% plus or
+minus 0.45 points. A width on the bare site grid would move by 10.5 um2 of
+core and leave a band about 3 um2 of cells wide, which the first later
+change would break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 areas
+     - 2.0, first full pass p1
+   * - Standard cells, routed, without taps, endcaps and fill
+     - 12,439 um2
+     - 12,388 um2
+   * - Macros
+     - 22,472 um2
+     - 22,472 um2
+   * - Width at 61%
+     - 294.40 um
+     - 293.97 um
+   * - Width on the 4.32 um step
+     - 293.76 um (68 steps)
+     - 293.76 um (68 steps)
+   * - Die area
+     - 57,106.9 um2
+     - 57,106.9 um2
+   * - Utilization
+     - 61.13%
+     - 61.04%, band 60.54% to 61.44%
+
+The first floorplan took its width from the areas of release 1.4. The first
+full pass measured the 2.0 block's own area, which gives the same width, so
+the outline stands at 293.76 by 194.40 um, a die area of 57,106.9 um2, and
+``rect/floorplan.py`` now sizes it from the area of run p1.
+
+Pins of release 2.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Pins
+     - Edge
+     - Order
+   * - ``obs<p>_*``
+     - west, on M4
+     - ports 0 to 7 from north to south, each in its own band of 24.3 um, and
+       in each band ``valid``, ``tag[7:0]``, ``data[63:0]`` from north to south
+   * - ``chan_*``
+     - south, on M5, under the central region
+     - channels 0 to 15 from west to east, each as ``chan_in_req``,
+       ``chan_in_ack``, ``chan_out_req``, ``chan_out_ack``
+   * - ``ring_in_*``, ``ring_out_*``
+     - east, on M4, at the corridor's height
+     - from south to north, ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``[15]``, a gap of four pitches, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``
+   * - ``clk_la``, ``rst_la_n``
+     - north, on M5, at x 146.9 um
+     - ``rst_la_n`` just west of ``clk_la``, which is the root of the tree
+   * - ``clk_ring``, ``rst_ring_n``
+     - north, on M5, over the central region
+     - from x 245 um eastward
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north, on M5
+     - ``scan_en`` beside ``clk_la``, and each ``scan_in[c]`` over the first
+       flop of chain c and each ``scan_out[c]`` over its last
+
+The scan pins are placed after the chains are stitched (see Scan of release
+2.0), so their order follows the chains. Pins on the north and south edges
+keep clear of the M5 straps, as on the L.
+
+Floorplan of release 2.0
+------------------------
+
+The macro rows start at the front-end's east edge, x 60, and hold four pairs
+each at the L's pair pitch of 45.792 um, with channels of 12.024 um. Both
+rows end at x 243.18 um, and the central region takes the remaining 50.58 um
+at the east end, over the full height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Region
+     - Place
+     - Contents
+   * - West front-end
+     - x 0 to 60, full height
+     - the front-ends of ports 0, 1, 2, 6 and 7 (input registers, comparators,
+       hit registers) beside their pins
+   * - Top macro row
+     - x 60 to 243.18, y 110.40 to 194.40
+     - pairs of ports 0, 1, 2 and 3, west to east, capture units in the
+       channels
+   * - Bottom macro row
+     - x 60 to 243.18, y 0 to 84
+     - pairs of ports 7, 6, 5 and 4, west to east
+   * - Corridor
+     - x 60 to 243.18, y 84 to 110.40
+     - front-ends of ports 3, 4 and 5, transport registers, register tree,
+       timestamp copies
+   * - Central region
+     - x 243.18 to 293.76, full height
+     - matrix, sequencer, event register, channels (pins on the south edge
+       below), ring node and bridge (pins on the east edge), register hub
+
+Each port's pair stands in the row on its own side of the corridor, and the
+pair of the port whose band lies furthest from the corridor is the nearest
+one (port 0 in the top row, port 7 in the bottom row). Those ports' buses
+then run short, and the ports next to the corridor (3 and 4),
+whose pairs lie at the east ends of the rows, reach them through the
+corridor. The placer is not fenced. It puts a unit where its connections
+pull it, and the run record of trials t1 to t5 gives the orders and fences
+that were tried. In p1 it drew the front-ends of ports 3 and 4, input
+registers included, east along the corridor toward their pairs (the median
+input register of port 3 at x 205 um, of port 4 at x 145 um). Their
+observation inputs then cross up to about 260 um of wire from the pins and
+still meet 666.6 ps by +64.6 and +60.7 ps at SS in the flow's timing, where
+every port lies between +52.9 and +82.9 ps. The reverse order, with the
+corridor's ports nearest, drew the front-ends of ports 0 and 1 east across the top row toward their far
+pairs, and global routing started with 43,620 tracks of overflow instead of
+5,127. Fences that held each unit's registers in its region left too few
+sites for the rest, since a fence also keeps every other cell out.
+
+The macros block M1 to M4, so only M6 runs east to west over them. A port's
+band of 24.3 um holds 379 M6 tracks, 284 of them free after the reserved
+ones, for its 81-bit bus and its 8 event wires. The corridor holds 412 M6
+tracks, 309 of them free. At global route of run p1 the free M6 tracks were
+48% used in the corridor's west half and 36% in its east half, and 24% over
+the top row and 21% over the bottom row (the L: 44%, 52%, 28% and 27%). The
+regions' densities at global route (cell area over the area that macros
+leave free) were 39.1% in the front-end, 48.1% in the corridor, 30.9% in
+the central region and 33.7% in the channels.
+
+Clocking of release 2.0
+-----------------------
+
+``clk_la`` enters at x 146.9 um on the north edge, over the top row, near
+the middle of the block's width. The tree's trunk drops over the top row on
+M5 to M7 to the corridor, and the farthest sinks, at the southwest and
+southeast corners, lie about 341 um of path from the pin, against 295 um
+from the L's inner corner. The tree is built by the 1.0 script, to 60 ps of
+skew and at most 380 ps of insertion at SS, with the SRAM clock pins hung on
+the register tree. The L's tree gave 300.7 ps of insertion at SS for its
+295 um, so the rectangle was estimated at about 340 ps. The port registers
+must lie within 5% of the period, 33.3 ps, of their mean arrival.
+
+At the first full pass the flow measured the 600 port register pins between
+245.3 and 284.7 ps at SS, 9.6 ps from their mean of 263.1 ps at most. The
+block figures of the routed layout give skew and insertion under Figures of
+the first full pass. ``clk_ring`` enters over the central region, where all
+its sinks lie.
+
+Trigger path of release 2.0
+---------------------------
+
+The trigger path keeps its five edges and its one transport register a
+port (see Trigger path). The input registers of ports 0, 1, 2, 6 and 7 lie
+at the west edge, and the matrix and sequencer in the central region, about
+190 to 250 um east of them, where the L's long arm put them about 270 to
+330 um away. Those of ports 3 and 4 lie in the corridor, nearer the matrix,
+and their inputs carry the distance instead. The transport register of each port is placed between the two by its
+connections, and the sixth edge stays in reserve.
+
+Power grid, rules and scan of release 2.0
+-----------------------------------------
+
+The power grid is that of the L, built by the same script over the
+rectangle: M1 and M2 rails, M5 straps over the whole core and the macros,
+the M8 and M9 mesh, no straps on M6 or M7, and the M9 straps as supply pins.
+The three manufacturability rules are built by the same scripts, with every
+fourth M6 and M7 track reserved across the whole rectangle. The flow's own
+estimate of the static drop at the first full pass is 1.01% on VDD and 2.53%
+on VSS, fed from the straps, and sign-off's analysis from the M9 pins reads
+1.32% (9.2 mV), against the limit of 2.5%.
+
+Scan of release 2.0
+-------------------
+
+The chains are those of the L: 20 ``clk_la`` chains and one ``clk_ring``
+chain, stitched by location after global placement, falling-edge flops
+first, with the synchronizer stages off the chains. The stitch cuts the
+flops into strips from south to north, so chain 0 lies along the south edge
+and chain 19 along the north edge, and each chain begins at a falling-edge
+flop of a capture unit. That flop takes its scan input at the falling edge,
+half a cycle after the input's 20% share of the period, which leaves about
+150 ps for the pin, its buffer and the wire at SS. With the scan pins on the
+north edge, chains whose first flop lay far from their pin missed by up to
+36 ps at global route (trial t4). ``rect/place.tcl`` therefore places each
+``scan_in[c]`` over the first flop of chain c and each ``scan_out[c]`` over
+its last, once the chains are stitched, and repairs setup again.
+
+Crossing bounds of release 2.0
+------------------------------
+
+Seven groups of registers cross between ``clk_ring`` and ``clk_la`` in the
+ring bridge. The four Gray pointers each pass a two-flop synchronizer, the
+words of the two FIFOs are read only once the synchronized write pointer
+covers them, and ``ring_side_ready`` clears the ``clk_la`` pointers through a
+reset synchronizer. Each crossing has a maximum delay with clock latency
+ignored and no hold check, so its delay runs from the launching register's
+clock pin to the far register's data pin and includes that register's
+setup. Release 1.4 bounds all seven by one ``clk_la`` period of the part.
+Release 2.0 keeps that bound for four of them and bounds the three pointers
+whose delays add to the time of a ring reply to 350 ps. The change is
+``rect/sdc.patch``, which applies to the grade's constraints and to the 1.0
+constraints alike, so both parts carry the same 350 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 52
+
+   * - Crossing
+     - Direction
+     - Bound
+     - Reason
+   * - ``cmd_wptr_gray``
+     - ``clk_ring`` to ``clk_la``
+     - 350 ps
+     - Its delay d1 enters every count below. With ``cmd_rptr_gray`` it
+       keeps an eight-word write confirmed at 740.7 ps with more than one
+       ``clk_la`` period to spare.
+   * - ``cmd_rptr_gray``
+     - ``clk_la`` to ``clk_ring``
+     - 350 ps
+     - Its delay d2 enters the write counts. The pointer can step at
+       consecutive ``clk_la`` edges, so its bits must also arrive within
+       one period of each other.
+   * - ``resp_wptr_gray``
+     - ``clk_la`` to ``clk_ring``
+     - 350 ps
+     - Its delay d2 enters the read counts. The same figure gives both
+       parts one slowest read period, 5.47 ns, clear of the 5.4 ns at which
+       the testbench checks a read.
+   * - ``resp_rptr_gray``
+     - ``clk_ring`` to ``clk_la``
+     - one period, 666.6 or 740.7 ps
+     - It only frees room in the reply FIFO, and steps at most once a
+       ``clk_ring`` cycle. It delays a read of a long packet by at most its
+       own delay and one ``clk_la`` period, against about 41 ns to spare at
+       740.7 ps.
+   * - ``cmd_mem``
+     - ``clk_ring`` to ``clk_la``
+     - one period
+     - A command word is first taken at the second ``clk_la`` edge after the
+       first stage has taken the pointer that covers it, so it needs less
+       than two periods and adds to no count.
+   * - ``resp_mem``
+     - ``clk_la`` to ``clk_ring``
+     - one period
+     - A reply word is loaded at the ``clk_ring`` edge after the first stage
+       has taken the pointer that covers it, so it needs less than 10 ns and
+       adds to no count.
+   * - ``ring_side_ready``
+     - ``clk_ring`` to ``clk_la``
+     - one period
+     - It asserts the pointer clear, and its delay counts only against the
+       320 ns minimum reset.
+
+The ring's timing counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet's accesses must be made within a fixed number of ``clk_ring``
+cycles, while the ``clk_la`` side needs a fixed number of ``clk_la`` cycles and
+two pointer crossings. Both ends of each window are ``clk_ring`` edges, and
+both ends of the ``clk_la`` work are ``clk_la`` edges, so the clock insertion
+delays of the two domains cancel. The counts are those of the 1.4 RTL, which
+release 2.0 keeps, for a packet that reaches an idle node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 14 10 12
+
+   * - Access
+     - Window
+     - ``clk_la`` periods, worst phase
+     - Best phase
+     - Pointers
+   * - Write of N words, confirmed
+     - 40 ns, from the ``clk_ring`` edge that ends the run to the fourth edge
+       after it, where the read pointer must reach the first stage
+     - 6N + 4 (52 for eight words, 10 for one)
+     - 6N + 3
+     - ``cmd_wptr_gray``, ``cmd_rptr_gray``
+   * - One-word register read
+     - 50 ns, from the edge that queues the read (the second after the
+       header) to the seventh, where the reply pointer must reach the first
+       stage
+     - 9
+     - 8
+     - ``cmd_wptr_gray``, ``resp_wptr_gray``
+   * - One-word buffer read
+     - 50 ns, as for a register read
+     - 11
+     - 10
+     - ``cmd_wptr_gray``, ``resp_wptr_gray``
+
+The write count is the one derived for release 1.4. The first ``clk_la``
+stage takes the closing entry's pointer at the first edge within one period
+of its arrival, the ``clk_la`` side sees it one edge later, starts the held
+writes on the next edge and launches the first on the edge after. Each
+further write follows six cycles later, the last write's reply comes five
+cycles after its launch, and the read pointer moves on the next edge. A read
+is launched on the edge after the pointer has been seen, and its reply
+pointer moves six cycles later, or eight for a buffer word. The worst phase
+is the one in which the write pointer reaches the first ``clk_la`` stage just
+after an edge, so that it is taken a whole period later. At the best phase it
+is taken at once, one period sooner.
+
+An access with P periods at the worst phase and a window W is therefore in
+time at every phase while P periods, d1 and d2 fit in W. At no phase is it in
+time once P - 1 periods alone exceed W. Between the two the outcome depends on
+the phase between the clocks.
+
+Margins under the bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margin of a count is W less P periods less d1 and d2, with d1 and d2 at
+their bounds. The 2.0 bounds give d1 + d2 = 0.70 ns. For comparison, the
+grade's bound of release 1.4 gives 1.33 ns, the 1.0 constraints' bound of
+740.7 ps gives 1.48 ns, and the crossing delays of the 1.4 layout give
+0.27 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Count
+     - 666.6 ps, 2.0 bounds
+     - 740.7 ps, 2.0 bounds
+     - 740.7 ps, 1.4 grade bound
+     - 740.7 ps, 1.0 bound
+   * - Eight-word write
+     - 4.64 ns
+     - 0.78 ns
+     - 0.15 ns
+     - 0.002 ns
+   * - One-word write
+     - 32.63 ns
+     - 31.89 ns
+     - 31.26 ns
+     - 31.11 ns
+   * - One-word register read
+     - 43.30 ns
+     - 42.63 ns
+     - 42.00 ns
+     - 41.85 ns
+   * - One-word buffer read
+     - 41.97 ns
+     - 41.15 ns
+     - 40.52 ns
+     - 40.37 ns
+
+Only the eight-word write binds at the parts' periods. At 740.7 ps it leaves
+40 - 52 x 0.7407 = 1.48 ns for d1 + d2. A margin of one whole ``clk_la`` period
+at 740.7 ps, rather than the few picoseconds that the 1.0 bound holds, needs
+d1 + d2 at most 0.74 ns, or 371 ps on each pointer, and 350 ps is that figure
+rounded down. It leaves 0.78 ns at 740.7 ps and 4.64 ns at 666.6 ps, held by
+the constraints of both parts and not by the layout alone.
+
+The other counts have more than 30 ns to spare at both periods under any
+bound up to one period, so they set no bound there. They set the slowest
+periods instead, and ``resp_wptr_gray`` takes the same 350 ps so that the
+read figures are the same in both parts. The testbench reads a register at
+5.4 ns, where 9 x 5.4 ns leaves 1.40 ns for d1 + d2. The 2.0 bounds leave
+0.70 ns of that, where the grade's bound of release 1.4 left 0.07 ns and the
+1.0 constraints' bound would be 0.08 ns short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Access
+     - In time at every phase up to, 2.0
+     - Release 1.4
+     - In time at no phase above
+   * - One-word register read
+     - 5.47 ns
+     - 5.40 ns
+     - 6.25 ns
+   * - One-word buffer read
+     - 4.48 ns
+     - 4.42 ns
+     - 5.00 ns
+   * - One-word write, confirmed
+     - 3.93 ns
+     - 3.86 ns
+     - 4.45 ns
+   * - Eight-word write, confirmed
+     - 0.75 ns
+     - 0.74 ns
+     - 0.79 ns
+
+The first two columns are W - d1 - d2 over P, rounded down. The last is W
+over P - 1, rounded up, and holds for any crossing delays, so the bounds do
+not move it. *Foraker-ELA interface* (Slow ``clk_la``) gives these figures.
+
+Layout and resolution time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 1.4 layout at SS, with its extracted wires, the 5% derates and the
+first stage's setup, the three pointers take 147.3 ps (``cmd_wptr_gray``),
+121.5 ps (``cmd_rptr_gray``) and 127.6 ps (``resp_wptr_gray``), so 350 ps
+leaves each about 200 ps. Each path is a clock to output, an inverter and a
+short wire, because every Gray register lies next to the first stage of its
+synchronizer in the bridge. The 2.0 floorplan keeps the ring node and the
+bridge together in the central region, beside the ring pins on the east
+edge. On the layout of p1, at SS on the flow's extraction with the first
+stage's setup, the three pointers take 130.9 ps (``cmd_wptr_gray``),
+102.3 ps (``cmd_rptr_gray``) and 125.5 ps (``resp_wptr_gray``), about 220 to
+250 ps inside their bounds, and sign-off run s18 meets every bound. On the 1.4
+layout the crossings that keep one period take 138.9 ps
+(``resp_rptr_gray``), 558.1 ps (``cmd_mem``, through the take logic to a
+held-write register), 355.5 ps (``resp_mem``) and 125.8 ps
+(``ring_side_ready``) of 666.6 ps. The command words could not take a
+tighter bound without changing the take logic, and no count asks for one.
+
+A bound acts on the path into the first stage and leaves the path between the
+two stages an ordinary register path of the destination clock. The
+synchronizer's resolution time is that clock's period less the path between
+the stages, so the bound changes it only if it moves the first stage away
+from the second. A bound close to the layout's own delay would pull the first
+stage toward the Gray register. At 350 ps the path keeps about 200 ps of
+slack, and the placer has no reason to move the stage. The 1.4 layout leaves
+542.4 ps of resolution time on the command write pointer's synchronizer and
+536.8 ps on the reply read pointer's at 666.6 ps, and about 9.9 ns on the two
+synchronizers into ``clk_ring``. The resolution times of the 2.0 layout
+are not read yet, and closure reads them.
+
+The 350 ps bounds are fixed figures, not a share of the period, so the shift
+mode keeps them too. Both constraint copies were read on the 1.4 synthesized
+netlist in both modes. Every pattern of the ring bridge matches its
+registers (4 for each pointer, 320 command words, 192 reply words and the
+ready flag), no collection is empty, and every path of each crossing is
+timed against its bound.
+
+RTL of release 2.0
+------------------
+
+The 2.0 RTL is the 1.4 RTL, the locked 1.0 RTL with the 1.1 and 1.4 patches,
+with ``rect/rtl.patch`` on top. The patch moves the sequencer's four limit
+compares into a module of their own, ``ela_limit_compare``, a log-depth tree
+of the same function as the trees that the 1.3 ECO built in the netlist.
+Each bit gives a greater term (count 1, limit 0) and a greater-or-equal
+term, and each level merges pairs, the high half deciding unless its bits
+are equal, so a 32-bit compare takes five levels where ``count >= limit``
+left synthesis a chain. The flags stay registered one cycle after the
+counts, and no register of the 1.4 RTL changes name or behaviour. No other
+change was needed: the first full pass met the grade with the rest of the
+1.4 RTL as it is.
+
+Three proofs hold the RTL and its layout, each in make and in CI. The two
+of the project's own making are seen to fail on a planted fault, and the
+third is the netlist check of every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Proof
+     - What it shows
+     - Planted fault
+   * - ``make rect-compare-proof``
+     - ``ela_limit_compare`` equals ``count >= limit`` for every pair of
+       32-bit inputs, proved by z3
+     - one merge term wrong (``make rect-compare-proof-bad``)
+   * - ``make rect-rtl-equivalence``
+     - the whole 2.0 RTL equals the 1.4 RTL, with every register paired to
+       the one of its own name
+     - the same wrong term in a copy of the 2.0 RTL
+       (``make rect-rtl-equivalence-bad``)
+   * - ``make rect-equivalence``
+     - the routed 2.0 netlist equals the 2.0 RTL in ``func``, with scan held
+       off
+     -
+
+The first synthesis of the 2.0 RTL has 55,872 standard cells beside the 16
+macros, against 55,612 for the 1.4 RTL, with ``CMP_PER_PORT`` at 8, its
+maximum, so the trees and the 2.0 constraints add 260 cells.
+
+The locked 1.4 testbench runs unchanged on the 2.0 RTL, under sign-off's
+function checks with the 2.0 configuration (design, bench, coverage and
+mutants) and in make's runs (``make rect-bench``), which bind the DR-27 and
+DR-28 assertions. The mutant draw is over the 2.0 RTL. The trees bring sites
+that no run can reach, since a greater term of bits 20 and up changes a flag
+only after more than 2^20 counted events (review P-4). A mutant that
+survives in ``ela_limit_compare`` is listed with the compare proof as its
+test, and neither the draw nor the design is changed to remove it.
+
+Budgets of release 2.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Budget
+     - Size or margin
+     - Derivation
+   * - Outline
+     - 293.76 x 194.40 um
+     - 61% of the routed cells and macros over the rectangle, on the 4.32 um
+       width step, at the L's height (Outline of release 2.0)
+   * - Utilization band
+     - 60.54% to 61.44%
+     - half of one width step (839.8 um2 of core) either side of 61%
+   * - West front-end
+     - 60 um
+     - as on the L; its 4,600 um2 of cells at about 40% need 59 um over the
+       full height
+   * - Pair pitch and channel
+     - 45.792 and 12.024 um
+     - the L's pair, with both pin columns on M5 tracks
+   * - Corridor
+     - 26.40 um, 309 free M6 tracks
+     - the height left by two 84 um rows
+   * - Central region
+     - 50.58 um
+     - what the rows leave of the width, about 30% dense at global route
+   * - Port band
+     - 24.3 um, 284 free M6 tracks
+     - an eighth of the west edge, for an 81-bit bus and 8 events
+   * - ``clk_la`` insertion at SS
+     - 380 ps, about 340 ps estimated
+     - 341 um of path to the farthest sink, against 295 um and 300.7 ps on
+       the L
+   * - ``clk_la`` skew
+     - 60 ps
+     - the requirement, built to 30 ps by the tree builder
+   * - Port registers
+     - 33.3 ps from their mean arrival
+     - 5% of 666.6 ps
+   * - Scan input to first flop
+     - about 150 ps at SS
+     - half of 666.6 ps, less the 20% input share, the 22 ps uncertainty
+       and the flop's setup
+   * - Ring pointer crossings
+     - 350 ps
+     - the eight-word write with one ``clk_la`` period to spare at 740.7 ps
+       (Crossing bounds of release 2.0)
+   * - Trigger path
+     - 6 edges, 5 used
+     - one transport register a port for about 190 to 250 um
+   * - Static IR drop
+     - 15.75 mV (2.5%)
+     - the requirement, with 2 mW a SRAM, judged by sign-off
+
+Placement trials of release 2.0
+-------------------------------
+
+Five trials (t1 to t5) placed the 1.4 netlist on the rectangle at 666.6 ps
+before the 2.0 RTL was ready. They fixed the macro order (Floorplan of
+release 2.0), dropped fences, and moved the scan pins over their chains
+(Scan of release 2.0). The last trial met timing at global route by
++11.0 ps and routed with no marker. Their record is *Runs t1 to t5*.
+
+First full pass of release 2.0
+------------------------------
+
+Run p1 is ``make rect`` on the 2.0 RTL, from synthesis to GDS in 4.6
+minutes. Placement met 666.6 ps at SS by +30.8 ps, well within the 5% of
+the period (-33 ps) that the first pass allows, with no global-route
+overflow. The flow's own extraction of the routed block reads +18.1 ps of
+setup at SS and +10.1 ps of hold after the ECO step, and the router left
+no marker. *Run p1* gives the flow's figures and the project's own checks.
+
+Both sign-off configurations ran on the layout of p1, ``foraker_ela_rect_1500``
+(run s18) and ``foraker_ela_rect`` (run s19), each judged as it stands.
+
+Figures of the first full pass
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - p1 at 666.6 ps
+     - Source
+   * - Setup at SS in ``func``
+     - >= +6 ps
+     - +22.0 ps (flow +18.1)
+     - s18
+   * - Hold at SS and FF
+     - >= 0
+     - +20.4, +9.1 ps
+     - s18
+   * - Scan shift at SS, setup
+     - >= 0
+     - +175.4 ps
+     - s18
+   * - Port registers from their mean arrival
+     - 33.3 ps
+     - 12.4 ps (flow's figures 9.5 ps)
+     - s18, block figures
+   * - ``clk_la`` skew, insertion at SS
+     - 60, 380 ps
+     - 42.2, 308.6 ps
+     - block figures
+   * - ``clk_la`` skew, insertion at FF
+     - none
+     - 27.3, 196.6 ps
+     - block figures
+   * - ``clk_ring`` skew, insertion at SS
+     - none
+     - 7.3, 142.1 ps
+     - block figures
+   * - Minimum ``clk_la`` period of the slow model
+     - 666.6 ps
+     - 661.4 ps
+     - make rect-model-period
+   * - Utilization, cells and macros over the core
+     - 60.54% to 61.44%
+     - 61.04%
+     - block figures
+   * - SLVT share
+     - 32%
+     - 9.02%
+     - block figures
+   * - Static IR drop, 2 mW a SRAM
+     - 2.5%
+     - 1.32% (9.2 mV)
+     - s18
+   * - Power on the workload at TT
+     - none
+     - 140.0 mW
+     - s18
+   * - Rules 1, 2, 3
+     - 0 each
+     - 0, 0, 0
+     - make rect-rule-report
+   * - Router markers, DRC
+     - 0
+     - 0, pass
+     - p1, s18
+   * - Loadless drivers
+     - 0
+     - 3
+     - make rect-loadless-drivers
+
+The block has 65,920 placed cells, 12,388 um2 of standard cells and
+22,472 um2 of macros. ``clk_la`` reaches its 20,827 sinks with 308.6 ps of
+insertion at SS, 32 ps below the estimate of about 340 ps.
+
+Run s18 passed every check of the grade's configuration except
+``record``, which compares a run's figures with the configuration's rows in
+``runs/signoff.csv`` and finds none at its first run. Run s19, the
+1.35 GHz configuration with ``--record``, gave SIGNOFF PASS (28 passed)
+with +62.2 ps of setup at 740.7 ps, and wrote its rows. Both are in
+*Sign-off runs s18 and s19*. The project's own checks passed on the layout
+of p1 but the loadless-driver check, which finds three inverters that the
+placement repair leaves without a load, a fault of the flow that closure
+removes.
+
+RTL freeze of release 2.0
+-------------------------
+
+The 2.0 RTL is frozen at commit 3c7828c (``rect/rtl.patch``). A later RTL
+change needs a reason from a report, a review or a failing test. The first
+full pass measured 12,388 um2 of routed standard cells, which at 61% with
+the macros gives a width of 293.97 um, 68 steps of 4.32 um, so the outline
+stays 293.76 by 194.40 um. The die area is 57,106.9 um2, the rectangle's
+bounding box, and it joins the 2.0 limits as the goal on
+``die_area_um2``. ``rect/floorplan.py`` sizes the outline from the area of
+p1, and the rebuilt layout is that of p1 to the byte.

@@ -48,6 +48,14 @@ d1    ECO steps     +10.0     0         +10.2     0         162     12,439      
 s15   sign-off      +10.5     0         +9.7      0         0       12,439       `d1 <d1_dr25_eco.rst>`_
 s16   release       +10.5     0         +9.7      0         0       12,439       `s16 <s16_release_1.4.rst>`_
 s17   sign-off      +32.7     0         +9.7      0         0       12,439       `s17 <s17_r14.rst>`_
+t1    placement     -69.8     -158.6    +1.5      ..        ..      11,694       `t1 <t1_rect_trials.rst>`_
+t2    global route  -172.9    -3,124.1  +10.2     0         ..      12,550       `t1 <t1_rect_trials.rst>`_
+t3    placement     ..        ..        ..        ..        ..      ..           `t1 <t1_rect_trials.rst>`_
+t4    global route  -36.1     -118.4    +10.3     0         ..      12,392       `t1 <t1_rect_trials.rst>`_
+t5    final         +8.5      0         +10.2     0         0       12,310       `t1 <t1_rect_trials.rst>`_
+p1    final         +18.1     0         +10.1     0         0       12,388       `p1 <p1_rect_first_pass.rst>`_
+s18   sign-off      +22.0     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
+s19   sign-off      +62.2     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -129,3 +137,13 @@ of release 1.4 from a clean checkout beside the working one, with the
 release bars, and it compared its figures with those of s15. Run s17 is the
 1.4 layout against the limits of the 1.35 GHz part, so its slacks are at
 740.7 ps.
+
+Runs t1 to t5 are trial placements of the 1.4 netlist on the rectangle of
+release 2.0, at 666.6 ps, which chose its macro order and its scan pins; t3
+stopped in detailed placement. Run p1 is the first full pass of release 2.0
+(``make rect``) from its own synthesis, and its row gives the flow's slacks
+after the ECO step. Runs s18 and s19 are sign-off of the layout of p1 with
+``signoff/foraker_ela_rect_1500.toml`` at 666.6 ps and
+``signoff/foraker_ela_rect.toml`` at 740.7 ps, so the slacks of s19 are at
+740.7 ps.
+

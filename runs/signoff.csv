@@ -135,3 +135,20 @@ foraker_ela_1500-r14,setup_slack_ns,0.010462
 foraker_ela_1500-r14,synth_cells,55612
 foraker_ela_1500-r14,timed_endpoints,91790
 foraker_ela_1500-r14,wire_length_um,715577
+foraker_ela_rect,bench_capture_bits_per_cycle,1024
+foraker_ela_rect,bench_capture_end_ns,9146
+foraker_ela_rect,bench_capture_start_ns,6109
+foraker_ela_rect,bench_trigger_latency_cycles,5
+foraker_ela_rect,cell_area_um2,12388
+foraker_ela_rect,core_area_um2,57106.9
+foraker_ela_rect,die_area_um2,57106.9
+foraker_ela_rect,excepted_endpoints,1648
+foraker_ela_rect,exceptions,15
+foraker_ela_rect,hold_slack_ns,0.009115
+foraker_ela_rect,max_delays_ns,1.0907
+foraker_ela_rect,period_ns,0.7407
+foraker_ela_rect,power_mw,129.471
+foraker_ela_rect,setup_slack_ns,0.06219
+foraker_ela_rect,synth_cells,55872
+foraker_ela_rect,timed_endpoints,91790
+foraker_ela_rect,wire_length_um,693419

@@ -20,8 +20,9 @@ include $(sort $(wildcard rect/*.mk))
 .PHONY: all ci ci-1x eco-ci grade-ci compare-ci compare-ci-function eco-ci-function dr25-ci dr25-ci-function ci-function \
     ci-early flow-gate signoff signoff-run own-checks
 
-# Build the routed block of release 1.0, the ECOs of releases 1.1 to 1.4, and the hand-off views of each
-all: final views eco grade compare dr25
+# Build the routed block of release 1.0, the ECOs of releases 1.1 to 1.4 with the hand-off views of each,
+# and the layout of release 2.0
+all: final views eco grade compare dr25 rect
 
 # Check every landing: the chain of releases 1.0 to 1.4 and the chain of release 2.0, which rect/ci.mk defines
 # The two chains write disjoint build folders, so CI runs them as two calls of make side by side.

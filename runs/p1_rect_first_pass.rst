@@ -60,7 +60,12 @@ The congestion map after global route:
 Own checks
 ----------
 
-``make rect-own-checks`` on the layout of p1, target by target:
+The project's own checks ran on the layout of p1 target by target, with
+``make -k`` after the first failure. ``make rect-own-checks`` fails as a
+whole, at the loadless-driver check. A first start also stopped at the
+reserved-track DRC, whose 1.0 script finds the L from the die's corners and
+refuses a rectangle; ``rect/reserved_track_drc.tcl`` now lays the wires
+across the rectangle.
 
 - Four-state reset simulation, RTL and routed netlist: PASS, no unknown
   control output in 3,314 checks each.
@@ -78,7 +83,9 @@ Own checks
   band of 60.54% to 61.44%, SLVT 9.02%, ``clk_la`` skew 42.2 ps and
   insertion 308.6 ps at SS (27.3 and 196.6 ps at FF), port registers
   within 9.5 ps of their mean arrival (33.3 ps allowed), ``clk_ring`` skew
-  7.3 ps and insertion 142.1 ps at SS.
+  7.3 ps and insertion 142.1 ps at SS. With a seventeenth SRAM planted in
+  a copy, they fail ``utilization_pct`` at 63.50% (``make
+  rect-block-figures-bad``).
 - Loadless drivers: FAIL. Three inverters of the placement and timing
   repair drive nets without a load (``_074290_``, ``rebuffer2841``,
   ``rebuffer3793``), as seven did on the 1.0 layout. Closure removes them.
@@ -86,3 +93,7 @@ Own checks
   661.4 ps, within 666.6 ps.
 - Flow gate ``rect``: pass, reading only its own rows, and it fails the
   same reports with a planted router violation.
+- Equivalence of the routed netlist with the 2.0 RTL, scan held off
+  (``make rect-equivalence``): equivalent.
+- Early sign-off on the placed database (``make rect-early``): the lock,
+  taps, constraints, clocks and exceptions pass.

@@ -17,7 +17,7 @@ grade's sign-off found the bench weakness DR-26, which release 1.3 closes,
 and the two mutants that survive the 1.3 draw are DR-27 and DR-28, whose
 claims the 1.4 bench asserts. Release 1.4 closes DR-25.
 Runs named ``test=...`` are runs of the top-level testbench, and layout and
-sign-off runs (r1 to r12, s1 to s19, e1, g1, c1, d1, t1 to t5, p1 and
+sign-off runs (r1 to r12, s1 to s20, e1, g1, c1, d1, t1 to t5, p1 and
 corr_12) are those of *Layout runs*. The plans of releases 1.2, 1.3 and 1.4
 were reviewed before their ECOs, which added G-1 to G-5, C-1 to C-5 and R-1
 to R-5 at the end, and the plan of release 2.0 before its work, which added

@@ -2827,8 +2827,10 @@ Run s18 passed every check of the grade's configuration except
 ``record``, which compares a run's figures with the configuration's rows in
 ``runs/signoff.csv`` and finds none at its first run. Run s19, the
 1.35 GHz configuration with ``--record``, gave SIGNOFF PASS (28 passed)
-with +62.2 ps of setup at 740.7 ps, and wrote its rows. Both are in
-*Sign-off runs s18 and s19*. The project's own checks passed on the layout
+with +62.2 ps of setup at 740.7 ps, and run s20, the grade's configuration
+again with ``--record``, gave SIGNOFF PASS (28 passed) with the figures of
+s18. Neither configuration lists faults, frozen bounds or views yet, so the
+release bars are not applied. The runs are in *Sign-off runs s18 to s20*. The project's own checks passed on the layout
 of p1 but the loadless-driver check, which finds three inverters that the
 placement repair leaves without a load, a fault of the flow that closure
 removes.

@@ -56,6 +56,7 @@ t5    final         +8.5      0         +10.2     0         0       12,310      
 p1    final         +18.1     0         +10.1     0         0       12,388       `p1 <p1_rect_first_pass.rst>`_
 s18   sign-off      +22.0     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
 s19   sign-off      +62.2     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
+s20   sign-off      +22.0     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -142,8 +143,9 @@ Runs t1 to t5 are trial placements of the 1.4 netlist on the rectangle of
 release 2.0, at 666.6 ps, which chose its macro order and its scan pins; t3
 stopped in detailed placement. Run p1 is the first full pass of release 2.0
 (``make rect``) from its own synthesis, and its row gives the flow's slacks
-after the ECO step. Runs s18 and s19 are sign-off of the layout of p1 with
+after the ECO step. Runs s18 to s20 are sign-off of the layout of p1 with
 ``signoff/foraker_ela_rect_1500.toml`` at 666.6 ps and
 ``signoff/foraker_ela_rect.toml`` at 740.7 ps, so the slacks of s19 are at
-740.7 ps.
+740.7 ps. Run s20 is s18 again with ``--record``, which wrote the grade
+configuration's figures.
 

@@ -1,5 +1,5 @@
-Sign-off runs s18 and s19: first full pass of release 2.0
-=========================================================
+Sign-off runs s18 to s20: first full pass of release 2.0
+========================================================
 
 Both sign-off configurations of release 2.0 judged the layout of run p1
 (DEF 4984cccecd97...) as it stands, at the end of the first step of the
@@ -82,3 +82,19 @@ them yet), the frozen bounds and views (a new layout has none), and the
 release bars. The DRC deck ran on 120 of the die's 600 windows, as in every
 run. The SRAM has a typical view only, so paths into and out of the macros,
 the power and the IR drop are estimates.
+
+Run s20, 1.5 GHz with the record
+--------------------------------
+
+Run s20 repeated s18 with ``--record`` (working checkout at 4ae67d2, the
+same layout), which writes the configuration's figures into
+``runs/signoff.csv`` instead of comparing them::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS foraker_ela_rect_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of s18 (setup +22.0 ps, hold +9.1 ps, power
+140.0 mW, IR 1.32%). The first full pass therefore has SIGNOFF PASS at both
+grades without the release bars, which need the faults, the frozen checks
+and the views that closure adds.
+

@@ -2,9 +2,12 @@
 # Floorplan of the rectangular foraker_ela
 
 import json
-import math
-import re
+import os
 import sys
+
+# The rectangle places its macro pairs as the L does, with the L's helpers
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from floorplan import M4_PITCH, M5_OFFSET, M5_PITCH, pairs, place_row, scan_area, snap, tcl  # noqa: E402
 
 UTILIZATION = 0.61
 # Standard cells of the routed block without taps, endcaps and fill, measured on the first full pass of
@@ -17,82 +20,10 @@ HEIGHT = 194.4
 # The width moves in steps of 80 sites and 90 M5 pitches, so the utilization band stays wide.
 WIDTH_STEP = 4.32
 FRONT_END = 60.0
-CHANNEL = 12.0
-# Gap between back-to-back macros of neighbouring pairs. Their M1 to M4 obstructions are wide
-# metal, which needs 0.072 um of spacing.
-BACK_GAP = 0.3
-
-M4_PITCH = 0.048
-M5_PITCH = 0.048
-M5_OFFSET = 0.012
 
 # Macro rows, west to east
 TOP_ROW = [0, 1, 2, 3]
 BOTTOM_ROW = [7, 6, 5, 4]
-
-
-def snap(value, step, offset=0.0):
-    return round(round((value - offset) / step) * step + offset, 3)
-
-
-def scan_area(query):
-    """Standard-cell area once every plain flop is a scan flop."""
-    areas = query["master_area"]
-    total = 0.0
-    for master, count in query["cell_count"].items():
-        area = areas[master]
-        match = re.match(r"DFF([HL])QNx(\d)(_ASAP7_75t_\w+)$", master)
-        if match:
-            twin = f"SDF{match.group(1)}x{match.group(2)}{match.group(3)}"
-            area = areas.get(twin, area)
-        total += count * area
-    return total
-
-
-def pairs(query):
-    """Group the macros by the port number in their names, two to a port."""
-    pattern = re.compile(query["port_pattern"])
-    ports = {}
-    for macro in query["macros"]:
-        match = pattern.search(macro["name"])
-        if not match:
-            sys.exit(f"floorplan: no port number in {macro['name']}")
-        ports.setdefault(int(match.group(1)), []).append(macro)
-    for port, group in ports.items():
-        if len(group) != 2:
-            sys.exit(f"floorplan: port {port} has {len(group)} macros, not 2")
-        group.sort(key=lambda m: m["name"])
-    if sorted(ports) != sorted(TOP_ROW + BOTTOM_ROW):
-        sys.exit(f"floorplan: ports {sorted(ports)} do not match the macro rows")
-    return ports
-
-
-def place_row(ports, order, x_start, y, width):
-    """Mirrored macro west of each channel with pins east, plain macro east with pins west."""
-    placed = []
-    # Put both pin columns of a pair on M5 tracks, so the channel is an odd number of half pitches.
-    left = snap(x_start + width, M5_PITCH, M5_OFFSET + 0.012) - width
-    channel = snap(CHANNEL, M5_PITCH, M5_OFFSET + 0.012)
-    pitch = math.ceil((2 * width + channel + BACK_GAP) / M5_PITCH - 1e-6) * M5_PITCH
-    for index, port in enumerate(order):
-        first, second = ports[port]
-        x = round(left + index * pitch, 3)
-        placed.append({"name": first["name"], "port": port, "x": x, "y": y, "orient": "MY"})
-        placed.append({"name": second["name"], "port": port, "x": round(x + width + channel, 3),
-                       "y": y, "orient": "R0"})
-    end = round(left + len(order) * pitch, 3)
-    return placed, end, round(channel, 3)
-
-
-def tcl(value):
-    """Write a value as a Tcl list or dict."""
-    if isinstance(value, dict):
-        return "{" + " ".join(f"{key} {tcl(item)}" for key, item in value.items()) + "}"
-    if isinstance(value, list):
-        return "{" + " ".join(tcl(item) for item in value) + "}"
-    if isinstance(value, str):
-        return "{" + value + "}"
-    return str(value)
 
 
 def main():

@@ -9,7 +9,7 @@ RECT_PNR_ENV = PNR_DIR=$(RECT_PNR) PNR_NETLIST=$(RECT_NETLIST) PNR_SDC=$(RECT_PN
 RECT_STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route 6_final 7_eco
 RECT_COMMON := flow/common.tcl $(RECT_PNR)/padded_cells.txt
 RECT_INPUTS_1_floorplan := $(RECT_NETLIST) $(RECT_PNR_SDC) rect/floorplan.tcl rect/floorplan.py rect/pins.tcl \
-    rect/pins.py flow/reserved_tracks.tcl flow/check_taps.tcl flow/pdn.tcl flow/power_stacks.tcl \
+    rect/pins.py flow/floorplan.py flow/pins.py flow/reserved_tracks.tcl flow/check_taps.tcl flow/pdn.tcl flow/power_stacks.tcl \
     flow/scan_swap.tcl flow/scan_trace.tcl
 RECT_INPUTS_2_place := $(RECT_PNR)/1_floorplan.sum rect/place.tcl flow/place.tcl $(PNR_REPORTS) flow/scan_stitch.tcl
 RECT_INPUTS_3_cts := $(RECT_PNR)/2_place.sum flow/cts.tcl $(PNR_REPORTS)

@@ -13,46 +13,17 @@
 #     central region, and placement moves each over the end of its chain
 
 import json
+import os
 import re
 import sys
 
-M4_PITCH = 0.048
-M4_OFFSET = 0.012
-M5_PITCH = 0.048
-M5_OFFSET = 0.012
-PIN_LENGTH = 0.2
-PIN_WIDTH = 0.024
-# Least space from a pin to a wide M5 strap
-STRAP_SPACE = 0.072
-BAND_MARGIN = 1.0
+# The pins follow the L's grid and strap clearances, with the L's helpers
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from pins import (BAND_MARGIN, M4_OFFSET, M4_PITCH, M5_PITCH, PIN_LENGTH, PIN_WIDTH,  # noqa: E402
+                  Edge, bit, snap)
+
 RING_PITCH = 0.48
 SCAN_PITCH = 4.8
-
-
-def snap(value, pitch, offset):
-    return round(round((value - offset) / pitch) * pitch + offset, 3)
-
-
-def bit(name):
-    match = re.search(r"\[(\d+)\]$", name)
-    return int(match.group(1)) if match else -1
-
-
-class Edge:
-    def __init__(self, straps):
-        self.straps = straps
-        self.used = set()
-
-    def free_x(self, x):
-        """Nearest M5 track at or east of x that clears the straps and earlier pins."""
-        x = snap(x, M5_PITCH, M5_OFFSET)
-        while True:
-            blocked = any(low - STRAP_SPACE < x + PIN_WIDTH / 2 and x - PIN_WIDTH / 2 < high + STRAP_SPACE
-                          for low, high in self.straps)
-            if not blocked and x not in self.used:
-                self.used.add(x)
-                return x
-            x = round(x + M5_PITCH, 3)
 
 
 def main():

@@ -728,8 +728,8 @@ work began.
        and 2.0 chains run as parallel calls of make, each layout at its own
        pinned thread count (8 and 6), the 1.x chain at a lower priority.
      - CI's measured time on a clean clone, in the README: 30.5 minutes
-       (1.x 30.5, 2.0 28.0) at 4ae67d2, after 40.7 minutes at 7d952ee with
-       both chains at one priority
+       (1.x 30.5, 2.0 28.0) at 4ae67d2 and 30.6 minutes at 730a483, after
+       40.7 minutes at 7d952ee with both chains at one priority
    * - P-3
      - The utilization band is half an outline step either side of 61%.
        With the rectangle's width on the 0.054 um site grid, a step is about

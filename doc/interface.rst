@@ -359,6 +359,7 @@ bits is split over consecutive addresses, lowest bits at the lowest address.
 An address that the map does not list answers with the address-error status,
 reads return 0, and writes change nothing. A write to a read-only address
 also answers with address error. Every writable register can be read back.
+Bits that the tables do not name read 0, and writes to them are ignored.
 All registers reset to 0 on a ``clk_la`` reset, except the capture enables,
 which reset to 1.
 
@@ -508,14 +509,17 @@ no status is written into it.
   leaves ``ring_out``. A word whose address is in error is not written, and
   the other words of the packet are.
 - A write with ``N`` above 8 writes nothing. A write that finds the command
-  queue full at any of its words writes nothing either.
+  queue full at any of its words writes nothing either. The queue holds 8
+  entries, and a write that reaches the node while none of its earlier
+  accesses is pending never finds it full.
 - A read issues its accesses as the packet arrives, and fills each slot with
   the data of its address as it passes. A slot whose access failed, or whose
   data is not back in time, is filled with 0. Each reply carries the number
   of its packet, so data that comes back late is discarded and never fills
   another packet's slot.
 - The status slot of every packet that the node acts on is overwritten with
-  the status word. Each error bit is the OR over all accesses of the packet.
+  the status word. Each error bit is the OR over all accesses of the packet,
+  except that bit 2 counts only buffer reads whose replies are back in time.
 
 From release 1.4 this behaviour holds at every ``clk_la`` period from 666.6 ps
 to 10 ns, with ``clk_ring`` at 10 ns and any phase between the two clocks. No
@@ -545,7 +549,8 @@ made in time (see Slow ``clk_la`` below).
        has ``N`` above 8
    * - 2
      - buffer busy
-     - a buffer word is read while the status is running
+     - a buffer word is read while the status is running, and its reply is
+       back in time
    * - 3
      - not ready in time
      - a read's data was not back when its slot left the node, a write
@@ -571,7 +576,8 @@ bit is set, so the node answers with these words:
      - every access was made
    * - 0x0003
      - an address error, and that access was not made. A write with ``N``
-       above 8 answers 0x0003 and writes nothing.
+       above 8 writes nothing and answers 0x0003, or 0x000B when it arrives
+       behind more than two queued commands.
    * - 0x0005
      - a buffer read while the status is running, with data 0
    * - 0x0009
@@ -623,7 +629,10 @@ first period the packet is answered in time at every phase between the
 clocks. Between that period and the last column the outcome depends on the
 phase, which moves from packet to packet, so a packet sent again can be
 answered. Above the last column the packet always gets bit 3, however often
-you send it.
+you send it. You can change the ``clk_la`` period between 666.6 ps and 10 ns
+between packets, while none of this node's accesses is pending, provided the
+clock has no glitch. The columns hold for a packet during which the period
+does not change.
 
 .. list-table::
    :header-rows: 1
@@ -836,10 +845,11 @@ After ``rst_la_n``
 
 The configuration, sequencer, counters, pointers and capture status read as
 their reset values, the capture enables read 1, and the buffers keep their
-contents. A packet for this node whose header reaches ``ring_in`` within 6
-``clk_ring`` cycles after ``rst_la_n`` rises can be answered with the
-in-reset status (0x0011), and then has no effect and returns 0 in its read
-slots. A later packet is served normally. ``chan_out_req`` rises for the
+contents. Of the samples that the ports captured in the last six ``clk_la``
+edges before ``rst_la_n`` fell, each may or may not have been written. A
+packet for this node whose header reaches ``ring_in`` within 6 ``clk_ring``
+cycles after ``rst_la_n`` rises can be answered with the in-reset status
+(0x0011), and then has no effect and returns 0 in its read slots. A later packet is served normally. ``chan_out_req`` rises for the
 first event only after ``chan_out_ack`` has been seen low.
 
 Requests that meet
@@ -859,7 +869,9 @@ Requests that meet
    * - START, STOP or a configuration write while the sequencer runs
      - Each 16-bit word takes effect in one ``clk_la`` cycle, somewhere
        between the end of its packet at ``ring_in`` and the status word at
-       ``ring_out``, or later when the status has bit 3. Samples whose
+       ``ring_out``, or, with bit 3, later, at the latest 256 ``clk_la``
+       cycles and 4 ``clk_ring`` cycles after the end of its packet at
+       ``ring_in``, unless it found the command queue full. Samples whose
        decisions fall in that window may follow the old or the new setting,
        so the order is free there. A START or STOP also costs one sample (see
        Commands). A field of several words is part-written between its
@@ -898,8 +910,11 @@ Requests that meet
        the ring reset.
    * - ``rst_ring_n`` released in the middle of a packet
      - The rest of that packet is discarded, not forwarded.
-   * - ``rst_la_n`` asserted in the middle of a packet for this node
-     - The status is 0x0011, and the packet has no effect.
+   * - ``rst_la_n`` low at any time from the header to the last word of a
+       packet for this node
+     - The status is 0x0011, and the packet has no effect. Falling after the
+       last word, before the status word has left ``ring_out``: the status is
+       0x0011 or the normal one.
    * - Either reset during a crossing of the ring bridge
      - Both sides of the bridge are cleared, and commands and responses in
        flight are dropped, with the outcomes above.

@@ -14,6 +14,9 @@ include $(sort $(wildcard tools/*.mk flow/*.mk model/*.mk formal/*.mk))
 include eco/bench.mk eco/eco.mk eco/g1500.mk eco/compare/bench.mk eco/compare.mk eco/compare/correlation.mk \
     eco/dr25/source.mk eco/dr25/bench.mk eco/dr25.mk eco/dr25/checks.mk eco/dr25/release.mk
 
+# Release 1.5, a functional ECO of the read status on the routed release 1.4 block
+include eco/dr29/source.mk $(filter-out eco/dr29/source.mk,$(sort $(wildcard eco/dr29/*.mk)))
+
 # Release 2.0, a new layout of the 1.4 RTL on a rectangle
 include $(sort $(wildcard rect/*.mk))
 

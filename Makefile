@@ -21,11 +21,11 @@ include eco/dr29/source.mk $(filter-out eco/dr29/source.mk,$(sort $(wildcard eco
 include $(sort $(wildcard rect/*.mk))
 
 .PHONY: all ci ci-1x eco-ci grade-ci compare-ci compare-ci-function eco-ci-function dr25-ci dr25-ci-function ci-function \
-    ci-early flow-gate signoff signoff-run own-checks
+    ci-early flow-gate signoff signoff-1.0 own-checks
 
-# Build the routed block of release 1.0, the ECOs of releases 1.1 to 1.4 with the hand-off views of each,
+# Build the routed block of release 1.0, the ECOs of releases 1.1 to 1.5 with the hand-off views of each,
 # and the layout of release 2.0
-all: final views eco grade compare dr25 rect
+all: final views eco grade compare dr25 dr29 rect
 
 # Check every landing: the chain of releases 1.0 to 1.4 and the chain of release 2.0, which rect/ci.mk defines
 # The two chains write disjoint build folders, so CI runs them as two calls of make side by side.
@@ -77,17 +77,26 @@ ci-early: place
 flow-gate: final
 	python3 scripts/flow_gate.py $(BUILD)/pnr signoff/pending
 
-# Rebuild everything, run the sign-off command and the project's own checks
-signoff: all own-checks signoff-run
-
+# Rebuild everything, run the project's own checks on the delivered layout, that of release 1.5, and sign it
+# off at both grades. Both runs go ahead when the first fails, and the target fails if either does.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
-signoff-run: all
+signoff: all dr29-own-checks
+	@status=0; \
+	signoff run $(DR29_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_1500_r15 || status=1; \
+	signoff run $(BASE_DR29_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_r15 || status=1; \
+	exit $$status
+
+# Sign off the layout of release 1.0 alone
+signoff-1.0: final views own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 own-checks: xprop scan-sim rule-report rule-report-planted reserved-track-drc check-floorplan block-figures flow-gate
 
-.PHONY: release
+.PHONY: release release-1.0
 
-# Rebuild everything, run the project's own checks, then the sign-off command with the release bars
-release: all own-checks
+# Release the delivered block, that of release 1.5, with the release bars
+release: all release-1.5
+
+# Release the layout of release 1.0 alone
+release-1.0: all own-checks
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release

@@ -107,6 +107,12 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
+# scan_en is held in functional mode and is a static input with the scan ports' share in scan shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,7 +15,9 @@ review of that fix worked packet sequences through the patched ring node
 against DR-15 to DR-24, which all hold under it, and added DR-25. The
 grade's sign-off found the bench weakness DR-26, which release 1.3 closes,
 and the two mutants that survive the 1.3 draw are DR-27 and DR-28, whose
-claims the 1.4 bench asserts. Release 1.4 closes DR-25.
+claims the 1.4 bench asserts. Release 1.4 closes DR-25 but for the
+address-error bit of a late read, which is DR-29 and which release 1.5
+closes.
 Runs named ``test=...`` are runs of the top-level testbench, and layout and
 sign-off runs (r1 to r12, s1 to s20, e1, g1, c1, d1, t1 to t5, p1 and
 corr_12) are those of *Layout runs*. The plans of releases 1.2, 1.3 and 1.4
@@ -357,7 +359,8 @@ P-1 to P-4.
        replies outlive the two-bit packet number. At 1.5 ns a read that
        missed its slot also lost its address-error bit.
      - low
-     - Closed in release 1.4. Releases 1.0 to 1.3 keep it as their
+     - Closed in release 1.4, except the last sentence of the case, which
+       release 1.4 left open (DR-29). Releases 1.0 to 1.3 keep it as their
        erratum (*Foraker-ELA interface*, Erratum of releases 1.0 to 1.3).
        The 1.4 RTL patch (``eco/dr25/rtl.patch``) numbers packets with six
        bits, a width derived from time, and gives a write bit 3 while its
@@ -368,7 +371,8 @@ P-1 to P-4.
        writes and random traffic. ``make dr25-ring-fix`` (in CI) shows the
        1.3 RTL failing it with 20 errors, wrong slots of the DR-25 sequence
        at 3.0 (a read of 255 buffer words), 5.0 and 10 ns among them, and
-       the 1.4 RTL passing. Function checks of the release run s16
+       the 1.4 RTL passing. The 1.4 bench passed the function checks of
+       the release run s16
    * - DR-26
      - A mutant that inverts ``level_prev`` in the rising-edge term of
        comparator 6 on port 1 (``rise & level_prev``) survives every bench
@@ -411,7 +415,9 @@ P-1 to P-4.
        (``tb/ela_tb_probes.sv`` of the 1.4 bench patch) fails when a buffer
        request reaches a capture unit in the cycle of its
        ``read_launched``. It holds in every run of ``make dr25-bench`` and
-       ``make dr25-bench-base`` (``dr25-bench`` in CI). It was seen to
+       ``make dr25-bench-base`` (in ``make release-1.4``), and of the 1.5
+       bench, which keeps the probes, in ``make dr29-bench`` and ``make
+       rect-bench`` (both in CI) and ``make dr29-bench-base``. It was seen to
        fire once, in a simulation by hand that is not in make, on a bridge
        that launches without waiting for a reply
    * - DR-28
@@ -432,11 +438,35 @@ P-1 to P-4.
        the assertion ``DR-28`` of the bench's probes fails when the reply
        FIFO holds more than 7 entries while ``clk_la`` runs at a specified
        period, outside resets. It holds in every run of ``make dr25-bench``
-       and ``make dr25-bench-base`` (peak 7). The probes run only in make's
+       and ``make dr25-bench-base`` (peak 7), and in the runs of the 1.5
+       bench named under DR-27. The probes run only in make's
        runs on the RTL, since sign-off's bench check refuses a bench that
        reaches inside the design. It was seen to fire once, in a
        simulation by hand that is not in make, on a bridge whose ring side
        never takes a reply and that ignores the FIFO's room
+   * - DR-29
+     - With both clocks at 10 ns, a one-word read of 0x0482, 0x0540,
+       0x7FFF or 0x000C on an idle node answers 0x0009, where bit 1 is
+       due: 0x000B. The 1.4 node takes bit 1 of a read only from a reply
+       that fills its slot, so a late reply takes its address error with
+       it. In the ring run's sweep, longer reads with an unmapped word
+       lose the bit at 3.0, 5.0 and 10 ns, and the one-word reads of
+       0x0482 and 0x000C at 6.3 ns at every phase tried.
+     - medium
+     - Closed in release 1.5. Release 1.4 keeps it as its erratum
+       (*Foraker-ELA interface*, Erratum of release 1.4). The 1.5 RTL
+       patch (``eco/dr29/rtl.patch``) decides bit 1 of each read slot in
+       the node from a copy of the readable map, carries the verdict in
+       the slot word down the fixed path and ORs it in at the last stage
+       (*Foraker-ELA specification*, Release 1.5).
+     - The DR-29 case of the ring run of the 1.5 bench: the four one-word
+       reads and eleven longer reads with an unmapped word at each edge of
+       the map at every period of the sweep, and the one-word reads at
+       6.3 ns at four phases. ``make dr29-read-fix`` (in CI) shows the
+       1.4 RTL failing it with 38 errors, all of them DR-29 read status,
+       and the 1.5 RTL passing. ``make dr29-map-proof`` (in CI) proves the
+       node's map equal to the answer of the hub and its units for every
+       address, and fails on a planted wrong term
 
 Plan review of release 1.2
 --------------------------
@@ -682,9 +712,11 @@ registers.
        (ECO steps, clock and scan hookup, extraction, gate, equivalence,
        function checks) adds several minutes.
      - low
-     - The 1.4 chain replaces the 1.3 function checks, mutant demonstration
-       and equivalence check in CI, which move to ``make release-1.3``. CI
-       holds 1.3 by its s13 DEF hash.
+     - The 1.4 layout chain replaces the 1.3 function checks, mutant
+       demonstration and equivalence check in CI, which move to ``make
+       release-1.3``. CI holds 1.3 by its s13 DEF hash. The function checks
+       in CI are those of the delivered release (``make dr29-ci-function``
+       for 1.5), and those of 1.4 run in ``make release-1.4``.
      - CI's measured time on a clean clone, in the README
 
 Plan review of release 2.0
@@ -723,8 +755,9 @@ work began.
        with coverage and mutants, early sign-off and two more proofs, run
        serially, take it to about 50 minutes.
      - medium
-     - The 1.4 function checks and its 1.3-fails demonstration move to
-       ``make release-1.4``, and CI holds 1.4 by its s16 DEF hash. The 1.x
+     - The 1.4 function checks move to ``make release-1.4``, and CI holds
+       1.4 by its s16 DEF hash. The ring checks on the 1.3 and 1.4 RTL
+       (``make dr25-ring-fix``), which take under a minute, stay in CI. The 1.x
        and 2.0 chains run as parallel calls of make, each layout at its own
        pinned thread count (8 and 6), the 1.x chain at a lower priority.
      - CI's measured time on a clean clone, in the README: 30.5 minutes

@@ -100,7 +100,7 @@ Clocks
      - 1.35 GHz, 10 ns in ``shift``
    * - ``clk_la``, 1.5 GHz part
      - 666.6 ps
-     - releases 1.2 to 1.4, 10 ns in ``shift``
+     - releases 1.2 to 1.5, 10 ns in ``shift``
    * - ``clk_ring``
      - 10 ns
      - asynchronous to ``clk_la``, the same in both modes
@@ -167,9 +167,11 @@ value. The node passes every word with a fixed latency of 8 ``clk_ring``
 cycles, and never inserts or removes a word except after its own reset.
 From release 1.4 its replies are exact or flagged by bit 3 at every
 ``clk_la`` period up to 10 ns, so a slow ``clk_la`` in bring-up or a low-power
-state never gives you wrong data under a clean status. A late read slot
-holds 0 and a late write is not confirmed, though, so the ring can read the
-block and confirm its writes only while ``clk_la`` runs fast enough.
+state never gives you wrong data under a clean status. From release 1.5 a
+read of an unmapped address reports bit 1 also when its reply is late. A
+late read slot holds 0 and a late write is not confirmed, though, so the
+ring can read the block and confirm its writes only while ``clk_la`` runs
+fast enough.
 
 .. list-table::
    :header-rows: 1
@@ -630,3 +632,63 @@ both parts. What changes for you:
        timing models to ``views/1.4/``.
 
 Use the 1.4 views in place of the 1.3 ones for either part.
+
+Changes in release 1.5
+======================
+
+Release 1.5 sets a read's address-error bit whether or not its reply is
+back in time, and times scan shift with the gated clocks present. It is the
+1.4 block after a functional ECO in the ring node alone, which adds 47
+gates, removes 29 and moves no cell, and adds no register. The pins,
+outline, abstract, clock tree and scan chains are those of release 1.4, and
+one layout still serves both parts. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from release 1.4
+   * - Function
+     - A read of an address outside the map answers with bit 1 also when
+       its reply is late, 0x000B where release 1.4 answered 0x0009. At the
+       specified 666.6 and 740.7 ps every ring reply is word for word that
+       of release 1.3, except such a late read, which now carries bit 1.
+       Release 1.4 keeps the fault as its erratum (*Foraker-ELA interface*,
+       Erratum of release 1.4).
+   * - Scan shift timing
+     - Shift is now timed with the gated clocks present, so sign-off checks
+       every scan link and the clock gates' test enables. The shift SDC
+       holds only the scan flops' ``SE`` pins at 1 and gives ``scan_en`` an
+       input budget of 20% of the 10 ns shift period against ``clk_la``. A
+       chip's shift constraints must do the same, or its timer leaves the
+       registers behind the 816 clock gates without a clock.
+   * - Grade
+     - none. Release 1.5 is signed off at 1.5 GHz (runs s21 and s22, +10.5 ps of
+       setup at SS) and at 1.35 GHz (run s23).
+   * - Pins, outline, abstract
+     - none. ``views/1.5/foraker_ela.lef`` equals ``views/1.4/foraker_ela.lef``
+       but for its first line.
+   * - Timing models
+     - ``views/1.5/foraker_ela_slow.lib`` gives a minimum ``clk_la`` period
+       of 656.8 ps, as in 1.4. The setup arcs of ``ring_in_data`` lengthen
+       by 257 to 380 ps at SS to at most 803.2 ps (123 to 183 ps at FF, to
+       381.6 ps), since each ring word now also feeds the node's map check,
+       still below the 1,283.5 ps of ``ring_in_valid`` and well inside the
+       6 ns that the ring's input budget leaves. The ``clk_ring`` minimum
+       period grows from 1,646.9 to 1,648.3 ps at SS. No other arc changes
+       by 0.5 ps or more, of 3,132 tables in each model.
+   * - Clocks, scan, area
+     - none beyond 47 gates: 12,441 um2 of standard cells and utilization
+       61.59%, in the band around 61%. The chains are those of 1.4, but a
+       chip's scan patterns must be generated again from the 1.5 netlist,
+       since the ring node's logic changed.
+   * - Power
+     - 139.7 mW at 1.5 GHz on the sign-off workload at TT (run s22), as in release
+       1.4. The static IR drop stays at 1.17%.
+   * - Build
+     - ``make dr29`` builds the 1.5 block and its GDS in ``build/dr29/pnr``
+       and its views in ``build/dr29/views``. ``make dr29-handoff-views``
+       copies the abstract and timing models to ``views/1.5/``.
+
+Use the 1.5 views in place of the 1.4 ones for either part.

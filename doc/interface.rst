@@ -25,7 +25,7 @@ Ports
      - 1
      -
      - 740.7 ps (1.35 GHz) in ``func``, or 666.6 ps (1.5 GHz) in the
-       1.5 GHz part of releases 1.2 to 1.4, and 10 ns in ``shift``
+       1.5 GHz part of releases 1.2 to 1.5, and 10 ns in ``shift``
    * - ``clk_ring``
      - in
      - 1
@@ -520,6 +520,8 @@ no status is written into it.
 - The status slot of every packet that the node acts on is overwritten with
   the status word. Each error bit is the OR over all accesses of the packet,
   except that bit 2 counts only buffer reads whose replies are back in time.
+  The node checks each read address against its own copy of the readable
+  map, so bit 1 of a read does not depend on when its reply comes back.
 
 From release 1.4 this behaviour holds at every ``clk_la`` period from 666.6 ps
 to 10 ns, with ``clk_ring`` at 10 ns and any phase between the two clocks. No
@@ -528,7 +530,9 @@ without bit 3 means that every access that bits 1, 2 and 4 do not name was
 made in time: each such read slot holds the data of its own address, and each
 such write was made before the status word left ``ring_out``. Otherwise bit 3
 is set, and a slot that was not filled in time holds 0. At 666.6 and 740.7 ps
-every reply is word for word that of release 1.3.
+every reply is word for word that of release 1.3, except that from release 1.5
+a read of an unmapped address whose reply is late carries bit 1 (see Erratum
+of release 1.4).
 
 As ``clk_la`` slows, more packets get bit 3, and above 6.25 ns no access is
 made in time (see Slow ``clk_la`` below).
@@ -630,16 +634,16 @@ clocks. Between that period and the last column the outcome depends on the
 phase, which moves from packet to packet, so a packet sent again can be
 answered. Above the last column the packet always gets bit 3, however often
 you send it. You can change the ``clk_la`` period between 666.6 ps and 10 ns
-between packets, while none of this node's accesses is pending, provided the
-clock has no glitch. The columns hold for a packet during which the period
-does not change.
+between packets, while none of this node's accesses is pending, provided the clock
+has no glitch. The columns hold for a packet during which the period does
+not change.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Packet
-     - In time at every phase up to, release 1.4
+     - In time at every phase up to, releases 1.4 and 1.5
      - Release 2.0
      - In time at no phase above
    * - One-word register read
@@ -663,10 +667,10 @@ A packet is answered in time, or its writes confirmed, when its status has
 no bit 3. A write of ``N`` words is confirmed at every phase while ``6N + 4``
 ``clk_la`` periods and the two crossing delays of the bridge fit in 40 ns,
 and at no phase once ``6N + 3`` periods exceed 40 ns. The crossing delays
-are at most 0.70 ns together in release 2.0 and 1.33 ns in release 1.4. The
-cycle counts are the same in both releases, and release 2.0 only bounds the
-crossings more tightly, so its figures lie a little above those of
-release 1.4. The last column does not depend on the crossings. A read of
+are at most 0.70 ns together in release 2.0 and 1.33 ns in releases 1.4 and
+1.5, whose ECO changes no net of the bridge. The cycle counts are the same
+in these releases, and release 2.0 only bounds the crossings more tightly,
+so its figures lie a little above those of releases 1.4 and 1.5. The last column does not depend on the crossings. A read of
 several words is answered in full at every phase up to 1.66 ns for
 register words and 1.25 ns for buffer words, whatever its length, because
 the ``clk_la`` side serves one register word every six cycles, or one buffer
@@ -686,6 +690,18 @@ To read the block, or to check a write by reading it back, run ``clk_la`` at
 5.40 ns or faster (4.42 ns for a buffer word), or at 1.66 ns or faster for
 longer register reads (1.25 ns for buffer words). In release 2.0 the first
 two figures are 5.47 and 4.48 ns.
+
+Erratum of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.4 the node takes bit 1 of a read only from a reply that
+fills its slot. A read of an address outside the map whose reply is late is
+answered without bit 1, as if only its timing had failed. With ``clk_la`` at
+10 ns, a one-word read of 0x0482, 0x0540, 0x7FFF or 0x000C on an idle node
+answers 0x0009 instead of 0x000B. Longer reads lose the bit at shorter
+periods, once their replies fall behind the ring. In these releases, treat a
+read status with bit 3 as saying nothing about bit 1. Writes are not
+affected, since the node checks their addresses itself.
 
 Erratum of releases 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

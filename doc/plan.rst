@@ -2137,20 +2137,164 @@ three rules 0, 0 and 0, and the router's 162 markers at the notch are
 those of every release. The bench's twelve runs took 22.6 s of simulation
 in sign-off, within the 25 s of the design file.
 
+Release 1.5
+===========
+
+Release 1.5 sets a read's address-error bit whether or not its reply is
+back in time, and times scan shift with the gated clocks present. It
+corrects DR-29 by an RTL change in the ring node alone, made as a
+functional ECO without added registers on the routed 1.4 database, and
+changes the shift-mode constraints of both parts. Pins, outline, abstract,
+clock tree and scan chains stay those of release 1.4, and one layout still
+serves both parts. The RTL, bench and constraint changes are patches in
+``eco/dr29/``, applied to a copy of the 1.4 sources in ``build/dr29/src``,
+and the ECO has its own sign-off configurations,
+``signoff/foraker_ela_1500_r15.toml`` at 1.5 GHz and
+``signoff/foraker_ela_r15.toml`` at 1.35 GHz.
+
+The cause
+---------
+
+The 1.4 node took bit 1 of a read only from a reply that filled its slot.
+A reply that misses its slot is dropped, and its address-error flag with
+it, so a read of an unmapped address whose reply is late answered 0x0009
+instead of 0x000B. With ``clk_ring`` at 10 ns, the ring run's sweep shows it
+for one-word reads on an idle node at 6.3 ns (at some phases) and 10 ns,
+and for longer reads from 3.0 ns. Writes never had the fault, because the node
+checks their addresses against its own copy of the writable map.
+
+The fix
+-------
+
+The node decides bit 1 of each read slot itself, from a copy of the
+readable map (``readable()`` in ``ela_ring_node``). ``write_addr``, which
+already follows a write's address word by word, now also steps through the
+read slots as they come in. The verdict for a slot travels in bit 0 of the
+slot's own word down the fixed path, since the last stage fills every read
+slot anyway, and is ORed into bit 1 there. The reply's own flag stays in
+the OR. No register is added, and every other reply is unchanged. A formal
+proof (``make dr29-map-proof``) shows ``readable()`` equal to the answer of
+the register hub and its 18 units for a read of every address.
+
+Shift-mode constraints
+----------------------
+
+The 1.0 constraints hold ``scan_en`` at 1 in shift. ``scan_en`` also drives
+the test enable of every clock gate, and OpenSTA passes no clock edge
+through an ICG whose ``SE`` is held at 1, so every register behind one of
+the 816 gates had no clock in shift. Sign-off's timer timed 14,760 of the
+45,895 shift endpoints of the 1.4 layout, 5,636 of the 21,341 scan links
+among them, and no gate's ``SE`` check. The flow's timer passes the gated
+clocks, so its own shift reports were complete.
+
+From release 1.5, shift holds only the ``SE`` pins of the scan flops at 1,
+which selects ``SI``, and leaves the gates' test enables free. ``scan_en``
+is then a static input with the scan ports' share of the period, 2.0 ns
+against ``clk_la``, the clock of every gate. Functional mode is unchanged.
+The patch applies to the grade's constraints and to those of the 1.35 GHz
+part alike, and the 2.0 constraints carry it too. Every one of the 46,711
+shift endpoints is then timed in sign-off, and none fails on the 1.4
+layout.
+
+The ECO
+-------
+
+``make dr29`` runs the steps of release 1.4 on ``build/dr25/pnr/final.odb``
+with the 1.5 plan, in ``build/dr29/pnr/edit`` and ``build/dr29/pnr``, each
+step again only when the hash of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What it does
+   * - plan
+     - the 1.4 planner (``eco/dr25/plan.py``) with the ring node as its one
+       unit: 18 endpoints change function (``write_addr``, bit 0 of
+       ``stage_data[0]`` and ``out_addr_error``), the other 243 of the node
+       are proved unchanged, 13 layout nets take a new driver and 5 cones are
+       replaced, and the edited netlist is proved equal to the 1.5 synthesis
+   * - edit ``0_start``
+     - clears the marks that the 1.4 steps left on their own cells, so that
+       the 1.4 scripts do not take them for cells of this ECO
+   * - edit ``1_netlist`` to ``6_time``
+     - the 1.4 steps: 29 gates removed and 47 added on free sites, the scan
+       and clock steps with nothing to join, routing of the 126 marked nets
+       with every other net held, fill, extraction and timing
+   * - shift links
+     - times the edited block in shift at SS and FF and gives every scan link
+       under the 10 ps hold margin to the repair plan; none was under it
+   * - repair plan and pass
+     - the grade's planner at a 10 ps setup margin, which found nothing to
+       change, then the same steps again
+   * - final
+     - timing at both grades in both modes, the GDS merge and the chain list
+
+Targets of the ECO
+------------------
+
+Every 1.4 target holds on the 1.5 layout, with the same bars. The sign-off
+configuration keeps the ports, pin shapes, pin order, outline, placement and
+clock tree of the 1.4 block, since no register is added, and lists the
+plan's 29 removed gates as allowed changes of the placement. It bounds the
+figures of its frozen check by the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - added cells use free sites
+   * - Cells added
+     - 47
+     - the plan's 47 gates, with no link or hold buffer
+   * - Cells removed
+     - 29
+     - the gates that the plan removes
+   * - Cells resized
+     - 0
+     - the repair plan changes nothing
+   * - Nets routed again
+     - 149
+     - the 34 nets that the steps create, the 16 nets of removed gates left
+       without a pin, the 92 old nets that the steps mark, and the 7 held
+       nets that the router moved to make way
+
+Figures of release 1.5
+----------------------
+
+At 1.5 GHz the grade's sign-off run s22 (``make signoff``) measured the
+setup slack in ``func`` at SS at +10.5 ps, as in 1.4, hold at +22.8 ps at SS
+and +9.7 ps at FF, and in ``shift``, with every scan link timed, +115.9 ps of
+setup and +9.7 ps of hold. The port registers lie within 20.5 ps of their
+mean arrival (33.3 ps allowed), the static IR drop is 1.17% and the
+workload's power 139.7 mW. The slow model gives a minimum ``clk_la`` period
+of 656.8 ps. The clock figures are those of 1.4 (``clk_la`` skew 48.9 ps and
+insertion 300.7 ps at SS), utilization is 61.59% (12,441 um2 of cells, 2 um2
+above 1.4), SLVT 8.06%, the three rules 0, 0 and 0, and the router keeps the
+162 markers at the notch. At 1.35 GHz, run s23 measured +32.7 ps of setup
+at SS, +190.0 ps in ``shift``, the same hold figures, 1.06% of IR drop and
+129.3 mW.
+
 Release 2.0
 ===========
 
-Release 2.0 is the block of release 1.4 for a die that gives it a
+Release 2.0 is the block of release 1.5 for a die that gives it a
 rectangular slot, with the trace port controller outside its bounding box.
-It keeps the function, ports, clocks, modes, resets and scan ports of 1.4,
+It keeps the function, ports, clocks, modes, resets and scan ports of 1.5,
 and it is implemented from RTL through the whole flow as a new layout, not
 as an ECO. One layout serves both parts: it is closed at 666.6 ps and
-confirmed at 740.7 ps. Release 1.4 stays the block of the compute die, on the
-L, and releases 1.0 to 1.4 keep their make targets and their layouts.
+confirmed at 740.7 ps. Release 1.5 stays the block of the compute die, on the
+L, and releases 1.0 to 1.5 keep their make targets and their layouts.
 
 The 2.0 files are in ``rect/`` and its build in ``build/rect/``. The RTL is
-the 1.4 RTL with ``rect/rtl.patch``, and the constraints are those of the
-grade with ``rect/sdc.patch``, both applied to copies. The sign-off
+the 1.5 RTL with ``rect/rtl.patch``, and the constraints are those of the
+grade with the 1.5 patch and ``rect/sdc.patch``, all applied to copies. The sign-off
 configurations are ``signoff/foraker_ela_rect_1500.toml`` at 1.5 GHz and
 ``signoff/foraker_ela_rect.toml`` at 1.35 GHz, and ``make rect`` builds the
 layout. The flow uses the 1.0 scripts for every step except the floorplan,
@@ -2158,9 +2302,10 @@ the pins and a scan-pin step after placement, which the rectangle needs
 (``rect/floorplan.tcl``, ``rect/floorplan.py``, ``rect/pins.py``,
 ``rect/place.tcl``).
 
-This section covers the first step of the release: RTL, floorplan,
-placement, the first full pass and RTL freeze. Closure to sign-off, the
-hand-off views and the release run follow.
+This section covers the first step of the release (RTL, floorplan,
+placement, the first full pass and RTL freeze) and the second full pass on
+the 1.5 sources. Closure to the release bars, the hand-off views and the
+release run follow.
 
 Outline of release 2.0
 ----------------------
@@ -2617,17 +2762,17 @@ timed against its bound.
 RTL of release 2.0
 ------------------
 
-The 2.0 RTL is the 1.4 RTL, the locked 1.0 RTL with the 1.1 and 1.4 patches,
-with ``rect/rtl.patch`` on top. The patch moves the sequencer's four limit
+The 2.0 RTL is the 1.5 RTL, the locked 1.0 RTL with the 1.1, 1.4 and 1.5
+patches, with ``rect/rtl.patch`` on top. The patch moves the sequencer's four limit
 compares into a module of their own, ``ela_limit_compare``, a log-depth tree
 of the same function as the trees that the 1.3 ECO built in the netlist.
 Each bit gives a greater term (count 1, limit 0) and a greater-or-equal
 term, and each level merges pairs, the high half deciding unless its bits
 are equal, so a 32-bit compare takes five levels where ``count >= limit``
 left synthesis a chain. The flags stay registered one cycle after the
-counts, and no register of the 1.4 RTL changes name or behaviour. No other
+counts, and no register of the 1.5 RTL changes name or behaviour. No other
 change was needed: the first full pass met the grade with the rest of the
-1.4 RTL as it is.
+RTL as it is.
 
 Three proofs hold the RTL and its layout, each in make and in CI. The two
 of the project's own making are seen to fail on a planted fault, and the
@@ -2645,7 +2790,7 @@ third is the netlist check of every release.
        32-bit inputs, proved by z3
      - one merge term wrong (``make rect-compare-proof-bad``)
    * - ``make rect-rtl-equivalence``
-     - the whole 2.0 RTL equals the 1.4 RTL, with every register paired to
+     - the whole 2.0 RTL equals the 1.5 RTL, with every register paired to
        the one of its own name
      - the same wrong term in a copy of the 2.0 RTL
        (``make rect-rtl-equivalence-bad``)
@@ -2658,7 +2803,7 @@ The first synthesis of the 2.0 RTL has 55,872 standard cells beside the 16
 macros, against 55,612 for the 1.4 RTL, with ``CMP_PER_PORT`` at 8, its
 maximum, so the trees and the 2.0 constraints add 260 cells.
 
-The locked 1.4 testbench runs unchanged on the 2.0 RTL, under sign-off's
+The 1.5 testbench runs unchanged on the 2.0 RTL, under sign-off's
 function checks with the 2.0 configuration (design, bench, coverage and
 mutants) and in make's runs (``make rect-bench``), which bind the DR-27 and
 DR-28 assertions. The mutant draw is over the 2.0 RTL. The trees bring sites

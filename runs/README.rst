@@ -57,6 +57,10 @@ p1    final         +18.1     0         +10.1     0         0       12,388      
 s18   sign-off      +22.0     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
 s19   sign-off      +62.2     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
 s20   sign-off      +22.0     0         +9.1      0         0       12,388       `s18 <s18_rect.rst>`_
+d2    ECO steps     +10.0     0         +10.3     0         162     12,441       `d2 <d2_dr29_eco.rst>`_
+s21   sign-off      +10.5     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
+s22   sign-off      +10.5     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
+s23   sign-off      +32.7     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -149,3 +153,12 @@ after the ECO step. Runs s18 to s20 are sign-off of the layout of p1 with
 740.7 ps. Run s20 is s18 again with ``--record``, which wrote the grade
 configuration's figures.
 
+Run d2 is the read-status ECO of release 1.5 on the routed database of
+s16, at 666.6 ps, and its row gives the slacks of its last timing step on
+its own extraction. Run s21 is the whole sign-off run of release 1.5 with
+its configuration, which failed only the sdc check for want of a budget
+for ``scan_en`` in shift. Runs s22 and s23 are ``make signoff`` after that
+fix: the grade's configuration, which gave SIGNOFF PASS and wrote the
+figures of ``foraker_ela_1500-r15`` into runs/signoff.csv, and the
+1.35 GHz part's, whose slacks are at 740.7 ps. From d2 on, shift is timed
+with the gated clocks present.

@@ -84,6 +84,23 @@ foraker_ela-r14,setup_slack_ns,0.032692
 foraker_ela-r14,synth_cells,55612
 foraker_ela-r14,timed_endpoints,91790
 foraker_ela-r14,wire_length_um,715577
+foraker_ela-r15,bench_capture_bits_per_cycle,1024
+foraker_ela-r15,bench_capture_end_ns,9146
+foraker_ela-r15,bench_capture_start_ns,6109
+foraker_ela-r15,bench_trigger_latency_cycles,5
+foraker_ela-r15,cell_area_um2,12441.3
+foraker_ela-r15,core_area_um2,75582.7
+foraker_ela-r15,die_area_um2,75582.7
+foraker_ela-r15,excepted_endpoints,1648
+foraker_ela-r15,exceptions,10
+foraker_ela-r15,hold_slack_ns,0.009655
+foraker_ela-r15,max_delays_ns,0.7407
+foraker_ela-r15,period_ns,0.7407
+foraker_ela-r15,power_mw,129.258
+foraker_ela-r15,setup_slack_ns,0.032723
+foraker_ela-r15,synth_cells,55709
+foraker_ela-r15,timed_endpoints,92606
+foraker_ela-r15,wire_length_um,715789
 foraker_ela_1500,bench_capture_bits_per_cycle,1024
 foraker_ela_1500,bench_capture_end_ns,8841
 foraker_ela_1500,bench_capture_start_ns,6108
@@ -135,6 +152,23 @@ foraker_ela_1500-r14,setup_slack_ns,0.010462
 foraker_ela_1500-r14,synth_cells,55612
 foraker_ela_1500-r14,timed_endpoints,91790
 foraker_ela_1500-r14,wire_length_um,715577
+foraker_ela_1500-r15,bench_capture_bits_per_cycle,1024
+foraker_ela_1500-r15,bench_capture_end_ns,8841
+foraker_ela_1500-r15,bench_capture_start_ns,6108
+foraker_ela_1500-r15,bench_trigger_latency_cycles,5
+foraker_ela_1500-r15,cell_area_um2,12441.3
+foraker_ela_1500-r15,core_area_um2,75582.7
+foraker_ela_1500-r15,die_area_um2,75582.7
+foraker_ela_1500-r15,excepted_endpoints,1648
+foraker_ela_1500-r15,exceptions,10
+foraker_ela_1500-r15,hold_slack_ns,0.009655
+foraker_ela_1500-r15,max_delays_ns,0.6666
+foraker_ela_1500-r15,period_ns,0.6666
+foraker_ela_1500-r15,power_mw,139.732
+foraker_ela_1500-r15,setup_slack_ns,0.010492
+foraker_ela_1500-r15,synth_cells,55709
+foraker_ela_1500-r15,timed_endpoints,92606
+foraker_ela_1500-r15,wire_length_um,715789
 foraker_ela_rect,bench_capture_bits_per_cycle,1024
 foraker_ela_rect,bench_capture_end_ns,9146
 foraker_ela_rect,bench_capture_start_ns,6109

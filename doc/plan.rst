@@ -2991,3 +2991,62 @@ stays 293.76 by 194.40 um. The die area is 57,106.9 um2, the rectangle's
 bounding box, and it joins the 2.0 limits as the goal on
 ``die_area_um2``. ``rect/floorplan.py`` sizes the outline from the area of
 p1, and the rebuilt layout is that of p1 to the byte.
+
+Second full pass of release 2.0
+-------------------------------
+
+The 1.5 fix (DR-29) changes the ring node after the RTL freeze, for the
+reason of a failing test, and the 1.5 shift constraints change ``shift``
+alone. Both enter the 2.0 sources as patches ahead of the 2.0 patches, so
+the 2.0 RTL stays the 1.5 RTL with the compare trees. The second full pass
+p2 is ``make rect`` on these sources, with the outline, pins, floorplan and
+scripts of p1 (run record *Run p2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at 666.6 ps
+     - Limit
+     - p1
+     - p2
+   * - Setup at SS, the flow after the ECO step
+     - >= 0
+     - +18.1 ps
+     - +33.0 ps
+   * - Setup at SS, sign-off
+     - >= 0
+     - +22.0 ps (s18)
+     - +27.7 ps (s24)
+   * - Hold at SS and FF, sign-off
+     - >= 0
+     - +20.4, +9.1 ps
+     - +23.4, +10.1 ps
+   * - ``clk_la`` skew and insertion at SS
+     - 60, 380 ps
+     - 42.2, 308.6 ps
+     - 55.8, 335.2 ps
+   * - Minimum ``clk_la`` period of the slow model
+     - 666.6 ps
+     - 661.4 ps
+     - 648.6 ps
+   * - Utilization
+     - 60.54 to 61.44%
+     - 61.04%
+     - 61.07%
+   * - Router markers, rules 1 to 3
+     - 0
+     - 0; 0, 0, 0
+     - 0; 0, 0, 0
+   * - Loadless drivers
+     - 0
+     - 3
+     - 2
+
+The area stays within the band, so the outline is unchanged. The skew rose
+by 13.6 ps on the new placement, still 4.2 ps inside its limit, which
+closure watches. Sign-off gave SIGNOFF PASS on p2 at both grades, without the
+release bars, with every scan link timed in ``shift``: run s24 at 666.6 ps
+(+27.7 ps of setup at SS, hold +23.4 ps at SS and +10.1 ps at FF, shift
++149.2 ps, IR drop 1.14%, 139.9 mW) and run s25 at 740.7 ps (+49.9 ps,
+shift +217.3 ps, 1.03%, 129.4 mW).

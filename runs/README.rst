@@ -61,6 +61,9 @@ d2    ECO steps     +10.0     0         +10.3     0         162     12,441      
 s21   sign-off      +10.5     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
 s22   sign-off      +10.5     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
 s23   sign-off      +32.7     0         +9.7      0         0       12,441       `s21 <s21_r15.rst>`_
+p2    final         +33.0     0         +10.5     0         0       12,402       `p2 <p2_rect_second_pass.rst>`_
+s24   sign-off      +27.7     0         +10.1     0         0       12,402       `p2 <p2_rect_second_pass.rst>`_
+s25   sign-off      +49.9     0         +10.1     0         0       12,402       `p2 <p2_rect_second_pass.rst>`_
 ====  ============  ========  ========  ========  ========  ======  ===========  ========================
 
 Up to r8 the router ended with 168 markers: 162 between the pins on the notch
@@ -162,3 +165,8 @@ fix: the grade's configuration, which gave SIGNOFF PASS and wrote the
 figures of ``foraker_ela_1500-r15`` into runs/signoff.csv, and the
 1.35 GHz part's, whose slacks are at 740.7 ps. From d2 on, shift is timed
 with the gated clocks present.
+
+Run p2 is the second full pass of release 2.0, on its sources after they
+took the 1.5 fix and shift constraints, and s24 and s25 are its sign-off
+runs at both grades with ``--record``, which renewed the rows of both 2.0
+configurations in runs/signoff.csv.

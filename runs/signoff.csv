@@ -173,33 +173,33 @@ foraker_ela_rect,bench_capture_bits_per_cycle,1024
 foraker_ela_rect,bench_capture_end_ns,9146
 foraker_ela_rect,bench_capture_start_ns,6109
 foraker_ela_rect,bench_trigger_latency_cycles,5
-foraker_ela_rect,cell_area_um2,12388
+foraker_ela_rect,cell_area_um2,12402
 foraker_ela_rect,core_area_um2,57106.9
 foraker_ela_rect,die_area_um2,57106.9
 foraker_ela_rect,excepted_endpoints,1648
-foraker_ela_rect,exceptions,15
-foraker_ela_rect,hold_slack_ns,0.009115
+foraker_ela_rect,exceptions,16
+foraker_ela_rect,hold_slack_ns,0.010089
 foraker_ela_rect,max_delays_ns,1.0907
 foraker_ela_rect,period_ns,0.7407
-foraker_ela_rect,power_mw,129.471
-foraker_ela_rect,setup_slack_ns,0.06219
-foraker_ela_rect,synth_cells,55872
-foraker_ela_rect,timed_endpoints,91790
-foraker_ela_rect,wire_length_um,693419
+foraker_ela_rect,power_mw,129.425
+foraker_ela_rect,setup_slack_ns,0.049948
+foraker_ela_rect,synth_cells,55992
+foraker_ela_rect,timed_endpoints,92606
+foraker_ela_rect,wire_length_um,707432
 foraker_ela_rect_1500,bench_capture_bits_per_cycle,1024
 foraker_ela_rect_1500,bench_capture_end_ns,8841
 foraker_ela_rect_1500,bench_capture_start_ns,6108
 foraker_ela_rect_1500,bench_trigger_latency_cycles,5
-foraker_ela_rect_1500,cell_area_um2,12388
+foraker_ela_rect_1500,cell_area_um2,12402
 foraker_ela_rect_1500,core_area_um2,57106.9
 foraker_ela_rect_1500,die_area_um2,57106.9
 foraker_ela_rect_1500,excepted_endpoints,1648
-foraker_ela_rect_1500,exceptions,15
-foraker_ela_rect_1500,hold_slack_ns,0.009115
+foraker_ela_rect_1500,exceptions,16
+foraker_ela_rect_1500,hold_slack_ns,0.010089
 foraker_ela_rect_1500,max_delays_ns,1.0166
 foraker_ela_rect_1500,period_ns,0.6666
-foraker_ela_rect_1500,power_mw,139.967
-foraker_ela_rect_1500,setup_slack_ns,0.02198
-foraker_ela_rect_1500,synth_cells,55872
-foraker_ela_rect_1500,timed_endpoints,91790
-foraker_ela_rect_1500,wire_length_um,693419
+foraker_ela_rect_1500,power_mw,139.916
+foraker_ela_rect_1500,setup_slack_ns,0.027718
+foraker_ela_rect_1500,synth_cells,55992
+foraker_ela_rect_1500,timed_endpoints,92606
+foraker_ela_rect_1500,wire_length_um,707432
